@@ -1,0 +1,454 @@
+Sheridan-TRS interface
+======================
+
+This is what the block shows at its ports and registers. It is written so
+that a testbench can check the block from it alone. Sizes, floorplan and
+clocking are in the plan (Sheridan-TRS plan).
+
+The block takes binned scenes, walks each scene's tile grid and hands 64-bit
+tile descriptors to 16 shader cores, one dispatch port each. Each core has a
+queue of its own, and a core whose queue runs dry takes work from another
+queue of its steal window. A core returns each tile on its completion port
+when it has rendered it. A later scene's tile is held back until every
+earlier scene in flight has had that tile completed, and each scene's
+parameter-buffer end pointer is returned on the ring tail port once all of
+its tiles have completed, oldest scene first.
+
+Ports
+-----
+
+All transfers are valid/ready: a transfer takes place at a rising clock edge
+at which both are high. A valid, once high, stays high with its data stable
+until the transfer, except through a reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Dir
+     - Clock
+     - Meaning
+   * - ``clk``
+     - 1
+     - in
+     -
+     - core clock, 800 MHz
+   * - ``rst_n``
+     - 1
+     - in
+     - async
+     - core-domain reset, active low
+   * - ``pclk``
+     - 1
+     - in
+     -
+     - APB clock, 100 MHz, asynchronous to ``clk``
+   * - ``presetn``
+     - 1
+     - in
+     - async
+     - APB-domain reset, active low
+   * - ``scene_valid``, ``scene_ready``, ``scene_data``
+     - 1, 1, 128
+     - in, out, in
+     - clk
+     - scene intake
+   * - ``dispatch_valid``, ``dispatch_ready``, ``dispatch_data``
+     - 16, 16, 1024
+     - out, in, out
+     - clk
+     - one dispatch port per core
+   * - ``complete_valid``, ``complete_ready``, ``complete_data``
+     - 16, 16, 256
+     - in, out, in
+     - clk
+     - one completion port per core
+   * - ``ring_valid``, ``ring_ready``, ``ring_tail``
+     - 1, 1, 32
+     - out, in, out
+     - clk
+     - parameter-buffer tail to the memory manager
+   * - ``psel``, ``penable``, ``pwrite``, ``paddr``, ``pwdata``
+     - 1, 1, 1, 12, 32
+     - in
+     - pclk
+     - APB request
+   * - ``prdata``, ``pready``, ``pslverr``
+     - 32, 1, 1
+     - out
+     - pclk
+     - APB response
+   * - ``scan_en``, ``test_mode``
+     - 1, 1
+     - in
+     -
+     - scan shift enable, test mode; both low in functional use
+   * - ``scan_in``, ``scan_out``
+     - 24, 24
+     - in, out
+     -
+     - scan chains 0 to 22 on ``clk``, chain 23 on ``pclk``
+
+Core ``n`` uses bit ``n`` of each valid and ready vector, bits
+``64n+63:64n`` of ``dispatch_data`` and bits ``16n+15:16n`` of
+``complete_data``.
+
+Scene record
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 31:0
+     - bin table base
+   * - 63:32
+     - parameter-buffer end pointer
+   * - 70:64
+     - grid width in tiles, less one
+   * - 78:72
+     - grid height in tiles, less one
+   * - others
+     - reserved, ignored
+
+A scene of ``W`` by ``H`` tiles has ``W*H`` tiles. A record with more than
+8,192 tiles is oversize.
+
+Tile descriptor
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Value
+   * - 12:0
+     - tile index
+     - the tile's position in the walk order, counting valid tiles only
+   * - 14:13
+     - scene tag
+     - tag given to the scene at intake
+   * - 15
+     - generation
+     - generation of the tag for this scene
+   * - 22:16
+     - tile x
+     - column in tiles
+   * - 29:23
+     - tile y
+     - row in tiles
+   * - 30
+     - first
+     - set on tile index 0
+   * - 31
+     - last
+     - set on the scene's last tile
+   * - 63:32
+     - bin address
+     - bin table base plus 64 times the tile index, modulo 2^32
+
+The completion word is bits 15:0 of a descriptor, sent back unchanged by the
+core that rendered the tile.
+
+Walk order
+----------
+
+Super-tiles are 8 by 8 tiles. A grid of ``W`` by ``H`` tiles has
+``SW = ceil(W/8)`` columns and ``SH = ceil(H/8)`` rows of super-tiles,
+numbered in raster order, ``s = sy*SW + sx``. Super-tile ``s`` goes to core
+group ``g = s mod 4``, which is cores ``4g`` to ``4g+3``.
+
+Inside a super-tile, tiles are taken in Morton order with y in the odd bits:
+the 6-bit code ``m`` gives ``x = {m[4], m[2], m[0]}`` and
+``y = {m[5], m[3], m[1]}`` within the super-tile. A code is valid when its
+tile lies inside the grid. The ``j``-th valid tile of the super-tile (from 0)
+goes to core ``4g + (j mod 4)``. The tile index counts valid tiles over the
+whole walk, so it runs from 0 to ``W*H-1``. For example, the 1x1 grid has one
+tile, index 0, sent to core 0 with first and last set; in a 16x8 grid, tile
+(8,0) is the first tile of super-tile 1 and goes to core 4 with index 64.
+
+Walk rate
+~~~~~~~~~
+
+The walker looks at two codes each cycle and enqueues the valid ones, up to
+two descriptors a cycle, which always go to two different queues. It ends a
+super-tile at its last valid code, which is the code of tile
+``(xl-1, yl-1)`` where ``xl`` and ``yl`` are the columns and rows of the
+super-tile that lie inside the grid, and starts the next one in the next
+cycle. A super-tile therefore takes ``ceil((c+1)/2)`` cycles with ``c`` that
+last code, and at most 32. A 3840x2160 frame (120 by 68 tiles) has 8,160
+tiles and every super-tile's valid codes are contiguous from 0, so it is
+walked in 4,080 issuing cycles. The walker also stalls, in walk order, for
+queue space, for hold-back (below) and for its scoreboard accesses. The
+whole walk of a 3840x2160 frame, counted from the cycle in which its record
+is accepted (or the previous frame's last descriptor is taken at a port,
+if later) to the cycle in which its last descriptor is taken at a port,
+takes at most 4,100 cycles when the cores keep up.
+
+Scene intake and tags
+---------------------
+
+``scene_ready`` is high when the core domain is running (out of reset and
+sweep, see Resets), the enable bit ``CTRL.ENABLE`` is set and the intake's
+one-record buffer is empty. A record is accepted into that buffer and starts
+when all of these hold:
+
+* fewer than four scenes are in flight;
+* the walker has enqueued every tile of the previous scene;
+* no scene is in flight, or the record's grid equals the grid of the scenes
+  in flight, or the record is oversize.
+
+A record whose grid differs from the scenes in flight therefore waits in the
+buffer, holding ``scene_ready`` low, until they have all retired. Scenes
+start, walk and retire in the order of their acceptance.
+
+A starting scene takes the next tag in the order 0, 1, 2, 3, 0, and so on.
+Each tag has a generation bit, zero after reset, which flips each time the
+tag is freed. A scene is in flight from its start until its ring tail
+transfer.
+
+An oversize record is accepted, sets ``ERROR.SIZE``, counts once in
+``ERROR_COUNT``, takes a tag, enqueues no tile and retires in order like any
+other scene, because its parameter buffer was already allocated. It does not
+change the grid that later records are compared against.
+
+Dispatch
+--------
+
+Each port ``n`` presents descriptors on ``dispatch_valid[n]`` and
+``dispatch_data[n]``. Every descriptor that the walker enqueues is
+dispatched exactly once, at one port, unless a reset of the core domain
+intervenes. The walker puts a tile into the queue of the core that the walk
+order names. Queue ``n`` holds up to 128 descriptors, in order.
+
+The port of core ``n`` takes from its own queue, and steals from the queue
+of another core when its own queue and its buffer are both empty and its
+core holds ``dispatch_ready`` high. It steals from the fullest queue, by a
+recent occupancy, among the queues of its steal window. The window of core
+``n`` is the columns ``a`` to ``a + STEAL_WINDOW/2 - 1`` on both edges, where
+column ``c = n mod 8``, ``a = min(max(c - STEAL_WINDOW/4, 0), 8 - STEAL_WINDOW/2)``,
+and column ``k`` holds queues ``k`` and ``8+k``. ``STEAL_WINDOW`` is 8, so
+core 0's window is queues 0 to 3 and 8 to 11, and core 13's is queues 3 to 6
+and 11 to 14. The block's ``ID`` register gives the value.
+
+Every queue pops from its head, so the descriptors of one queue leave it in
+the order in which they were enqueued. A descriptor may be presented at any
+port whose window holds its queue. Which thief wins, and whether the owner or
+a thief takes the head first, is free. The bench must accept any such
+choice.
+
+A port holds at most two descriptors, the one it presents and one behind
+it. It asks for a second only in a cycle in which its core holds
+``dispatch_ready`` high, and withdraws the request at its own queue if the
+core had dropped ready in that cycle. So a core that keeps
+``dispatch_ready`` low has at most one descriptor committed to it, and the
+rest of its queue stays open to thieves. A core that drops ready while a
+request is already on its way (up to five cycles) can still find a second
+descriptor committed. Descriptors at one port are presented in the order in
+which they were fetched.
+
+Access latency
+~~~~~~~~~~~~~~
+
+The access latency is counted from the first cycle in which a core holds
+``dispatch_ready`` high at a port whose ``dispatch_valid`` is low, to the
+first cycle in which ``dispatch_valid`` is high there. When a descriptor is
+waiting in the port's own queue, or in a queue of its window while its own
+queue is empty, and no other port asks for the same queue, the latency is at
+most 7 cycles (6 in this design), for the nearest queue and the farthest
+alike. The queue counts a descriptor from the cycle after the walker writes
+it, and the steal choice follows occupancy with a delay of a few cycles, so a
+queue that has just received its first descriptor may be seen a few cycles
+later.
+
+Read requests
+~~~~~~~~~~~~~
+
+A port makes at most one read request a cycle, to its own queue or to a
+victim. Each queue grants at most one request a cycle, round-robin over
+the ports that ask for it. A request that is not granted, or that finds the
+queue empty, is dropped without a pop: the port learns at the fixed return
+time that no word came, keeps its buffer space reserved until then, and may
+ask again. Every granted word reaches its port a fixed number of cycles after
+the request, so words arrive in request order, at most one a cycle, and a
+steal followed by an own refill a cycle later delivers both, in that order.
+
+Completions
+-----------
+
+``complete_ready[n]`` is high when the core domain is running and the port's
+two-entry input buffer has room. Each port takes up to one completion a
+cycle, and the block takes two completions a cycle in total, sustained.
+Completions are checked in this order, and the first failure drops the
+completion, sets its bit in ``ERROR`` and adds one to ``ERROR_COUNT``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Error bit
+   * - the tag belongs to a scene that has started and not yet retired
+     - ``TAG``
+   * - the generation equals the tag's current generation
+     - ``GEN``
+   * - the index is below the number of tiles that the walker has enqueued
+       for that scene so far
+     - ``INDEX``
+   * - the tile has no completion already waiting to be written
+     - ``DUP``
+   * - the tile's scoreboard bit is still set when the completion is written
+     - ``CLEAR``
+
+So a completion sent twice in a row is dropped as ``DUP`` the second time,
+and one sent again after the first was written is dropped as ``CLEAR``. Two
+equal completions at two ports in one cycle count as one good completion and
+one ``DUP``. A completion from a previous use of a tag is caught by ``GEN``, and one that
+arrives after its scene has retired (while the ring tail waits, say) by
+``TAG``.
+A duplicate sent after its tag has been reused twice carries the current
+generation and cannot be told from a real completion, so it clears the
+current scene's bit for that tile. Software prevents it by never letting a
+core hold a tile across two reuses of its tag.
+
+The ``CLEAR`` check is made when the completion is written into the
+scoreboard, some cycles after its transfer, so its error bit and count may
+follow the transfer by up to a few hundred cycles under load.
+
+Hold-back
+---------
+
+The tile with index ``i`` of a scene is not enqueued, and so not dispatched,
+until the tile with index ``i`` of every older scene in flight has had a
+good completion, and that completion has been written to the scoreboard.
+The walker stalls in walk order at a held tile. Hold-back is by index, so it
+applies between scenes of the same grid.
+
+Retirement and ring tail
+------------------------
+
+The oldest scene in flight retires when the walker has enqueued all of its
+tiles and every one of them has had a good completion written to the
+scoreboard. The block then offers the scene's parameter-buffer end pointer
+with ``ring_valid`` high and ``ring_tail`` set. After the transfer, the tag
+is freed. Ring tails leave in the order in which the scenes were accepted,
+one per retired scene, and a scene that finishes early waits for every older
+scene. While ``ring_ready`` is held low, retired scenes keep their tags, so
+after four scenes in flight ``scene_ready`` stays low.
+
+Registers
+---------
+
+The registers sit on APB and live in the core domain. Accesses are 32-bit,
+``paddr[1:0]`` is ignored, and every access takes wait states (``pready``
+low) while it crosses to the core domain and back.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ``CTRL``
+     - RW
+     - 0x0
+     - bit 0 ``ENABLE``: accept scene records
+   * - 0x004
+     - ``STATUS``
+     - RO
+     - 0x1 once running
+     - bit 0 ``RUNNING`` (out of reset and sweep), bits 7:4 tags in flight,
+       bits 9:8 oldest tag, bit 10 ``WAITING`` (a record is in the intake
+       buffer)
+   * - 0x008
+     - ``ERROR``
+     - RW1C
+     - 0x0
+     - sticky, bit 0 ``TAG``, 1 ``GEN``, 2 ``INDEX``, 3 ``DUP``, 4 ``CLEAR``,
+       5 ``SIZE``
+   * - 0x00C
+     - ``ERROR_COUNT``
+     - RW
+     - 0x0
+     - dropped completions and oversize records, 16 bits, wraps
+   * - 0x010
+     - ``SCENE_COUNT``
+     - RW
+     - 0x0
+     - ring tail transfers, 32 bits, wraps
+   * - 0x014
+     - ``TILE_COUNT``
+     - RW
+     - 0x0
+     - dispatch transfers, 32 bits, wraps
+   * - 0x018
+     - ``STEAL_COUNT``
+     - RW
+     - 0x0
+     - dispatch transfers of stolen descriptors, 32 bits, wraps
+   * - 0x01C
+     - ``ID``
+     - RO
+     - 0x54525308
+     - bits 31:8 0x545253, bits 7:0 ``STEAL_WINDOW``
+
+Unused bits read as zero. A write to ``STATUS`` or ``ID`` is ignored. An
+access to any other offset completes with ``pslverr`` high and ``prdata``
+zero, and a write there changes nothing. A write to a counter sets it to
+the written value, and events in the cycle in which the write takes effect
+are added to that value. A write of one to an ``ERROR`` bit clears it, but
+an error in the same cycle leaves the bit set. While ``STATUS.WAITING`` is
+set, ``ENABLE`` can be cleared without losing the waiting record, which
+starts when it can.
+
+Resets
+------
+
+Each reset input is synchronized to its own clock on both edges, by two
+flip-flops. The core logic is in reset from the second or third ``clk`` edge
+after ``rst_n`` falls until the second or third edge after it rises, and the
+APB logic likewise on ``pclk``. Each reset must be held low for at least four
+cycles of its clock, with both clocks running.
+
+A core-domain reset clears every queue, port buffer, scene, tag, generation
+bit, error, counter and the ``CTRL`` register, and leaves the APB domain
+running. After it ends, the block zeroes its scoreboard in a sweep of 256
+cycles. ``scene_ready``, ``complete_ready``, ``dispatch_valid`` and
+``ring_valid`` are low in every cycle in which the core logic is in reset or
+sweeping, and change only just after ``clk`` edges, so no transfer is taken
+while the logic behind a port is in reset. Transfers completed before the
+reset takes effect are lost with the rest of the state: a descriptor
+dispatched then belongs to no scene. Because a core that kept rendering
+through the reset would return completions that a new scene could take for
+its own (the generation bits restart at zero), ``ENABLE`` resets to zero, and
+software sets it only once no core holds a tile from before the reset.
+
+An APB access while the core domain is in reset or sweeping completes within
+eight ``pclk`` cycles with ``pslverr`` high and ``prdata`` zero, and has no
+effect.
+
+An APB-domain reset abandons an access in flight and leaves the core domain
+running, with its registers. ``pready``, ``pslverr`` and ``prdata`` are low
+while the APB logic is in reset. A write in flight when ``presetn`` falls is
+either done once or not at all, and no request from before a reset of either
+domain is carried out after that reset ends.
+
+The first access after either reset ends, at any port, behaves as in normal
+operation: a scene record offered when ``scene_ready`` first rises is
+accepted at that edge, and an APB access started in the first ``pclk`` cycle
+after ``presetn`` is released completes normally (with ``pslverr`` if the
+core domain is not running).
+
+Test
+----
+
+``test_mode`` opens every clock gate and takes both reset synchronizers out
+of the path, so that each reset input acts directly. In scan shift,
+``scan_en`` and ``test_mode`` are high and both clocks run at 100 MHz. The
+chains are stitched after synthesis, and ``scan_out`` is tied low in the
+RTL.

@@ -1,0 +1,252 @@
+Sheridan-TRS plan
+=================
+
+Sheridan-TRS is the tile render scheduler of the GPU. It takes binned scenes
+from the front end, walks each scene's tile grid in a locality order and
+feeds 64-bit tile descriptors to the 16 shader cores, one queue per core.
+A core whose queue runs dry steals from the fullest queue of its steal
+window through a crossbar. A per-tile scoreboard holds a later scene's tile
+back until every earlier scene has finished that tile, and the ring manager
+returns each scene's parameter buffer once all of its tiles have retired,
+oldest scene first. What the ports and registers do is specified in
+Sheridan-TRS interface. This document covers how the block is built: its
+units, pipelines, clocks, floorplan and budgets.
+
+The block is built in ASAP7 at 800 MHz as one flat level, ``trs``. We keep
+it flat because the crossbar is wire-bound and touches every queue. A
+partition boundary would cut the steal return, which is the path the access
+latency depends on, and the repeated unit (one queue and its port) is only
+about 2,000 cells.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Job
+     - Clock
+   * - ``trs``
+     - top level, port wiring, resets and test control
+     - both
+   * - ``trs_intake``
+     - scene record buffer, checks, tag and generation allocation
+     - clk
+   * - ``trs_walker``
+     - super-tile and Morton walk, two descriptors a cycle, credits,
+       scoreboard word writes and hold-back reads
+     - clk
+   * - ``trs_scoreboard``
+     - four scene bitmaps, open-word slots, write-back engines,
+       outstanding counts, sweep
+     - clk
+   * - ``trs_complete``
+     - 16 completion ports with two-entry buffers, merge into two lanes
+     - clk
+   * - ``trs_queue`` (16)
+     - circular FIFO on one two-port macro, read arbiter, credit return
+     - clk
+   * - ``trs_port`` (16)
+     - dispatch buffer, own refill and steal requests, return tracking
+     - clk
+   * - ``trs_steal``
+     - running fullest-queue compare for every port's window
+     - clk
+   * - ``trs_xbar``
+     - read-data crossbar from queues to ports, two register stages
+     - clk
+   * - ``trs_ring``
+     - in-order retirement and the ring tail port
+     - clk
+   * - ``trs_apb``
+     - APB slave and the request/acknowledge crossing
+     - pclk
+   * - ``trs_regs``
+     - control, status, error and counter registers
+     - clk
+   * - wrappers
+     - ``trs_queue_ram``, ``trs_score_ram``, ``trs_clock_gate``,
+       ``trs_sync``, ``trs_reset_sync``
+     -
+
+The walker feeds the queues over a write spine of two lanes. Each lane
+carries a valid bit, a 4-bit queue number and a 64-bit descriptor, from
+registers at the walker's output, and each queue takes the lane that names
+it. Every pop sends a one-cycle credit pulse back to the walker, which keeps
+a credit count of 128 per queue. The spine can therefore be pipelined as
+deeply as the floorplan needs without any queue overflowing.
+
+Read pipeline
+-------------
+
+Every read, own or stolen, takes the same path, so every word lands at its
+port a fixed number of cycles after the request. The edges are counted
+after the cycle in which the core raises ``dispatch_ready``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Register
+     - Where
+   * - 1
+     - ``dispatch_ready`` at the port
+     - port, at the pins
+   * - 2
+     - request at the queue's arbiter
+     - middle band, across the die for a steal
+   * - 3
+     - grant and head address at the macro
+     - macro input pins
+   * - 4
+     - read data, valid and destination port
+     - beside the macro
+   * - 5
+     - crossbar stage
+     - middle band, near the destination port
+   * - 6
+     - port buffer, so ``dispatch_valid`` is high in cycle 6
+     - port, at the pins
+
+A port issues at most one request a cycle. Each request reserves a buffer
+entry until its return edge, whether or not a word comes back, so the port
+never receives more words than it can hold. The limit is two entries
+(presented or reserved) while the core holds ``dispatch_ready`` high and one
+while it holds it low. Each queue's arbiter grants one of the requests
+registered at edge 2, round-robin, and only if the queue holds a readable
+entry. A losing request is dropped without a pop, and the port sees no
+valid word at edge 5 and may ask again. A port asks for a steal only while
+its own queue (by the occupancy registered at the queue) and its buffer are
+both empty and its core holds ``dispatch_ready`` high.
+
+``trs_steal`` keeps, for every port, the fullest queue of its window. The
+queues register their occupancy (0 to 128) every cycle, and the compare runs
+as a two-stage tree over the window, so the victim is at most three cycles
+old when it is used. Ties go to the lower queue number.
+
+Scoreboard
+----------
+
+Each of the four tags has one ``fakeram7_256x32`` macro, with word address
+``index[12:5]`` and bit ``index[4:0]``. A bit is set while its tile is out
+and cleared when its completion is written, so a retired tag's bitmap is all
+zero. After reset the four macros are written with zeros, all four in
+parallel, in 256 cycles.
+
+Walker accesses
+~~~~~~~~~~~~~~~
+
+Because tile indexes are dense, word ``k`` of a scene of ``N`` tiles has all
+bits set below ``N - 32k``. While the walker enqueues word ``k-1``, it writes
+word ``k`` into its own tag's macro and reads word ``k`` of every older tag
+in flight (up to three macros, in parallel). The OR of those reads is the
+hold mask for word ``k``. The walker stalls in walk order at a tile whose
+hold bit is set. It reads the word again when a write-back of that tag and
+word has finished after its last read, or eight cycles after its last read,
+whichever comes first. Bits of an older scene only ever clear, so a stale
+hold mask can only delay a tile, never release it early. The walker has
+priority over the start of a write-back on every macro, so a walk with older
+scenes in flight loses no cycle to completions.
+
+Open words and write-back
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Completions are merged into two lanes and reach the scoreboard at up to two
+a cycle. Clearing one bit at a time would cost a read and a write of a
+single-port macro for each completion, which is a quarter of the needed
+rate. Completions therefore collect in open words: 32 slots, shared by the
+four tags, each holding a tag, a word address and a 32-bit mask of pending
+clears.
+
+The completion pipeline has two stages.
+
+1. Check. The tag must belong to a started scene that has not retired, the
+   generation must match, and the index must be below the walker's count of
+   tiles enqueued for that scene. A failure drops the completion as
+   ``TAG``, ``GEN`` or ``INDEX``.
+2. Merge. Each lane looks up its tag and word among the open slots. On a hit
+   the mask bit is set, or the completion is dropped as ``DUP`` if the bit is
+   already set. On a miss a free slot is opened with that bit. Two lanes on
+   one word share one slot, and the second lane's completion is a ``DUP`` if
+   both name the same tile. When a lane misses and no slot is free, both
+   lanes stall, and the stall backs up into the merge.
+
+Each tag has a write-back engine on its macro. An engine takes one of its
+tag's slots when the macro is otherwise free, in this order: a slot on the
+word the walker is held on, a slot of the oldest tag once its walk has ended,
+then the slot that has gone longest without a hit, once that is four cycles
+or more or no slot is free. Taking a slot copies its mask into the engine
+and frees the slot in the same cycle. A completion that merges into that
+slot in that same cycle is added to the copied mask, so no clear is lost, and
+later completions for the word open a new slot.
+
+The engine reads the word in one cycle and writes ``read & ~mask`` in the
+next, straight from the macro's output, and that write has priority over the
+walker. Because the next read of any word comes after the write, no bypass
+is needed between back-to-back write-backs of one word. At the write,
+``popcount(read & mask)`` is subtracted from the tag's outstanding count, and
+each bit of ``mask & ~read`` is a ``CLEAR`` error.
+
+The rate works out as follows. An engine writes back one slot every two
+cycles. Under a sustained two completions a cycle on one tag, the slots
+waiting for the engine keep collecting hits, so each write-back carries
+four clears on average, which is the rate needed. The 16 cores work in at
+most 16 different words at once (the four cores of a group share a word
+when they run evenly), so 32 shared slots never run out in steady state.
+Eight slots per tag, as first planned, would thrash when the cores of one
+scene drift into more than eight words.
+
+Retirement
+~~~~~~~~~~
+
+Each tag has an outstanding count, loaded with the scene's tile count when
+the scene starts. The oldest scene retires when its walk has ended, its
+outstanding count is zero, none of the open slots holds its tag and its
+engine is idle. ``trs_ring`` then offers its parameter end pointer on
+``ring_tail``, and frees the tag after the transfer. From retirement on, a
+completion naming the tag is dropped as ``TAG``, so a late duplicate can never
+open a slot on a tag that is about to be reused.
+
+Completion merge
+----------------
+
+Each completion port has a two-entry buffer at its pins, and
+``complete_ready`` is registered from its fill level. The merge picks up to
+two buffered completions a cycle, round-robin over the ports, and carries
+them in two lanes through register stages to the scoreboard in the west
+strip.
+
+Clocks and resets
+-----------------
+
+``clk`` is the core clock, 1.25 ns, and ``pclk`` the APB clock, 10 ns,
+asynchronous to it. ``rst_n`` and ``presetn`` are each synchronized on both
+edges by two flip-flops of their own clock. We synchronize the assertion too
+because the cores keep running through a reset of this block: an
+asynchronously asserted reset would drop ``dispatch_valid`` or
+``complete_ready`` at an arbitrary time before a clock edge, which the
+cores' port flops could sample half-way. With both edges synchronous, the
+reset register gates the four handshake outputs and resets the logic behind
+them in the same cycles, and every path from it is timed.
+
+APB accesses cross by a four-phase request and acknowledge, each synchronized
+by two flip-flops, with the address, write data and direction held in
+``pclk`` registers while the request is high, and the read data and error
+held in ``clk`` registers while the acknowledge is high. The core domain also
+sends its running state (out of reset and sweep) to ``pclk``, and the APB
+domain sends its reset state to ``clk``. The APB side answers with
+``pslverr`` while the core domain is not running, and the core side takes no
+request while the APB domain is in reset.
+
+Every clock-gate enable includes the reset and the sweep, so a gated register
+cannot keep its value through a reset. ``test_mode`` opens every gate through
+its test enable and bypasses both reset synchronizers.
+
+Scan
+----
+
+The block is full scan with clock gating. Chains stay in one clock domain,
+hold at most 600 flip-flops and never end on a synchronizer's first stage.
+Chains 0 to 22 are on ``clk`` and chain 23 on ``pclk``. The scan ports stand
+in the RTL, and ``scan_out`` is tied low there until stitching.
