@@ -198,8 +198,9 @@ when all of these hold:
 
 * fewer than four scenes are in flight;
 * the walker has enqueued every tile of the previous scene;
-* no scene is in flight, or the record's grid equals the grid of the scenes
-  in flight, or the record is oversize.
+* no scene is in flight, or the record's grid equals the grid of the last
+  scene that started and was not oversize (1x1 after reset), or the record
+  is oversize.
 
 A record whose grid differs from the scenes in flight therefore waits in the
 buffer, holding ``scene_ready`` low, until they have all retired. Scenes
@@ -280,8 +281,10 @@ Completions
 -----------
 
 ``complete_ready[n]`` is high when the core domain is running and the port's
-two-entry input buffer has room. Each port takes up to one completion a
-cycle, and the block takes two completions a cycle in total, sustained.
+two-entry input buffer has room. A port takes two completions in two
+cycles from empty and one every two cycles sustained, which is faster than
+a core renders. The block takes two completions a cycle in total, sustained,
+once four or more ports are returning them.
 Completions are checked in this order, and the first failure drops the
 completion, sets its bit in ``ERROR`` and adds one to ``ERROR_COUNT``:
 
@@ -302,8 +305,10 @@ completion, sets its bit in ``ERROR`` and adds one to ``ERROR_COUNT``:
    * - the tile's scoreboard bit is still set when the completion is written
      - ``CLEAR``
 
-So a completion sent twice in a row is dropped as ``DUP`` the second time,
-and one sent again after the first was written is dropped as ``CLEAR``. Two
+A completion is waiting from its merge until a write-back takes its word,
+two or three cycles before the word is written. So a completion sent twice
+in a row is dropped as ``DUP`` the second time, and one sent again after the
+first was taken for writing is dropped as ``CLEAR``. Two
 equal completions at two ports in one cycle count as one good completion and
 one ``DUP``. A completion from a previous use of a tag is caught by ``GEN``, and one that
 arrives after its scene has retired (while the ring tail waits, say) by
@@ -397,7 +402,10 @@ low) while it crosses to the core domain and back.
      - 0x54525308
      - bits 31:8 0x545253, bits 7:0 ``STEAL_WINDOW``
 
-Unused bits read as zero. A write to ``STATUS`` or ``ID`` is ignored. An
+The block starts an access in the first cycle in which ``psel`` is high and
+no access is open, and raises ``pready`` for one cycle no earlier than the
+next ``pclk`` cycle, which is the access phase, so it does not look at
+``penable``. Back-to-back transfers with ``psel`` held high are served. Unused bits read as zero. A write to ``STATUS`` or ``ID`` is ignored. An
 access to any other offset completes with ``pslverr`` high and ``prdata``
 zero, and a write there changes nothing. A write to a counter sets it to
 the written value, and events in the cycle in which the write takes effect
@@ -430,7 +438,8 @@ software sets it only once no core holds a tile from before the reset.
 
 An APB access while the core domain is in reset or sweeping completes within
 eight ``pclk`` cycles with ``pslverr`` high and ``prdata`` zero, and has no
-effect.
+effect. The APB side learns that the core domain runs again up to three
+``pclk`` cycles after the sweep ends, and answers so until then.
 
 An APB-domain reset abandons an access in flight and leaves the core domain
 running, with its registers. ``pready``, ``pslverr`` and ``prdata`` are low
