@@ -305,10 +305,10 @@ completion, sets its bit in ``ERROR`` and adds one to ``ERROR_COUNT``:
    * - the tile's scoreboard bit is still set when the completion is written
      - ``CLEAR``
 
-A completion is waiting from its merge until a write-back takes its word,
-two or three cycles before the word is written. So a completion sent twice
-in a row is dropped as ``DUP`` the second time, and one sent again after the
-first was taken for writing is dropped as ``CLEAR``. Two
+A completion is waiting from the cycle after its transfer, at the latest,
+until its word has been written back to the scoreboard. So a completion sent
+twice in a row is dropped as ``DUP`` the second time, and one sent again
+after the first was written is dropped as ``CLEAR``. Two
 equal completions at two ports in one cycle count as one good completion and
 one ``DUP``. A completion from a previous use of a tag is caught by ``GEN``, and one that
 arrives after its scene has retired (while the ring tail waits, say) by
@@ -434,7 +434,9 @@ reset takes effect are lost with the rest of the state: a descriptor
 dispatched then belongs to no scene. Because a core that kept rendering
 through the reset would return completions that a new scene could take for
 its own (the generation bits restart at zero), ``ENABLE`` resets to zero, and
-software sets it only once no core holds a tile from before the reset.
+software sets it only once no core holds a tile from before the reset and
+none will send a completion from before the reset again. The block cannot
+tell such a completion from a new one.
 
 An APB access while the core domain is in reset or sweeping completes within
 eight ``pclk`` cycles with ``pslverr`` high and ``prdata`` zero, and has no

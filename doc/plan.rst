@@ -169,8 +169,10 @@ The completion pipeline has two stages.
    the mask bit is set, or the completion is dropped as ``DUP`` if the bit is
    already set. On a miss a free slot is opened with that bit. Two lanes on
    one word share one slot, and the second lane's completion is a ``DUP`` if
-   both name the same tile. When a lane misses and no slot is free, both
-   lanes stall, and the stall backs up into the merge.
+   both name the same tile. A bit that a write-back has taken but not yet
+   written is still pending, so a repeat of it is a ``DUP`` too and opens no
+   slot. When a lane misses and no slot is free, both lanes stall, and the
+   stall backs up into the merge.
 
 Each tag has a write-back engine on its macro. An engine takes one of its
 tag's slots when the macro is otherwise free, in this order: a slot on the
@@ -203,7 +205,8 @@ Retirement
 Each tag has an outstanding count, loaded with the scene's tile count when
 the scene starts. The oldest scene retires when its walk has ended, its
 outstanding count is zero, none of the open slots holds its tag and its
-engine is idle. ``trs_ring`` then offers its parameter end pointer on
+engine is idle, and no completion naming its tag is in the check or merge
+stage. ``trs_ring`` then offers its parameter end pointer on
 ``ring_tail``, and frees the tag after the transfer. From retirement on, a
 completion naming the tag is dropped as ``TAG``, so a late duplicate can never
 open a slot on a tag that is about to be reused.
@@ -250,3 +253,164 @@ The block is full scan with clock gating. Chains stay in one clock domain,
 hold at most 600 flip-flops and never end on a synchronizer's first stage.
 Chains 0 to 22 are on ``clk`` and chain 23 on ``pclk``. The scan ports stand
 in the RTL, and ``scan_out`` is tied low there until stitching.
+
+Protocol model
+--------------
+
+The scoreboard, the in-order retirement and the tag reuse form the block's
+ordering protocol. We check it with two Murphi models under rumur, at the
+smallest size at which requests collide: two tags, three scenes of two tiles,
+and two cores. Three scenes on two tags reuse one tag once, with its
+generation flipped. ``make model`` runs both through ``model/run_models.sh``,
+outside CI.
+
+``model/murphi/trs_messages.m`` follows the messages. Scene records arrive
+and take tags in order, the walker enqueues tiles and holds a tile back while
+an older scene's bit for it is set, and cores take tiles from their own queue
+or steal them. Completions are checked as in the Completions table of
+Sheridan-TRS interface and written later, in any order. The oldest scene
+retires, and its ring tail transfer frees the tag. A core may send its last
+completion again at any time, and a record may be oversize. One of the two
+start states allows a core-domain reset, across which the cores keep their
+tiles.
+
+``model/murphi/trs_scoreboard.m`` follows the Scoreboard section one clock
+cycle at a time. It has one macro port per tag, the walker's word write and
+older-tag reads a word ahead, the hold mask and its re-reads, the check and
+merge stages of the two lanes, two open-word slots for both tags, the
+engines' choice of slot, the take with a merge in the same cycle, the
+engines' read and write with priority over the walker, the outstanding counts
+and retirement.
+Two tiles allow two word layouts, and one run checks both. With both tiles in
+one word, the lanes and an engine meet on one word. With one tile per word,
+the two slots run out and the walker reads a word ahead while it enqueues.
+
+Both models check that:
+
+* no tile of a later scene is enqueued before the same tile of every older
+  scene in flight has had its completion written,
+* a tile that is out sits in exactly one queue or core, and the bitmap and
+  the outstanding count hold exactly the tiles not yet written,
+* a real completion is never dropped or lost, and no other completion clears
+  a bit,
+* ring tails leave in acceptance order, and never while a tile of their
+  scene is out,
+* a reused tag starts with a clear bitmap,
+* from every reachable state all scenes can still return their ring tails,
+  and no state is stuck.
+
+Cover points make sure that each collision is reached, for example a
+completion that merges into a slot in the cycle its engine takes it, both
+lanes stalling for want of a slot, a walker read waiting for a write-back,
+each of the engines' priorities and every error type except ``INDEX``. A
+cover point that is never reached fails the run, and so does a model that
+reports an error, does not finish or runs past five minutes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - States
+     - Rules fired
+     - Time
+   * - ``trs_messages``
+     - 55,430
+     - 273,020
+     - 1 s
+   * - ``trs_scoreboard``
+     - 328,802
+     - 1,086,131
+     - 97 s
+
+The figures are from one run of ``make model`` with rumur 2025.02.02, GCC
+12.4 and four checker threads, on a 15-core machine that was running other jobs. Most of the scoreboard
+model's time goes into the liveness proof.
+
+To confirm that the checks bite, each model was also run on a copy with a
+planted fault. When a taken slot is freed without the completion that merged
+into it in the same cycle, the scoreboard model reports a lost clear on a
+trace of nine cycles. When the oldest scene retires before its outstanding
+count reaches zero, the messages model reports a ring tail that passes a
+scene with a tile out, after seven steps.
+
+What the models leave out
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Neither model has the error register or its counter, and error types are only
+covered, not checked. ``INDEX`` is never reached, because the completions it
+stops (a duplicate after two reuses of a tag, or one from before a reset) are
+outside the models' rules. The messages model has no timing, no records of a
+different grid and no steal window (there are two queues). The scoreboard
+model has no completion port buffers (a core writes its lane's check stage
+directly), no resets, sweep or oversize records, and at most one duplicate
+completion in flight. Its scenes have at most two words, so the walker's own
+word write is never held up by a write-back of its own tag. A scoreboard model
+of three tiles runs past five minutes.
+
+What the models found
+~~~~~~~~~~~~~~~~~~~~~
+
+*Retirement and the completion stages.* With retirement as first planned
+(walk ended, outstanding count zero, no open slot, engine idle), a duplicate
+that passes the check in the cycle in which its scene retires opens a slot on
+the retired tag one cycle later. The ring tail transfer frees the tag, the
+next scene on it writes its word, and four cycles later the engine takes the
+stale slot and clears that scene's bit before the tile is even dispatched.
+That scene could then return its ring tail with the tile still out, and a
+later scene's copy of the tile would be released early. The shortest trace is
+17 cycles. Retirement therefore also waits until no completion naming the tag
+is between the check and the slots, which in this design means the check and
+merge stages.
+
+*A bit in an engine is still pending.* Sheridan-TRS interface drops a
+completion sent twice in a row as ``DUP`` the second time. When the merge
+looks only at the open slots, the second copy can arrive while the first is in
+its engine, after the engine has freed the slot. It then opens a new slot and
+is dropped as ``CLEAR`` at its write-back. The merge therefore also treats a
+bit in its tag's engine mask, on the same word, as pending, so the second copy
+is a ``DUP``.
+
+*Duplicates across a core-domain reset.* The generation bits restart at zero,
+so the first scene on tag 0 after a reset has the same tag and generation as
+the scene before it. If a core returned its pre-reset tile while ``ENABLE``
+was clear and sends that completion again after software has set ``ENABLE``,
+the block takes it for the new scene's and clears the new scene's bit. The
+block cannot detect this. Software sets ``ENABLE`` only once no core holds a
+tile from before the reset and none will send a completion from before the
+reset again.
+
+Each finding is a directed testbench case: a duplicate swept over the cycles
+around its scene's retirement, with the tag's next scene checked for a
+premature ring tail; the same completion twice in a row while its word is
+being written back, expecting ``DUP``; and a pre-reset completion returned
+while ``ENABLE`` is clear, expecting ``TAG``.
+
+Rules settled for the models
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Writing the models needed these rules, which the models use as stated:
+
+* The check stage checks a completion in the cycle in which it leaves the
+  stage. A completion held there by a stall is checked again.
+* Both lanes stall when their misses need more slots than are free, including
+  two misses on two words with one slot free. The slot count must therefore be
+  at least the number of lanes; with one slot the model deadlocks. An engine's
+  early take stays "no slot is free", so with one slot free a stall lasts until
+  an occupied slot has gone four cycles without a hit.
+* Two lanes that miss on one word share one new slot. A slot freed by a take
+  can be opened again from the next cycle. A ``DUP`` is not a hit for a slot's
+  age.
+* The slot on the word the walker is held on means a slot of an older tag on
+  the held tile's word. Within one priority, the slot that has gone longest
+  without a hit goes first, then the lower slot number. An engine serves the
+  slots of its tag whether or not the tag is in flight.
+* The walker reads a word of every older tag in one cycle, and waits while any
+  of those macros is in a write-back's write. It uses the read data from the
+  next cycle, and enqueues a tile from the cycle after its word has been both
+  written and read.
+* The walker reads its held word again in the cycle after an older tag's
+  write-back of that word is written, if that write came after its last read
+  of the word, or eight cycles after that read.
+* Retirement is registered, so ``TAG`` drops and ``ring_valid`` start in the
+  next cycle. The tag is free from the cycle after its ring tail transfer, and
+  a waiting record can start in that cycle.

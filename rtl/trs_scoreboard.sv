@@ -257,6 +257,11 @@ module trs_scoreboard #(
   logic [31:0]       taken;
   logic [31:0]       held_on;
   logic [1:0]        duplicate;
+  logic [3:0]        engine_read;
+  logic [3:0]        engine_write;
+  logic [3:0][7:0]   engine_word;
+  logic [3:0][31:0]  engine_mask;
+  logic [1:0]        pending_write;
 
   for (genvar slot = 0; slot < 32; slot++) begin : g_compare
     assign lane_hit[0][slot] = slot_valid[slot] && slot_tag[slot] == merge_tag[0] && slot_word[slot] == merge_word[0];
@@ -271,26 +276,40 @@ module trs_scoreboard #(
   assign full = &slot_valid;
   assign single_free = |(first_free & last_free);
 
+  // A bit that a write-back has taken but not yet written is still waiting
+  always_comb begin
+    pending_write = '0;
+    for (int tag = 0; tag < 4; tag++) begin
+      for (int lane = 0; lane < 2; lane++) begin
+        pending_write[lane] = pending_write[lane]
+                            | (engine_read[tag] | engine_write[tag])
+                            & (merge_tag[lane] == 2'(tag))
+                            & (engine_word[tag] == merge_word[lane])
+                            & |(engine_mask[tag] & merge_bit[lane]);
+      end
+    end
+  end
+
   assign hit_any[0] = |lane_hit[0];
   assign hit_any[1] = |lane_hit[1];
-  assign share = merge_valid[0] & merge_valid[1] & merge_same_word;
-  assign open_first = merge_valid[0] & ~hit_any[0];
-  assign open_second = merge_valid[1] & ~hit_any[1] & ~share;
+  assign share = merge_valid[0] & merge_valid[1] & merge_same_word & ~|pending_write;
+  assign open_first = merge_valid[0] & ~hit_any[0] & ~pending_write[0];
+  assign open_second = merge_valid[1] & ~hit_any[1] & ~share & ~pending_write[1];
   assign place_first = open_first & ~full;
   assign place_second = open_second & ~full & ~(open_first & single_free);
 
-  assign merged[0] = merge_valid[0] & (hit_any[0] | ~full);
-  assign merged[1] = merge_valid[1] & (hit_any[1] | place_second | share & place_first);
+  assign merged[0] = merge_valid[0] & (hit_any[0] | pending_write[0] | ~full);
+  assign merged[1] = merge_valid[1] & (hit_any[1] | pending_write[1] | place_second | share & place_first);
   assign advance = ~(merge_valid[0] & ~merged[0]) & ~(merge_valid[1] & ~merged[1]);
 
   // A lane that repeats a pending bit, or lane 1 naming the same tile as lane 0
-  assign duplicate[0] = merge_valid[0] & |(lane_hit[0] & lane_seen[0]);
-  assign duplicate[1] = merge_valid[1] & (|(lane_hit[1] & lane_seen[1]) | share & merge_same_bit & merged[0]);
+  assign duplicate[0] = merge_valid[0] & (|(lane_hit[0] & lane_seen[0]) | pending_write[0]);
+  assign duplicate[1] = merge_valid[1] & (|(lane_hit[1] & lane_seen[1]) | pending_write[1] | share & merge_same_bit & merged[0]);
 
   assign fill_first = first_free & {32{place_first}};
   assign fill_last = last_free & {32{place_second}};
-  assign gets_first = lane_hit[0] & {32{merge_valid[0]}} | fill_first;
-  assign gets_second = lane_hit[1] & {32{merge_valid[1]}} | fill_last | fill_first & {32{share}};
+  assign gets_first = lane_hit[0] & {32{merge_valid[0] & ~pending_write[0]}} | fill_first;
+  assign gets_second = lane_hit[1] & {32{merge_valid[1] & ~pending_write[1]}} | fill_last | fill_first & {32{share}};
 
   for (genvar slot = 0; slot < 32; slot++) begin : g_slot
     logic        identity_clk;
@@ -356,10 +375,6 @@ module trs_scoreboard #(
   logic [3:0][31:0] candidate;
   logic [3:0]       candidate_valid;
   logic [3:0]       taking;
-  logic [3:0]       engine_read;
-  logic [3:0]       engine_write;
-  logic [3:0][7:0]  engine_word;
-  logic [3:0][31:0] engine_mask;
   logic [3:0][31:0] engine_upper;
   logic [3:0]       captured;
   logic [3:0][31:0] cleared_bits;
@@ -376,7 +391,7 @@ module trs_scoreboard #(
     end
   end
 
-  for (genvar tag = 0; tag < 4; tag++) begin : g_engine
+  for (genvar tag = 0; tag < 4; tag++) begin : g_tag
     logic        urgent;
     logic [31:0] priority_slot;
     logic [31:0] eligible;
@@ -490,7 +505,7 @@ module trs_scoreboard #(
                           : engine_word[tag];
     assign bitmap_data = {32{~sweeping}} & (engine_write[tag] ? bitmap_read & ~engine_mask[tag] : board_write_data);
 
-    trs_score_ram u_bitmap (
+    trs_score_ram u_ram (
       .clk          (clk),
       .enable       (bitmap_enable),
       .write_enable (bitmap_write),
