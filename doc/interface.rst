@@ -231,9 +231,11 @@ core holds ``dispatch_ready`` high. It steals from the fullest queue, by a
 recent occupancy, among the queues of its steal window. The window of core
 ``n`` is the columns ``a`` to ``a + STEAL_WINDOW/2 - 1`` on both edges, where
 column ``c = n mod 8``, ``a = min(max(c - STEAL_WINDOW/4, 0), 8 - STEAL_WINDOW/2)``,
-and column ``k`` holds queues ``k`` and ``8+k``. ``STEAL_WINDOW`` is 8, so
-core 0's window is queues 0 to 3 and 8 to 11, and core 13's is queues 3 to 6
-and 11 to 14. The block's ``ID`` register gives the value.
+and column ``k`` holds queues ``k`` and ``8+k``. ``STEAL_WINDOW`` is 4 in this
+block, so core 0's window is queues 0, 1, 8 and 9, core 7's is queues 6, 7,
+14 and 15, and core 13's is queues 4, 5, 12 and 13. The block's ``ID``
+register gives the value, and the design takes any even value from 4 to 16
+(at 8, core 0's window is queues 0 to 3 and 8 to 11).
 
 Every queue pops from its head, so the descriptors of one queue leave it in
 the order in which they were enqueued. A descriptor may be presented at any
@@ -399,7 +401,7 @@ low) while it crosses to the core domain and back.
    * - 0x01C
      - ``ID``
      - RO
-     - 0x54525308
+     - 0x54525304
      - bits 31:8 0x545253, bits 7:0 ``STEAL_WINDOW``
 
 The block starts an access in the first cycle in which ``psel`` is high and
@@ -418,9 +420,14 @@ Resets
 ------
 
 Each reset input is synchronized to its own clock on both edges, by two
-flip-flops. The core logic is in reset from the second or third ``clk`` edge
-after ``rst_n`` falls until the second or third edge after it rises, and the
-APB logic likewise on ``pclk``. Each reset must be held low for at least four
+flip-flops. Counting the ``clk`` edges at which ``rst_n`` is seen low (or
+high), the core logic is in reset from the second or third edge after
+``rst_n`` falls until the second or third edge after it rises, and the APB
+logic likewise on ``pclk``. The sweep then takes the next 256 edges, so the
+handshake outputs are low from the third edge after ``rst_n`` falls at the
+latest until the 258th edge after it rises at the earliest.
+``complete_ready`` is high again, with its buffers empty, from the 261st
+edge at the latest, and ``scene_ready`` follows once ``ENABLE`` is set. Each reset must be held low for at least four
 cycles of its clock, with both clocks running.
 
 A core-domain reset clears every queue, port buffer, scene, tag, generation

@@ -1,6 +1,6 @@
 // Sheridan-TRS tile render scheduler, top level
 module trs #(
-  parameter int STEAL_WINDOW = 8
+  parameter int STEAL_WINDOW = 4
 ) (
   input  logic           clk,
   input  logic           rst_n,
