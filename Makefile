@@ -15,7 +15,7 @@ flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 results = $(abspath $(1))/results/asap7/trs/base
 
-.PHONY: bench mutants model synth floorplan place ci ci-function ci-flow
+.PHONY: bench mutants model synth floorplan place ci
 
 # Function
 bench:
@@ -38,10 +38,5 @@ place:
 	$(call flow,$(BUILD)/trs) place
 
 # Continuous integration
-ci: ci-function ci-flow
-
-ci-function:
-	$(SIGNOFF) --only lock,design,bench --out $(BUILD)/ci/function
-
-ci-flow:
-	$(call flow,$(BUILD)/ci/flow) $(call results,$(BUILD)/ci/flow)/3_3_place_gp.odb
+ci:
+	bash scripts/ci.sh $(BUILD)/ci $(THREADS)

@@ -254,6 +254,106 @@ hold at most 600 flip-flops and never end on a synchronizer's first stage.
 Chains 0 to 22 are on ``clk`` and chain 23 on ``pclk``. The scan ports stand
 in the RTL, and ``scan_out`` is tied low there until stitching.
 
+Floorplan
+---------
+
+The outline is a rectangle 1.6 wide to 1 tall. Its core area is the
+synthesized standard-cell area, with every flip-flop counted at its scan
+size, plus the 5,899 um2 of the 20 macros, divided by a starting
+utilization of 0.48. The floorplan script computes it from the synthesized
+netlist, so the outline follows the design until RTL freeze.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+     - Derivation
+   * - standard cells
+     - 7,828 um2
+     - first placement run (``build/flow/real``), scan sizes
+   * - core area
+     - 28,597 um2
+     - (7,828 + 5,899) / 0.48
+   * - die
+     - 219.5 x 137.2 um
+     - 1.6 to 1, four rows of margin on every side
+   * - core
+     - 217.3 x 135.0 um
+     - rows rounded to whole multiples, so 46.8% at the start
+   * - west strip
+     - 50 um
+     - intake, walker, scoreboard block, ring, APB and the completion merge
+   * - queue columns
+     - 8 x 20.9 um
+     - (217.3 - 50) / 8
+   * - pair channel
+     - 25.1 um, 21.1 um of rows
+     - two columns less two 8.36 um macros, less the 2 um halos
+   * - middle band
+     - 63.8 um
+     - 135.0 less two 33.6 um queue macros and their halos
+
+Column ``k`` holds queue ``k`` against the north edge and queue ``8+k``
+against the south edge, under its cores' pins. The queue macros stand in
+mirrored pairs (columns 0 and 1, 2 and 3, and so on), so that the pins of
+both macros of a pair face one shared channel. Only the pin registers and
+the registers at the macro pins belong in the channel, together with the
+hold buffers that the macro inputs need at the fast corner. The rest of the
+port and queue logic, the crossbar, the steal compare and the walker's write
+spine are placed in the middle band. The four scoreboard macros form a 2 x 2
+block at mid-height on the east side of the west strip, pin edges facing a
+shared 12 um channel, with the same gap between the upper and lower pairs
+for the clock spine.
+
+The cores' 84 pins each are grouped over their column, north for cores 0 to
+7 and south for 8 to 15, in core order from west to east, on M5 and M7. The
+west edge carries, from north to south, APB, ``pclk``, ``presetn``, ``clk``
+at mid-height, ``rst_n``, scene intake, ring tail and the test ports, on M4
+and M6. The macros block M1 to M4 only, so the core pins reach the channels
+over the queue macros on M5 and above.
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Budget
+     - How it is met
+   * - clock
+     - 1.25 ns at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup and 10 ps hold
+       uncertainty
+     - every unit registers its outputs, and every wire across the die has
+       a register stage of its own
+   * - insertion delay and skew
+     - at most 350 ps and 80 ps
+     - the tree starts at the mid-height west pin and runs east along the
+       centre line, with one branch up and one down in each column; the
+       farthest sink is about 217 um east and 67 um off the spine
+   * - port registers
+     - within 30 ps of their mean arrival
+     - port registers sit beside their pins and hang on the leaf level of
+       the tree
+   * - access latency
+     - 7 cycles
+     - 6 by the read pipeline, for the own queue and the farthest queue of
+       the window alike, with one cycle in hand
+   * - completions
+     - two a cycle
+     - two merge lanes and 32 shared open-word slots; an engine writes one
+       slot back every two cycles, and waiting slots gather four clears on
+       average
+   * - walk
+     - 4,100 cycles for a 3840x2160 frame
+     - 8,160 tiles at two a cycle is 4,080 issuing cycles, and the record
+       register, scene start, spine, queue write and the six-cycle fetch add
+       about 12 more
+   * - Vt mix
+     - SLVT at most 32% of cells
+     - LVT first in the library list, SLVT only where repair needs it
+
 Protocol model
 --------------
 

@@ -1,0 +1,115 @@
+# Sheridan-TRS, flat, on OpenROAD-flow-scripts with ASAP7
+#
+#   make -f $FLOW_HOME/Makefile DESIGN_CONFIG=<repository>/flow/config.mk WORK_HOME=<build folder> place
+
+export DESIGN_NAME     = trs
+export DESIGN_NICKNAME = trs
+export PLATFORM        = asap7
+
+TRS_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+
+ifeq ($(origin WORK_HOME),undefined)
+  $(error Give the build folder as WORK_HOME=<folder> on the command line)
+endif
+export FLOW_VARIANT ?= base
+export NUM_CORES    ?= 4
+
+# Input staging
+# Each input is copied into the build folder only when its content differs,
+# so a checkout laid anew, with new file dates, reruns no stage.
+TRS_INPUTS := $(WORK_HOME)/inputs
+# The flow expands every variable once with no argument, hence the outer test.
+trs_stage = $(if $(1),$(if $(wildcard $(TRS_ROOT)/$(1)),$(shell mkdir -p $(dir $(TRS_INPUTS)/$(1)) && \
+  { cmp -s $(TRS_ROOT)/$(1) $(TRS_INPUTS)/$(1) || cp $(TRS_ROOT)/$(1) $(TRS_INPUTS)/$(1); } && \
+  echo $(TRS_INPUTS)/$(1)),$(error $(1) is missing)))
+
+# RTL from design.json, or from a list file (one path a line, from the
+# repository's root) given as RTL_LIST=<file>
+ifneq ($(RTL_LIST),)
+  TRS_RTL := $(shell cat $(RTL_LIST))
+else ifneq ($(wildcard $(TRS_ROOT)/design.json),)
+  TRS_RTL := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(TRS_ROOT)/design.json)
+  TRS_INC := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1])).get("inc") or []))' $(TRS_ROOT)/design.json)
+else
+  $(error No design.json: give RTL_LIST=<file>)
+endif
+
+export VERILOG_FILES       := $(foreach file,$(TRS_RTL),$(call trs_stage,$(file)))
+export VERILOG_INCLUDE_DIRS = $(foreach dir,$(TRS_INC),$(TRS_ROOT)/$(dir))
+export SDC_FILE            := $(call trs_stage,constraints/func.sdc)
+
+# Macros
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef \
+                         $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
+export GDS_ALLOW_EMPTY = fake.*
+
+# Corners
+# Both macros have only a typical view, so it serves at both corners.
+export CORNERS         = slow fast
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# Synthesis
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 0
+# Map at the slow corner, where the 1.25 ns clock is judged.
+export CORNER             = WC
+# LVT is named first because it gives the flops, clock gates and clock buffers.
+export ASAP7_USE_VT       = LVT SLVT
+# The stock adder map (FAx1, HAxp5) is slower than what ABC builds.
+export ADDER_MAP_FILE    :=
+# DFFHQx4 has no scan twin, and the platform's own assignment would drop it
+# from a plain setting. SDFH stays usable so that the resizer can size the
+# scan flops after the swap.
+override DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4_ASAP7_75t_*
+export DONT_USE_CELLS
+
+# Floorplan
+export TRS_UTILIZATION    = 0.48
+export TRS_DIE_ASPECT     = 1.6
+export TRS_WEST_STRIP     = 50
+export TRS_SCORE_CHANNEL  = 12
+export TRS_MACRO_HALO     = 2
+export TRS_CHANNEL_DENSITY = 50
+export TRS_LAYOUT_TCL      := $(call trs_stage,flow/layout.tcl)
+export TRS_SCAN_TCL        := $(call trs_stage,flow/scan_cells.tcl)
+export PRE_FLOORPLAN_TCL   := $(call trs_stage,flow/floorplan.tcl)
+export POST_FLOORPLAN_TCL  := $(call trs_stage,flow/scan_swap.tcl)
+export IO_CONSTRAINTS      := $(call trs_stage,flow/pins.tcl)
+export MACRO_PLACEMENT_TCL := $(call trs_stage,flow/macros.tcl)
+export TAPCELL_TCL         := $(call trs_stage,flow/tapcell.tcl)
+export PDN_TCL             := $(call trs_stage,flow/pdn.tcl)
+export MACRO_ROWS_HALO_X    = $(TRS_MACRO_HALO)
+export MACRO_ROWS_HALO_Y    = $(TRS_MACRO_HALO)
+
+# Routing layers
+export MIN_ROUTING_LAYER     = M2
+export MAX_ROUTING_LAYER     = M7
+export MIN_CLK_ROUTING_LAYER = M4
+
+# Placement
+# The walker's write spine and the completion wires of all 16 ports meet in
+# the west of the middle band. A looser target (0.50) only lengthened them and
+# overflowed the global route there, so the cells stay packed at 0.60.
+export PLACE_DENSITY          = 0.60
+# The worst paths run from the west strip to the far port registers, so the
+# placer weights nets by slack.
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL := $(call trs_stage,flow/global_place.tcl)
+export PRE_DETAIL_PLACE_TCL  := $(call trs_stage,flow/detail_place.tcl)
+
+# Final report
+export PRE_FINAL_REPORT_TCL  := $(call trs_stage,flow/final_report.tcl)
+
+# Inputs that the stock rules do not list
+# A change to this file reruns the whole flow. To try a later stage's setting
+# alone, call that stage's do- target.
+TRS_STAGE_RESULTS := $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/$(FLOW_VARIANT)
+$(TRS_STAGE_RESULTS)/1_1_yosys_canonicalize.rtlil: $(call trs_stage,flow/config.mk)
+$(TRS_STAGE_RESULTS)/2_1_floorplan.odb: $(PRE_FLOORPLAN_TCL) $(POST_FLOORPLAN_TCL) $(TRS_LAYOUT_TCL) $(TRS_SCAN_TCL)
+$(TRS_STAGE_RESULTS)/2_2_floorplan_macro.odb: $(TRS_LAYOUT_TCL)
+$(TRS_STAGE_RESULTS)/3_3_place_gp.odb: $(POST_GLOBAL_PLACE_TCL)
+$(TRS_STAGE_RESULTS)/3_5_place_dp.odb: $(PRE_DETAIL_PLACE_TCL)

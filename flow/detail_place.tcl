@@ -1,0 +1,2 @@
+# Supply pins of the repair buffers
+global_connect

@@ -1,0 +1,36 @@
+#!/usr/bin/env bash
+# CI steps: function checks, the flow through global placement, and the
+# checks on the placed design. Usage: ci.sh BUILD THREADS
+set -uo pipefail
+build=${1:-build/ci}
+threads=${2:-8}
+logs=$build/logs
+mkdir -p "$logs"
+passed=0
+failed=0
+
+step() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  if "$@" >"$logs/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "PASS  $name ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    echo "FAIL  $name ($((SECONDS - start)) s), last lines of $logs/$name.log:"
+    tail -n 15 "$logs/$name.log" | sed 's/^/      /'
+  fi
+}
+
+placed=$build/flow/results/asap7/trs/base/3_3_place_gp.odb
+
+step function signoff run signoff/trs.toml --only lock,design,bench,mutants --out "$build/function"
+step flow make --no-print-directory -f "$FLOW_HOME/Makefile" DESIGN_CONFIG="$PWD/flow/config.mk" \
+  WORK_HOME="$PWD/$build/flow" NUM_CORES="$threads" "$PWD/$placed"
+step placed_checks env TRS_PLACED_DB="$placed" openroad -exit -no_init -threads "$threads" flow/check_placed.tcl
+step floorplan env TRS_PLACED_DB="$placed" openroad -exit -no_init -threads "$threads" scripts/check_floorplan.tcl
+step early signoff run signoff/trs.toml --early "$placed"
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
