@@ -21,26 +21,73 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.25, "target_ns": 1.25},
-    {"port": "pclk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "clk",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    },
+    {
+      "port": "pclk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "presetn", "active": "low", "sync": false}
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "trs_tb",
-    "files": ["tb/macros/fakeregfile_128x64.sv", "tb/macros/fakeram7_256x32.sv", "tb/trs_tb.sv"],
+    "files": [
+      "tb/macros/fakeregfile_128x64.sv",
+      "tb/macros/fakeram7_256x32.sv",
+      "tb/trs_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload +seed=1"]
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=latency,steal_choice +seed=2",
+      "+test=drift +seed=3",
+      "+test=r7_walk_alone,reset_traffic +seed=4",
+      "+test=r3_reset_edge,reset_glitch +seed=5",
+      "+test=errors,dup_pending,completion_rate +seed=6",
+      "+test=registers +seed=7",
+      "+test=grids +seed=8",
+      "+test=tags,dup_retire,hold_word +seed=9",
+      "+test=steal_race,r6_steal_refill,r15_slow_core,credit_full +seed=10"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/trs_model.py",
-  "macros": ["fakeregfile_128x64", "fakeram7_256x32"],
+  "macros": [
+    "fakeregfile_128x64",
+    "fakeram7_256x32"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_walk_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_walk_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

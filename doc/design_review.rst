@@ -31,21 +31,21 @@ named by their ``+test`` plusarg (see Sheridan-TRS verification).
      - serious
      - Write back after four cycles without a hit, at once when the walker is
        held on the word, and when the tag is the oldest with its walk ended.
-     - ``throughput``, scoreboard protocol model
+     - ``drift``, scoreboard protocol model
    * - R3
      - A transfer completes at the edge where ``rst_n`` takes effect and is
        then forgotten.
      - serious
      - The handshake outputs are gated by the synchronized reset register,
        which also resets the logic behind them (see S2).
-     - ``reset_core``
+     - ``r3_reset_edge``, ``reset_glitch``
    * - R4
      - A completion kept by a core through a block reset clears a new scene's
        bit for the same tile.
      - serious
      - Generation bit per tag, ``ENABLE`` resets to zero, and the undetected
        case (a duplicate after two reuses) is stated.
-     - ``reset_core``, ``errors``
+     - ``reset_traffic``, ``errors``, ``dup_retire``
    * - R5
      - The queue channels are too small for the port and queue logic.
      - serious
@@ -57,25 +57,25 @@ named by their ``+test`` plusarg (see Sheridan-TRS verification).
      - serious
      - Own reads pass the crossbar stage like steals, one request a cycle, so
        words land in request order.
-     - ``steal``
+     - ``r6_steal_refill``, ``latency``
    * - R7
      - The walker's word write waited behind write-backs, and the older-scene
        read at each word start cost two cycles in sixteen.
      - lesser
      - The walker has priority and prefetches word ``k+1`` while walking
        word ``k``.
-     - ``workload``
+     - ``r7_walk_alone``, ``workload``
    * - R8
      - A duplicate inside an open word was merged silently.
      - lesser
      - A hit on a mask bit that is already set is a ``DUP`` error.
-     - ``errors``
+     - ``errors``, ``dup_pending``
    * - R9
      - With x in the odd Morton bits the last super-tile row of a 3840x2160
        frame has holes, about 120 cycles.
      - lesser
      - y in the odd bits.
-     - ``workload``, ``grids``
+     - ``workload`` (the 480 tiles of the last super-tile row)
    * - R10
      - The kit's single-port model ORs writes, so no clear takes effect in
        gate runs.
@@ -86,7 +86,7 @@ named by their ``+test`` plusarg (see Sheridan-TRS verification).
      - A gated valid flag kept its value through ``rst_n``.
      - lesser
      - Every clock-gate enable includes the reset and the sweep.
-     - ``reset_core``
+     - ``reset_traffic``
    * - R12
      - The farthest steal runs about 256 um each way.
      - lesser
@@ -107,14 +107,14 @@ named by their ``+test`` plusarg (see Sheridan-TRS verification).
      - lesser
      - At most one descriptor presented while the core holds
        ``dispatch_ready`` low.
-     - ``steal``
+     - ``r15_slow_core``
    * - S1
      - A read request that loses arbitration is granted a cycle late, in the
        same cycle as the port's next request, and one word is lost.
      - serious
      - A losing request is dropped without a pop. The port keeps its buffer
        entry reserved until the fixed return edge and asks again.
-     - ``steal``
+     - ``steal_race``
    * - S2
      - An asynchronously asserted reset drops ``dispatch_valid`` or
        ``complete_ready`` at an arbitrary time before a clock edge, which
@@ -123,11 +123,11 @@ named by their ``+test`` plusarg (see Sheridan-TRS verification).
      - Both edges of each reset are synchronized, and the handshake outputs
        are gated by the reset register, so they change only after clock
        edges.
-     - ``reset_core``
+     - ``reset_glitch``, ``r3_reset_edge``
    * - S3
      - Sixteen cores in sixteen words of one scene thrash eight open words
        per tag, and completions fall to about 0.5 a cycle.
      - serious
      - 32 open-word slots shared by the four tags. Waiting slots keep
        collecting clears, so each write-back carries four on average.
-     - ``throughput``, scoreboard protocol model
+     - ``drift``, ``completion_rate``, scoreboard protocol model

@@ -182,7 +182,10 @@ cycle. A super-tile therefore takes ``ceil((c+1)/2)`` cycles with ``c`` that
 last code, and at most 32. A 3840x2160 frame (120 by 68 tiles) has 8,160
 tiles and every super-tile's valid codes are contiguous from 0, so it is
 walked in 4,080 issuing cycles. The walker also stalls, in walk order, for
-queue space, for hold-back (below) and for its scoreboard accesses. The
+queue space, for hold-back (below) and for its scoreboard accesses. It
+moves its two codes together, so when one tile of a pair waits (for
+hold-back or for space in its queue), the other waits with it, even if it
+comes first. The
 whole walk of a 3840x2160 frame, counted from the cycle in which its record
 is accepted (or the previous frame's last descriptor is taken at a port,
 if later) to the cycle in which its last descriptor is taken at a port,

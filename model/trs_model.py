@@ -27,6 +27,7 @@ BENCH_GRIDS = [
     (16, 8),
     (8, 128),
     (13, 11),
+    (32, 32),
 ]
 
 ERROR_BITS = {"TAG": 0, "GEN": 1, "INDEX": 2, "DUP": 3, "CLEAR": 4, "SIZE": 5}
@@ -102,6 +103,15 @@ def window(core, steal_window=STEAL_WINDOW):
     return sorted([k for k in columns] + [8 + k for k in columns])
 
 
+def farthest(core, steal_window=STEAL_WINDOW):
+    """The queue of a core's window that lies farthest from its port."""
+    half = steal_window // 2
+    column = core % 8
+    start = min(max(column - steal_window // 4, 0), 8 - half)
+    far_column = start + half - 1 if column < 4 else start
+    return far_column + (8 if core < 8 else 0)
+
+
 def descriptor(tile, tiles, tag, generation, bin_base):
     word = tile["index"] & 0x1FFF
     word |= (tag & 3) << 13
@@ -147,6 +157,7 @@ class Scoreboard:
         self.errors = 0
         self.error_bits = 0
         self.ring = []
+        self.grid = (1, 1)
 
     def can_start(self, width, height):
         if len(self.scenes) >= 4:
@@ -155,14 +166,15 @@ class Scoreboard:
             return False
         if oversize(width, height):
             return True
-        live = [s for s in self.scenes if not s.oversize]
-        return not live or (live[0].width, live[0].height) == (width, height)
+        return not self.scenes or self.grid == (width, height)
 
     def start(self, width, height, end_pointer):
         scene = Scene(self.next_sequence, width, height, end_pointer)
         self.next_sequence += 1
         if scene.oversize:
             self.flag("SIZE")
+        else:
+            self.grid = (width, height)
         self.scenes.append(scene)
         return scene
 
@@ -282,6 +294,11 @@ def self_check():
     assert window(0, 8) == [0, 1, 2, 3, 8, 9, 10, 11]
     assert window(13, 8) == [3, 4, 5, 6, 11, 12, 13, 14]
     assert all(len(window(n, 16)) == 16 for n in range(CORES))
+    assert [farthest(n) for n in (0, 7, 8, 15)] == [9, 14, 1, 6]
+    assert [farthest(n, 8) for n in (0, 7, 8, 15)] == [11, 12, 3, 4]
+    assert [farthest(n, 16) for n in (0, 7, 8, 15)] == [15, 8, 7, 0]
+    for size in range(4, 17, 2):
+        assert all(farthest(n, size) in window(n, size) for n in range(CORES))
     assert oversize(121, 68) and not oversize(128, 64)
 
     board = Scoreboard()
@@ -302,6 +319,16 @@ def self_check():
     board.complete(1)
     board.write_back()
     assert board.ring == [first] and board.ring_transfer() == 0x100
+
+    # the grid compare skips oversize records, and is 1x1 after reset
+    board = Scoreboard()
+    board.start(121, 68, 0x300)
+    assert board.can_start(1, 1) and not board.can_start(16, 8)
+    board = Scoreboard()
+    board.start(16, 8, 0x400)
+    board.scenes[0].enqueued = 128
+    board.start(121, 68, 0x500)
+    assert board.can_start(16, 8) and not board.can_start(13, 11)
     print("trs_model: self-check passed")
 
 
