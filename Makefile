@@ -15,7 +15,7 @@ flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 results = $(abspath $(1))/results/asap7/trs/base
 
-.PHONY: bench mutants model synth floorplan place ci
+.PHONY: bench mutants model synth floorplan place pictures ci
 
 # Function
 bench:
@@ -36,6 +36,13 @@ floorplan:
 
 place:
 	$(call flow,$(BUILD)/trs) place
+
+# Pictures of the placed design for runs/ and the README
+pictures:
+	QT_QPA_PLATFORM=offscreen TRS_DB=$(call results,$(BUILD)/trs)/3_place.odb TRS_PICTURES=$(BUILD)/pictures \
+	  openroad -gui -threads $(THREADS) -exit scripts/pictures.tcl
+	convert $(BUILD)/pictures/placed.png -resize 800x runs/placed.png
+	convert $(BUILD)/pictures/congestion.png -resize 800x runs/congestion.png
 
 # Continuous integration
 ci:

@@ -20,7 +20,7 @@ gui::set_display_controls "Shape Types/*" visible true
 gui::set_display_controls "Nets/*" visible true
 gui::set_display_controls "Nets/Power" visible false
 gui::set_display_controls "Nets/Ground" visible false
-save_image -area $area -width 800 $folder/placed.png
+save_image -area $area -width 1600 $folder/placed.png
 
 # Trial global route, on the flow's layers and adjustments
 set ::env(MIN_ROUTING_LAYER) M2

@@ -1,0 +1,63 @@
+Sheridan-TRS runs
+=================
+
+Each row is one run of the flow. Figures are from the flow's own reports
+(``logs/asap7/trs/base/*.json`` and ``reports/``) in the named build folder,
+at the slow corner with ideal clocks unless the record says otherwise. Cells
+are standard cells without taps. ``runs/placed.png`` and
+``runs/congestion.png`` are made by ``make pictures`` from the latest placed
+run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL and flow
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cells, area
+     - Record
+   * - ``synth-w8``
+     - ``09110c8``, window 8
+     - synthesis
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not run
+     - 55,786 cells, 13,435 um2 with macros
+     - ``window.rst``
+   * - ``synth-w4``
+     - ``168c052`` with the window set to 4
+     - synthesis
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not run
+     - 51,198 cells, 12,848 um2 with macros
+     - ``window.rst``
+   * - ``place-d50``
+     - RTL of ``5835a7a``, the flow of ``7201337`` at placement density 0.50
+     - detailed placement and a trial global route
+     - not kept
+     - not kept
+     - not kept
+     - 36
+     - not run
+     - not kept
+     - ``placement.rst``
+   * - ``place-2``
+     - ``7201337``
+     - detailed placement and a trial global route
+     - +73.5
+     - 0
+     - -16.5 before the clock tree, not repaired
+     - 0 (28.2% usage)
+     - not run
+     - 52,268 cells, 8,073 um2, 47.6% with macros and taps
+     - ``placement.rst``
