@@ -41,8 +41,8 @@ place:
 pictures:
 	QT_QPA_PLATFORM=offscreen TRS_DB=$(call results,$(BUILD)/trs)/3_place.odb TRS_PICTURES=$(BUILD)/pictures \
 	  openroad -gui -threads $(THREADS) -exit scripts/pictures.tcl
-	convert $(BUILD)/pictures/placed.png -resize 800x runs/placed.png
-	convert $(BUILD)/pictures/congestion.png -resize 800x runs/congestion.png
+	convert $(BUILD)/pictures/placed.png -resize 800x -colors 64 runs/placed.png
+	convert $(BUILD)/pictures/congestion.png -resize 800x -colors 64 runs/congestion.png
 
 # Continuous integration
 ci:

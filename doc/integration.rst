@@ -3,7 +3,8 @@ Sheridan-TRS integration notes
 
 Sheridan-TRS is delivered to the GPU top level as one hard block, ``trs``,
 with its GDS, LEF abstract, Liberty timing models, netlist, SPEF and the SDC
-that it was signed off with. This page lists what the top level must provide
+that it was signed off with. None of these views is built yet; this page
+states what they will carry. This page lists what the top level must provide
 and what it can rely on. Port behaviour is in Sheridan-TRS interface.
 
 Clocks
@@ -75,8 +76,8 @@ Pins and power
 Cores 0 to 7 sit on the north edge and cores 8 to 15 on the south edge, each
 core's 84 pins grouped and centred on its column, in core order from west
 to east. Scene intake, ring tail, APB, clocks, resets and test ports are on
-the west edge. The pin order file built by ``make views`` lists every pin
-with its edge, layer and offset.
+the west edge. A pin order file with every pin's edge, layer and offset,
+generated from the placed database, is delivered at RTL freeze.
 
 Signals use M1 to M7. M8 and M9 carry the block's supply straps, which are
 its supply pins and meet the GPU grid. The static drop inside the block is
