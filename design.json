@@ -66,7 +66,8 @@
       "+test=registers +seed=7",
       "+test=grids +seed=8",
       "+test=tags,dup_retire,hold_word +seed=9",
-      "+test=steal_race,r6_steal_refill,r15_slow_core,credit_full +seed=10"
+      "+test=steal_race,r6_steal_refill,r15_slow_core,credit_full +seed=10",
+      "+test=open_words,dup_repeat +seed=11"
     ]
   },
   "spec": "doc/interface.rst",

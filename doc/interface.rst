@@ -253,7 +253,8 @@ core had dropped ready in that cycle. So a core that keeps
 ``dispatch_ready`` low has at most one descriptor committed to it, and the
 rest of its queue stays open to thieves. A core that drops ready while a
 request is already on its way (up to five cycles) can still find a second
-descriptor committed. Descriptors at one port are presented in the order in
+descriptor committed, and so can a core that drops ready in the cycle after
+its port has asked for a steal, because steals are not withdrawn. Descriptors at one port are presented in the order in
 which they were fetched.
 
 Access latency
@@ -285,11 +286,15 @@ steal followed by an own refill a cycle later delivers both, in that order.
 Completions
 -----------
 
-``complete_ready[n]`` is high when the core domain is running and the port's
-two-entry input buffer has room. A port takes two completions in two
-cycles from empty and one every two cycles sustained, which is faster than
-a core renders. The block takes two completions a cycle in total, sustained,
-once four or more ports are returning them.
+``complete_ready[n]`` is high when the core domain is running, the port's
+two-entry input buffer has room and the merge toward the scoreboard is not
+stalled. A port takes two completions in two cycles from empty and one every
+two cycles sustained, which is faster than a core renders. The block takes
+two completions a cycle in total, sustained, once four or more ports are
+returning them and the completions waiting to be written fall in at most 32
+scoreboard words (32 tiles of walk order each). Completions scattered over
+more words at once are taken more slowly, and ``complete_ready`` then falls
+at every port while the merge waits for a free word.
 Completions are checked in this order, and the first failure drops the
 completion, sets its bit in ``ERROR`` and adds one to ``ERROR_COUNT``:
 

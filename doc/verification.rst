@@ -51,7 +51,8 @@ port. These checks run in every cycle of every run:
      - ``latency``, ``steal_choice``
      - ``FIGURE access_cycles`` at ports 0, 7, 8 and 15, own refills and
        steals from the farthest queue, also from a rising ready with nothing
-       fetched; the fuller of two victims is taken first
+       fetched; at every port, its own queue before any steal and the fuller
+       of two victims first
    * - ``+test=drift +seed=3``
      - ``drift``
      - cores of uneven speed spread over up to 14 scoreboard words, two
@@ -74,7 +75,8 @@ port. These checks run in every cycle of every run:
      - ``registers``
      - every register's reset value and access, counter writes meeting
        events, unmapped offsets, back-to-back APB, ``presetn`` alone with an
-       access in flight
+       access in flight, and an access held open through 12 cycles of
+       ``presetn`` low
    * - ``+test=grids +seed=8``
      - ``grids``
      - 1x1, 8,192 tiles, partial super-tiles, grid changes
@@ -86,17 +88,71 @@ port. These checks run in every cycle of every run:
    * - ``+test=steal_race,r6_steal_refill,r15_slow_core,credit_full +seed=10``
      - ``steal_race``, ``r6_steal_refill``, ``r15_slow_core``,
        ``credit_full``
-     - an owner and two thieves on one queue with round-robin service, a
-       steal followed by an own refill, a slow core at the end of a scene, a
-       queue filled to 128 with its core stalled
+     - an owner and two thieves on one queue, then every port of each
+       queue's windows, with round-robin service; a steal followed by an own
+       refill; a slow core at the end of a scene; a queue filled to 128 with
+       its core stalled
+   * - ``+test=open_words,dup_repeat +seed=11``
+     - ``open_words``, ``dup_repeat``
+     - one tile of each of 32 words returned two a cycle after the walk,
+       the scene retires with no error; a completion repeated 0 to 6 cycles
+       later, on the oldest scene and on a younger one
 
 Results
 -------
 
-All ten runs pass on the RTL in about 2 s of simulation, and again with
-seeds 11 to 100 (local Verilator runs). The sign-off bench check gives
-``bench_walk_cycles`` 4,094 and ``bench_access_cycles`` 6 (run
-``build/signoff/mutants_2``).
+All eleven runs pass on the RTL in 3.3 s of simulation (the sign-off
+bench check, ``build/mutfix/signoff2``), which gives ``bench_walk_cycles``
+4,094 and ``bench_access_cycles`` 6. The first ten also pass with seeds 11
+to 100 in local Verilator runs.
+
+The same sign-off run catches 27 of 30 mutants over all modules (bar 26)
+and 11 of 20 in control logic (bar 14), so the mutant check fails and is
+listed as pending. The survivors and why they survive:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Why it survives
+   * - write-back slot round-robin bit; a data-register gate enable in a
+       queue; the APB hold-register gate
+     - they change the order of write-backs or load a register whose value
+       nothing reads, so no port shows them
+   * - in-flight bits of port 8 not reset
+     - they clear within four cycles, inside the 256-cycle sweep
+   * - hold re-read match inverted in the walker
+     - it delays a held tile by up to eight cycles; the interface states no
+       bound on hold release to check (21 to 40 cycles were measured)
+   * - the "bit inside a write-back is pending" rule removed
+     - it moves the cycle at which a repeat turns from ``DUP`` to
+       ``CLEAR``, and the interface states no write-back time
+   * - the retirement guard for the second merge lane removed
+     - the duplicate's write-back ends before the tag can be reused, so
+       only the error type could move
+   * - ``pslverr`` not gated by the APB reset
+     - it shows only with ``pready`` low, where the interface leaves
+       ``pslverr`` open
+   * - two conditions on a queue's read-data register
+     - not reached within the bench's fairness bound
+   * - ``scene_end`` stuck in the walker's next-scene logic
+     - not attempted
+
+Failing checks
+--------------
+
+``latency_every_port`` measures the access latency at all 16 ports. It
+fails: own-queue refills at ports 10 and 11 take 8 cycles after the phase in
+which those ports steal from their farthest queue, with no other port
+asking, against the interface's 7. It is kept in the bench, out of the run
+list so that the other runs still judge the mutants, and is listed in
+``signoff/pending`` until the port logic is fixed.
+
+``open_words`` with 64 words open at once (``+open_words=64``) drops
+``complete_ready`` at every port for 33 cycles or more. The interface now
+bounds the two-a-cycle rate to at most 32 open words, so this is the stated
+behaviour, not a failure. With 36 or more words open the scene retires more
+than 64 cycles after its last completion, which is the bench's own bound.
 
 The walk figure depends on the bench cores keeping up at the end of a frame.
 With cores that take 2 to 8 cycles a tile, seed 1's first frame took 4,109

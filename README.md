@@ -18,14 +18,14 @@ is listed in `signoff/pending`.
 
 ## Targets
 
-Measured on commit `7201337` (flow) and `b0c4d8b` (bench); each figure
+Measured on commit `7201337` (flow) and the bench of this commit; each figure
 names its run, recorded in `runs/`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | core clock | 800 MHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | +73.5 ps worst slack, TNS 0, after placement with ideal clocks | `place-2` |
 | hold | met at FF, 10 ps uncertainty | -16.5 ps before the clock tree, not repaired yet | `place-2` |
-| walk of a 3840x2160 frame | at most 4,100 cycles | 4,094 | signoff bench (`build/signoff/mutants_2`) |
+| walk of a 3840x2160 frame | at most 4,100 cycles | 4,094 | signoff bench (`build/mutfix/signoff2`) |
 | queue access | at most 7 cycles | 6, own queue and farthest queue | signoff bench |
 | completions | two a cycle | 2.00 a cycle over 14 open words | bench run `drift` |
 | cells | about 48,000 placed | 52,268 placed (51,198 synthesized) | `place-2`, `synth-w4` |
@@ -36,7 +36,8 @@ names its run, recorded in `runs/`.
 | insertion delay and skew | at most 350 ps and 80 ps | no clock tree yet | |
 | layers | signals on M1 to M7 | `MAX_ROUTING_LAYER` is M7; not routed yet | |
 | static IR drop | within 3% per rail | not run | |
-| mutants | 85% of 30, 70% of 20 in control | 80% and 50% | signoff mutants (`build/signoff/mutants_2`) |
+| mutants | 85% of 30, 70% of 20 in control | 90% and 55% | signoff mutants (`build/mutfix/signoff2`) |
+| access latency at every port | at most 7 cycles | 8 at ports 10 and 11 on own refills after a far steal | bench test `latency_every_port`, out of the run list |
 | sign-off | SIGNOFF PASS | not run in full | |
 
 The design is one flat level, so the sign-off's timing is already flat.
