@@ -51,7 +51,7 @@ named by their ``+test`` plusarg (see Sheridan-TRS verification).
      - serious
      - Mirrored macro pairs with a shared channel, only pin and macro
        registers in the channel.
-     - trial placement density per region
+     - channel density limits in the floorplan, ``place-2``
    * - R6
      - An own refill and a steal land at one port in the same cycle.
      - serious
@@ -90,8 +90,10 @@ named by their ``+test`` plusarg (see Sheridan-TRS verification).
    * - R12
      - The farthest steal runs about 256 um each way.
      - lesser
-     - Stated in the plan, with one spare cycle in the latency budget.
-     - placed timing of the crossbar stage
+     - One spare cycle in the latency budget. At the chosen window of 4 a
+       port reaches one column away.
+     - placed timing of the crossbar stage (``place-2``, over 450 ps of
+       slack)
    * - R13
      - Port registers could sit 71 ps from their mean arrival.
      - lesser
@@ -100,8 +102,9 @@ named by their ``+test`` plusarg (see Sheridan-TRS verification).
    * - R14
      - A window of 16 may not route in the middle band.
      - lesser
-     - A window above 12 only after a clean trial global route.
-     - trial placement congestion
+     - A window above 12 only after a clean trial global route. The
+       window is 4.
+     - trial global route of ``place-2``, no overflow
    * - R15
      - Two prefetched tiles wait for a slow core while others run dry.
      - lesser
