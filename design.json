@@ -61,13 +61,13 @@
       "+test=latency,steal_choice +seed=2",
       "+test=drift +seed=3",
       "+test=r7_walk_alone,reset_traffic +seed=4",
-      "+test=r3_reset_edge,reset_glitch +seed=5",
+      "+test=r3_reset_edge,reset_glitch,direct_reset +seed=5",
       "+test=errors,dup_pending,completion_rate +seed=6",
       "+test=registers +seed=7",
-      "+test=grids +seed=8",
+      "+test=grids,ready_drop +seed=8",
       "+test=tags,dup_retire,hold_word +seed=9",
       "+test=steal_race,r6_steal_refill,r15_slow_core,credit_full +seed=10",
-      "+test=open_words,dup_repeat +seed=11"
+      "+test=open_words,dup_repeat,full_words +seed=11"
     ]
   },
   "spec": "doc/interface.rst",
