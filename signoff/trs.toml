@@ -17,6 +17,63 @@ model = ["tb/macros/fakeregfile_128x64.sv"]
 name = "fakeram7_256x32"
 model = ["tb/macros/fakeram7_256x32.sv"]
 
+# Unread inputs
+[[allow]]
+what = "unread_input"
+names = ["penable", "paddr[0]", "paddr[1]"]
+reason = "APB transfers start on psel alone and registers are word addressed (interface, Registers)"
+
+[[allow]]
+what = "unread_input"
+names = [
+  "scene_data[71]", "scene_data[79]", "scene_data[80]", "scene_data[81]", "scene_data[82]", "scene_data[83]",
+  "scene_data[84]", "scene_data[85]", "scene_data[86]", "scene_data[87]", "scene_data[88]", "scene_data[89]",
+  "scene_data[90]", "scene_data[91]", "scene_data[92]", "scene_data[93]", "scene_data[94]", "scene_data[95]",
+  "scene_data[96]", "scene_data[97]", "scene_data[98]", "scene_data[99]", "scene_data[100]", "scene_data[101]",
+  "scene_data[102]", "scene_data[103]", "scene_data[104]", "scene_data[105]", "scene_data[106]", "scene_data[107]",
+  "scene_data[108]", "scene_data[109]", "scene_data[110]", "scene_data[111]", "scene_data[112]", "scene_data[113]",
+  "scene_data[114]", "scene_data[115]", "scene_data[116]", "scene_data[117]", "scene_data[118]", "scene_data[119]",
+  "scene_data[120]", "scene_data[121]", "scene_data[122]", "scene_data[123]", "scene_data[124]", "scene_data[125]",
+  "scene_data[126]", "scene_data[127]"
+]
+reason = "reserved bits of the scene record, ignored (interface, Scene record)"
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_core.first_stage"]
+modes = ["func"]
+reason = "core reset, synchronized on both edges by two clk flops"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_reset_apb.first_stage"]
+modes = ["func"]
+reason = "APB reset, synchronized on both edges by two pclk flops"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_reset_apb.second_stage"]
+modes = ["func"]
+reason = "the APB domain's reset state, synchronized into clk so that the core side takes no request while APB is in reset"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.request", "u_regs.acknowledge", "u_scoreboard.running"]
+reason = "four-phase request and acknowledge of an APB access, and the core's running state, each through two flops"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.request_write", "u_apb.request_write_data", "u_apb.request_address"]
+reason = "held in pclk registers while the request is high; the core side loads them only on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.response_data", "u_regs.response_error"]
+reason = "held in clk registers while the acknowledge is high; the APB side loads them only on the synchronized acknowledge"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
