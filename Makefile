@@ -3,6 +3,7 @@
 #   make bench     function checks of the sign-off (lock, design, bench)
 #   make model     protocol models (rumur), outside CI
 #   make place     synthesis to detailed placement in build/trs
+#   make finish    on to the routed database and GDS
 #   make ci        what CI runs
 
 SHELL   := /bin/bash
@@ -15,7 +16,7 @@ flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 results = $(abspath $(1))/results/asap7/trs/base
 
-.PHONY: bench mutants model synth floorplan place pictures ci
+.PHONY: bench mutants model synth floorplan place cts route finish gatesim xcheck scan-sim pictures ci
 
 # Function
 bench:
@@ -36,6 +37,25 @@ floorplan:
 
 place:
 	$(call flow,$(BUILD)/trs) place
+
+cts:
+	$(call flow,$(BUILD)/trs) cts
+
+route:
+	$(call flow,$(BUILD)/trs) route
+
+finish:
+	$(call flow,$(BUILD)/trs) finish
+
+# Gate-level simulations of the routed and synthesized netlists
+gatesim: xcheck scan-sim
+
+xcheck:
+	bash scripts/xcheck.sh $(call results,$(BUILD)/trs)/6_final.v $(BUILD)/gatesim/xcheck_final
+	bash scripts/xcheck.sh $(call results,$(BUILD)/trs)/1_2_yosys.v $(BUILD)/gatesim/xcheck_synth
+
+scan-sim:
+	bash scripts/scan_sim.sh $(call results,$(BUILD)/trs)/6_final.v $(BUILD)/gatesim/scan_final
 
 # Pictures of the placed design for runs/ and the README
 pictures:
