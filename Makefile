@@ -16,7 +16,7 @@ flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 results = $(abspath $(1))/results/asap7/trs/base
 
-.PHONY: bench mutants model synth floorplan place cts route finish gatesim xcheck scan-sim pictures ci
+.PHONY: bench mutants model synth floorplan place cts route finish gatesim xcheck scan-sim check-clocks check-layout check-tree pictures ci
 
 # Function
 bench:
@@ -56,6 +56,25 @@ xcheck:
 
 scan-sim:
 	bash scripts/scan_sim.sh $(call results,$(BUILD)/trs)/6_final.v $(BUILD)/gatesim/scan_final
+
+# Clock tree and layout targets on the routed database
+final = $(call results,$(BUILD)/trs)
+
+check-clocks:
+	status=0; for corner in slow fast; do \
+	  TRS_DB=$(final)/6_final.odb TRS_SPEF=$(final)/6_final.spef TRS_CORNER=$$corner \
+	    openroad -no_init -exit -threads $(THREADS) scripts/check_clocks.tcl || status=1; \
+	done; exit $$status
+
+check-layout:
+	TRS_PLACED_DB=$(final)/6_final.odb openroad -no_init -exit -threads $(THREADS) scripts/check_floorplan.tcl
+
+# The tree before routing, with parasitics estimated from placement
+check-tree:
+	status=0; for corner in slow fast; do \
+	  TRS_DB=$(final)/4_cts.odb TRS_SPEF=placement TRS_CORNER=$$corner \
+	    openroad -no_init -exit -threads $(THREADS) scripts/check_clocks.tcl || status=1; \
+	done; exit $$status
 
 # Pictures of the placed design for runs/ and the README
 pictures:

@@ -9,9 +9,13 @@ set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 10 [all_clocks]
 
 # Mode
-# Scan shift and test mode are off in functional use.
-set_case_analysis 0 [get_ports scan_en]
+# Scan shift and test mode are off in functional use. The flow leaves scan
+# enable free (TRS_SCAN_FREE) so that it repairs the hold of the shift paths
+# too.
 set_case_analysis 0 [get_ports test_mode]
+if {![info exists ::env(TRS_SCAN_FREE)]} {
+  set_case_analysis 0 [get_ports scan_en]
+}
 
 # Drive and load
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]

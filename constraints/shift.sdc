@@ -14,6 +14,10 @@ set_clock_uncertainty -hold 10 [all_clocks]
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
 
+# The tester holds both resets inactive while it shifts. Through the test
+# mode bypass they would otherwise reach every flop's reset logic directly.
+set_case_analysis 1 [get_ports {rst_n presetn}]
+
 # Drive and load
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
 set_load 4 [all_outputs]
@@ -67,9 +71,8 @@ set_input_delay {*}$apb -min 0 -add_delay $test_inputs
 
 # Clock crossings
 # The functional paths between clk and pclk stay in the netlist while
-# shifting, and the reset bypass adds paths from each reset port to the other
-# domain's synchronizer. All of them are bounded to one shift period, which
-# leaves room for the 2 ns port delay, and have no hold check.
+# shifting. They are bounded to one shift period, which leaves room for the
+# 2 ns port delay, and have no hold check.
 set_max_delay 10000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
 set_max_delay 10000 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]

@@ -37,6 +37,11 @@ endif
 export VERILOG_FILES       := $(foreach file,$(TRS_RTL),$(call trs_stage,$(file)))
 export VERILOG_INCLUDE_DIRS = $(foreach dir,$(TRS_INC),$(TRS_ROOT)/$(dir))
 export SDC_FILE            := $(call trs_stage,constraints/func.sdc)
+# The clock tree stage reads the SDC again, when SDC_FILE is no longer set.
+export TRS_SDC             := $(SDC_FILE)
+# Scan enable stays free in the flow, so that shift paths get hold repair
+# too. The sign-off modes hold it by case analysis.
+export TRS_SCAN_FREE        = 1
 
 # Macros
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef \
@@ -99,7 +104,28 @@ export PLACE_DENSITY          = 0.60
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL := $(call trs_stage,flow/global_place.tcl)
+export TRS_SCAN_STITCH_TCL  := $(call trs_stage,flow/scan_stitch.tcl)
 export PRE_DETAIL_PLACE_TCL  := $(call trs_stage,flow/detail_place.tcl)
+
+# Clock tree
+# One SLVT buffer size throughout keeps the insertion delay under the
+# specification's 350 ps. Timing repair waits until the SDC has been read
+# again against the built tree.
+export CTS_BUF_LIST           = BUFx12f_ASAP7_75t_SL
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL           := $(call trs_stage,flow/clock_tree.tcl)
+export POST_CTS_TCL          := $(call trs_stage,flow/clock_tree_repair.tcl)
+export TRS_MACRO_CLOCKS_TCL  := $(call trs_stage,flow/macro_clocks.tcl)
+# Sign-off times each corner alone and with extracted wires, so hold is
+# repaired with some margin (ps).
+export HOLD_SLACK_MARGIN      = 10
+
+# Global routing
+# A few edges near the south end of the west strip stay one track over after
+# the router's congestion passes (13 edges in the first full run). The
+# detailed router clears them, so global routing goes on and the overflow is
+# recorded with the run.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
 
 # Final report
 export PRE_FINAL_REPORT_TCL  := $(call trs_stage,flow/final_report.tcl)
@@ -111,5 +137,7 @@ TRS_STAGE_RESULTS := $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/$(FLOW_
 $(TRS_STAGE_RESULTS)/1_1_yosys_canonicalize.rtlil: $(call trs_stage,flow/config.mk)
 $(TRS_STAGE_RESULTS)/2_1_floorplan.odb: $(PRE_FLOORPLAN_TCL) $(POST_FLOORPLAN_TCL) $(TRS_LAYOUT_TCL) $(TRS_SCAN_TCL)
 $(TRS_STAGE_RESULTS)/2_2_floorplan_macro.odb: $(TRS_LAYOUT_TCL)
-$(TRS_STAGE_RESULTS)/3_3_place_gp.odb: $(POST_GLOBAL_PLACE_TCL)
+$(TRS_STAGE_RESULTS)/3_3_place_gp.odb: $(POST_GLOBAL_PLACE_TCL) $(TRS_SCAN_STITCH_TCL)
 $(TRS_STAGE_RESULTS)/3_5_place_dp.odb: $(PRE_DETAIL_PLACE_TCL)
+$(TRS_STAGE_RESULTS)/4_1_cts.odb: $(PRE_CTS_TCL) $(POST_CTS_TCL) $(TRS_MACRO_CLOCKS_TCL)
+$(WORK_HOME)/logs/$(PLATFORM)/$(DESIGN_NICKNAME)/$(FLOW_VARIANT)/6_report.log: $(PRE_FINAL_REPORT_TCL)

@@ -5,8 +5,8 @@ foreach blockage [[ord::get_db_block] getBlockages] {
   $blockage setSoft
 }
 
-# Scan enable tree, free for repair from here on
-unset_dont_touch [get_cells scan_enable_*_buffer_*]
+# Scan chains
+source $::env(TRS_SCAN_STITCH_TCL)
 
-# Supply pins of the port and timing buffers
+# Supply pins of the port, timing and scan buffers
 global_connect

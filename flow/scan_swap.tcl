@@ -35,17 +35,17 @@ utl::report "Swapped [llength $scan_flops] flops to scan flops"
 # Scan enable tree
 # As one net of 10,000 pins, scan_en makes the resizer rebuild a Steiner tree
 # of all of them after every buffer it adds, for hours. Flops sorted by name
-# (so by unit) are taken 48 at a time behind a buffer, and those buffers 24 at
-# a time behind a second level. The buffers are dont_touch until global
-# placement is done, because it would otherwise remove them first.
+# (so by unit) are taken 48 at a time behind an inverter, and those inverters
+# 24 at a time behind a second level. Inverters are used because timing-driven
+# global placement removes every buffer before it starts.
 proc fan_out {loads group_size level} {
   set block [ord::get_db_block]
-  set buffer [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
+  set inverter [[ord::get_db] findMaster INVx4_ASAP7_75t_L]
   set inputs {}
   for {set first 0} {$first < [llength $loads]} {incr first $group_size} {
     set index [llength $inputs]
     set net [odb::dbNet_create $block "scan_enable_${level}_$index"]
-    set driver [odb::dbInst_create $block $buffer "scan_enable_${level}_buffer_$index"]
+    set driver [odb::dbInst_create $block $inverter "scan_enable_${level}_inverter_$index"]
     [$driver findITerm Y] connect $net
     foreach load [lrange $loads $first [expr {$first + $group_size - 1}]] {
       $load connect $net
@@ -64,4 +64,3 @@ set scan_enable [[$block findBTerm scan_en] getNet]
 foreach input [fan_out [fan_out $flop_pins 48 group] 24 branch] {
   $input connect $scan_enable
 }
-set_dont_touch [get_cells scan_enable_*_buffer_*]

@@ -1,4 +1,4 @@
-# Floorplan, pin, layer and scan targets of a placed trs
+# Floorplan, pin, layer, cell and scan targets of a placed or routed trs
 #   TRS_PLACED_DB=<odb> openroad -no_init -exit scripts/check_floorplan.tcl
 
 set failures {}
@@ -39,10 +39,13 @@ if {abs($aspect - 1.6) > 0.005} {
 }
 
 # Utilization
+# Fill and decap cells (LEF class CORE SPACER) are left out, so that a routed
+# database gives the same figure as a placed one.
 set cell_area 0.0
 set macros {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[$master getType] eq "CORE_SPACER"} continue
   set cell_area [expr {$cell_area + [$master getWidth] * double([$master getHeight])}]
   if {[$master isBlock]} {
     lappend macros $inst
@@ -54,6 +57,44 @@ utl::report [format "Utilization %.1f%%, die %.1f x %.1f um" [expr {100 * $utili
 if {$utilization < 0.45 || $utilization > 0.55} {
   fail [format "utilization is %.1f%%, more than 3 points below or 7 above the planned 48%%" \
     [expr {100 * $utilization}]]
+}
+
+# Standard cells by threshold voltage
+# Fill, decap and tap cells carry no logic and are counted apart.
+set planned_cells 48000
+set vt_cells [dict create LVT 0 SLVT 0 other 0]
+set physical_cells 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} continue
+  if {[$master getType] in {CORE_SPACER CORE_WELLTAP}} {
+    incr physical_cells
+    continue
+  }
+  switch -glob -- [$master getName] {
+    *_SL {dict incr vt_cells SLVT}
+    *_L {dict incr vt_cells LVT}
+    default {dict incr vt_cells other}
+  }
+}
+set standard_cells [tcl::mathop::+ {*}[dict values $vt_cells]]
+set slvt_share [expr {[dict get $vt_cells SLVT] / double(max($standard_cells, 1))}]
+set size_ratio [expr {$standard_cells / double($planned_cells)}]
+utl::report [format "Standard cells %d, %.2f times the planned %d" $standard_cells $size_ratio $planned_cells]
+utl::report [format "LVT %d, SLVT %d (%.1f%%), other %d, and %d fill, decap and tap cells apart" \
+  [dict get $vt_cells LVT] [dict get $vt_cells SLVT] [expr {100 * $slvt_share}] [dict get $vt_cells other] \
+  $physical_cells]
+if {$slvt_share > 0.32} {
+  fail [format "SLVT cells are %.1f%% of the standard cells, above 32%%" [expr {100 * $slvt_share}]]
+}
+if {$size_ratio > 1.5} {
+  fail [format "%d standard cells are %.2f times the planned %d, above 1.5" $standard_cells $size_ratio $planned_cells]
+}
+
+# Macro count
+utl::report "Macros [llength $macros]"
+if {[llength $macros] != 20} {
+  fail "found [llength $macros] macros, not 20"
 }
 
 # Macro keep-outs
@@ -98,7 +139,7 @@ dict for {queue inst} $queues {
   if {[pins_east $inst] != ($queue % 2 == 0)} {
     fail "queue $queue ([$inst getOrient]) faces its pins away from its pair's channel"
   }
-  if {$queue % 8 > 0} {
+  if {$queue % 8 > 0 && [dict exists $queues [expr {$queue - 1}]]} {
     set west_neighbour [dict get $queues [expr {$queue - 1}]]
     if {[[$west_neighbour getBBox] xMax] > [$box xMin]} {
       fail "queue $queue is not east of queue [expr {$queue - 1}]"
@@ -246,18 +287,144 @@ if {$scan == 0 || [llength $plain]} {
   fail "[llength $plain] flops are not scan flops, for example [lindex $plain 0]"
 }
 
-# Chains are taken as stitched once a scan input drives logic.
-set stitched 0
-foreach bterm [$block getBTerms] {
-  if {[string match {scan_in*} [$bterm getName]] && [$bterm getNet] ne "NULL"
-      && [llength [[$bterm getNet] getITerms]]} {
-    incr stitched
+# Scan chains
+# Chains 0 to 22 shift on clk and chain 23 on pclk. Hold repair can put
+# buffers on any link of a chain, so links are followed through buffers.
+proc shift_targets {net} {
+  set targets {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    if {$net eq "NULL"} continue
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "OUTPUT"} {
+        lappend targets [list port [$bterm getName]]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set pin [[$iterm getMTerm] getName]
+      if {[string match SDF* $master] && $pin eq "SI"} {
+        lappend targets [list flop $inst]
+      } elseif {[regexp {^(BUF|HB)} $master] && $pin eq "A"} {
+        lappend nets [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  return $targets
+}
+
+# Clock port behind a clock pin, through buffers and clock gates
+set clock_ports [dict create]
+proc clock_port {net} {
+  set passed {}
+  set port ""
+  while {$net ne "NULL" && [llength $passed] < 100} {
+    set name [$net getName]
+    if {[dict exists $::clock_ports $name]} {
+      set port [dict get $::clock_ports $name]
+      break
+    }
+    lappend passed $name
+    if {[llength [$net getBTerms]]} {
+      set port [[lindex [$net getBTerms] 0] getName]
+      break
+    }
+    set input NULL
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set driver [$iterm getInst]
+      set master [[$driver getMaster] getName]
+      if {[string match ICG* $master]} {
+        set input [$driver findITerm CLK]
+      } elseif {[regexp {^(BUF|INV)} $master]} {
+        set input [$driver findITerm A]
+      }
+    }
+    if {$input eq "NULL"} break
+    set net [$input getNet]
+  }
+  foreach name $passed {
+    dict set ::clock_ports $name $port
+  }
+  return $port
+}
+
+# Trace of each chain
+set chain_count 24
+set chain_limit 600
+foreach direction {scan_in scan_out} {
+  set ports 0
+  foreach bterm [$block getBTerms] {
+    if {[string first "$direction\[" [$bterm getName]] == 0} {
+      incr ports
+    }
+  }
+  if {$ports != $chain_count} {
+    fail "found $ports $direction ports, not $chain_count"
   }
 }
-if {$stitched == 0} {
-  utl::report "Chains are not stitched yet and were not checked"
-} else {
-  fail "$stitched chains are stitched, and this check does not trace chains yet"
+set chained [dict create]
+for {set index 0} {$index < $chain_count} {incr index} {
+  set scan_in [$block findBTerm "scan_in\[$index\]"]
+  if {$scan_in eq "NULL" || [$scan_in getNet] eq "NULL"} {
+    fail "scan_in\[$index\] is missing or unconnected"
+    continue
+  }
+  set clock [expr {$index < 23 ? "clk" : "pclk"}]
+  set length 0
+  set last ""
+  set off_clock {}
+  set targets [shift_targets [$scan_in getNet]]
+  while {1} {
+    if {[llength $targets] != 1} {
+      fail "chain $index reaches [llength $targets] scan inputs or ports after\
+        [expr {$last eq "" ? "scan_in\[$index\]" : $last}], not one"
+      break
+    }
+    lassign [lindex $targets 0] kind target
+    if {$kind eq "port"} {
+      if {$target ne "scan_out\[$index\]"} {
+        fail "chain $index ends on $target"
+      }
+      break
+    }
+    set name [$target getName]
+    if {[dict exists $chained $name]} {
+      fail "chain $index reaches $name again, which is in chain [dict get $chained $name]"
+      break
+    }
+    dict set chained $name $index
+    incr length
+    set last $name
+    set source [clock_port [[$target findITerm CLK] getNet]]
+    if {$source ne $clock} {
+      lappend off_clock "$name ('$source')"
+    }
+    set targets [shift_targets [[$target findITerm QN] getNet]]
+  }
+  utl::report "Chain $index on $clock, $length flops, last $last"
+  if {[llength $off_clock]} {
+    fail "[llength $off_clock] flops of chain $index are not clocked from $clock, for example [lindex $off_clock 0]"
+  }
+  if {$length > $chain_limit} {
+    fail "chain $index has $length flops, more than $chain_limit"
+  }
+  if {[string match *first_stage* $last]} {
+    fail "chain $index ends on the synchronizer stage $last"
+  }
+}
+
+# Flops outside every chain
+set loose {}
+foreach inst [$block getInsts] {
+  if {[string match SDF* [[$inst getMaster] getName]] && ![dict exists $chained [$inst getName]]} {
+    lappend loose [$inst getName]
+  }
+}
+if {[llength $loose]} {
+  fail "[llength $loose] scan flops are in no chain, for example [lindex $loose 0]"
 }
 
 if {[llength $failures]} {

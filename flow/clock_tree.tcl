@@ -1,0 +1,25 @@
+# Clock tree setup
+
+# Clock wire estimate
+# The platform estimates clock wires at 51 ohm/um, but the tree is routed on
+# M4 and above, so the estimate follows M5.
+set_wire_rc -clock -layer M5
+
+# Macro clock pins
+# The tree builder gives macros a tree of their own, which clocked them well
+# ahead of the flops. Their clock pins are taken off here and hung on the
+# nearest leaf of the register tree once it is built.
+set ::trs_macro_clocks {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {![regexp {^[rw]?clk$} [[$iterm getMTerm] getName]]} {
+      continue
+    }
+    lappend ::trs_macro_clocks [list $iterm [[$iterm getNet] getName]]
+    $iterm disconnect
+  }
+}
+utl::report "Took [llength $::trs_macro_clocks] macro clock pins off the tree"

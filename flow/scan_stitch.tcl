@@ -1,0 +1,134 @@
+# Scan chain stitching by location
+# Chains 0 to 22 take the clk flops and chain 23 the pclk flops. The clk
+# flops are cut into 23 horizontal bands of equal count. Each chain runs east
+# along the lower half of its band and back west along the upper half, so
+# that both its ends lie near the west edge, where the scan pins are.
+
+set block [ord::get_db_block]
+set core_chains 23
+set max_chain 600
+
+# Clock port behind a clock pin, through clock gates and buffers
+proc clock_source {net} {
+  while {1} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set input [$driver findITerm CLK]
+    if {$input eq "NULL"} {
+      set input [$driver findITerm A]
+    }
+    set net [$input getNet]
+  }
+}
+
+proc flop_entry {inst} {
+  lassign [$inst getLocation] x y
+  return [list $inst $x $y]
+}
+
+# Serpentine order of one band: east along the lower half, west along the upper
+proc band_order {entries} {
+  set by_y [lsort -integer -index 2 $entries]
+  set half [expr {[llength $by_y] / 2}]
+  set lower [lsort -integer -index 1 [lrange $by_y 0 [expr {$half - 1}]]]
+  set upper [lsort -integer -decreasing -index 1 [lrange $by_y $half end]]
+  return [lmap entry [concat $lower $upper] {lindex $entry 0}]
+}
+
+# Flops by domain
+set domains [dict create clk {} pclk {}]
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set source [clock_source [[$inst findITerm CLK] getNet]]
+  if {![dict exists $domains $source]} {
+    utl::error FLW 910 "Scan flop [$inst getName] is clocked from '$source'"
+  }
+  dict lappend domains $source [flop_entry $inst]
+}
+
+# Chains in shift order
+set core_flops [lsort -integer -index 2 [dict get $domains clk]]
+set chains {}
+set count [llength $core_flops]
+for {set chain 0} {$chain < $core_chains} {incr chain} {
+  set first [expr {$chain * $count / $core_chains}]
+  set last [expr {($chain + 1) * $count / $core_chains - 1}]
+  lappend chains [band_order [lrange $core_flops $first $last]]
+}
+lappend chains [band_order [dict get $domains pclk]]
+
+# A chain never ends on a synchronizer's first stage, so its last two swap.
+set ordered {}
+foreach chain $chains {
+  if {[string match "*first_stage*" [[lindex $chain end] getName]]} {
+    set chain [lreplace $chain end-1 end [lindex $chain end] [lindex $chain end-1]]
+  }
+  lappend ordered $chain
+}
+set chains $ordered
+
+# Port buffers
+# The ports get their own buffers, placed on the flop that they serve, since
+# the port buffering of global placement is already done.
+proc add_port_buffer {name input output near} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+  set buffer [odb::dbInst_create $block $master $name]
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm Y] connect $output
+  $buffer setLocation {*}[$near getLocation]
+  $buffer setPlacementStatus PLACED
+}
+
+# Stitching
+# SDFH has only QN, so every stage inverts.
+set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
+puts $report "chain clock flops first last"
+set index 0
+foreach chain $chains {
+  if {[llength $chain] > $max_chain} {
+    utl::error FLW 911 "Chain $index has [llength $chain] flops"
+  }
+  set in_port [$block findBTerm "scan_in\[$index\]"]
+  set out_port [$block findBTerm "scan_out\[$index\]"]
+
+  set in_net [$in_port getNet]
+  set chain_in [odb::dbNet_create $block "scan_chain_${index}_in"]
+  add_port_buffer "scan_in_buffer_$index" $in_net $chain_in [lindex $chain 0]
+
+  set previous $chain_in
+  foreach flop $chain {
+    set shift_in [$flop findITerm SI]
+    $shift_in disconnect
+    $shift_in connect $previous
+    set previous [[$flop findITerm QN] getNet]
+  }
+
+  # The RTL ties scan_out low, and that tie cell goes.
+  set out_net [$out_port getNet]
+  foreach iterm [$out_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      odb::dbInst_destroy [$iterm getInst]
+    }
+  }
+  add_port_buffer "scan_out_buffer_$index" $previous $out_net [lindex $chain end]
+
+  set clock [expr {$index < $core_chains ? "clk" : "pclk"}]
+  puts $report [format "%d %s %d %s %s" $index $clock [llength $chain] \
+    [[lindex $chain 0] getName] [[lindex $chain end] getName]]
+  incr index
+}
+close $report
+utl::report "Stitched [llength $chains] scan chains"
