@@ -58,7 +58,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload +seed=1",
-      "+test=latency,steal_choice +seed=2",
+      "+test=latency_every_port,steal_choice +seed=2",
       "+test=drift +seed=3",
       "+test=r7_walk_alone,reset_traffic +seed=4",
       "+test=r3_reset_edge,reset_glitch,direct_reset +seed=5",

@@ -100,6 +100,8 @@ module trs_port #(
   // A second entry is asked for before we know whether the core is ready in
   // the cycle of the request. If it was not, we withdraw the request at the
   // arbiter a cycle later, so a core that has gone busy keeps one descriptor.
+  // The withdrawn request's reservation is dropped with it, or it would count
+  // as an entry and make the next request a second one, withdrawn in turn.
   always_ff @(posedge clk) begin
     second_request <= issue & (committed != 3'd0);
   end
@@ -120,7 +122,7 @@ module trs_port #(
       front_valid <= 1'b0;
       back_valid <= 1'b0;
     end else begin
-      in_flight <= {in_flight[2:0], issue};
+      in_flight <= {in_flight[2:1], in_flight[0] & ~own_withdraw, issue};
       front_valid <= ~front_free | back_valid | arrive_valid;
       back_valid <= ~front_free & (back_valid | arrive_valid);
     end
