@@ -246,6 +246,30 @@ Every clock-gate enable includes the reset and the sweep, so a gated register
 cannot keep its value through a reset. ``test_mode`` opens every gate through
 its test enable and bypasses both reset synchronizers.
 
+Clock tree
+~~~~~~~~~~
+
+``clk`` enters at mid-height on the west edge. A strong buffer right at the
+pin takes the wire east, because the port's own driver (a BUFx2 in the
+constraints) would spend 60 ps and a 150 ps edge on it at the slow corner.
+From there the tree builder makes an H-tree of SLVT BUFx12f buffers. Its
+wires are estimated as M5 (the platform's default clock wire is three times
+as resistive) and routed on M4 and above. About 8,000 of the 10,318 ``clk``
+flops sit behind the 199 clock gates, each with a small tree of its own, and
+the tree builder balances the gated branches against the free registers.
+
+The tree builder would put the 20 macros on a tree of their own, which
+clocked them well ahead of the flops. Their clock pins are therefore taken
+off before the tree is built. Afterwards each macro gets its own buffer,
+fed from the net that feeds the nearest leaf buffer and placed beside it.
+A macro's two clock pins load as much as 80 flops, so on an ordinary leaf
+they would make it the slowest of the tree.
+
+Hold is repaired after the tree with the SDC read again against it. The
+macro inputs need 50 ps of hold at every corner, and the HB delay cells,
+which the platform's list of unused cells bars with every other ``xp`` cell,
+are freed for that repair.
+
 Scan
 ----
 
@@ -253,6 +277,23 @@ The block is full scan with clock gating. Chains stay in one clock domain,
 hold at most 600 flip-flops and never end on a synchronizer's first stage.
 Chains 0 to 22 are on ``clk`` and chain 23 on ``pclk``. The scan ports stand
 in the RTL, and ``scan_out`` is tied low there until stitching.
+
+After floorplanning every plain flop becomes its scan twin (SDFH, with the
+same drive and Vt), and ``scan_en`` fans out through two levels of
+inverters, 48 flops to an inverter and 24 inverters to a second one. Inverters
+are used because timing-driven placement removes every buffer before it
+starts. The chains are stitched by location after global placement. The
+10,318 ``clk`` flops are cut into 23 horizontal bands of equal count (448 or
+449 flops). Each chain runs east along the lower half of its band and back
+west along the upper half, so both its ends lie near the scan pins on the
+west edge. Chain 23 holds the 85 ``pclk`` flops. SDFH has only an inverting
+output, so every stage inverts. Each scan port has a buffer of its own at
+the flop that it serves.
+
+The flow leaves ``scan_en`` free, so the shift paths get hold repair
+together with the functional paths, and holds ``test_mode`` low. The
+``shift`` mode holds ``scan_en``, ``test_mode`` and both resets high, so
+only the shift paths are timed there.
 
 Floorplan
 ---------

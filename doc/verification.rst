@@ -35,7 +35,9 @@ port. These checks run in every cycle of every run:
   no output changes away from a ``clk`` edge;
 * ``pready`` comes only in an open access and never in its first cycle;
 * the counters and error bits equal the bench's own counts at the end of
-  each test.
+  each test;
+* once a core has held ready low for eight cycles, its port passes at most
+  two descriptors in the next four edges.
 
 .. list-table::
    :header-rows: 1
@@ -47,12 +49,13 @@ port. These checks run in every cycle of every run:
      - ``workload``
      - two back-to-back 3840x2160 frames, ``FIGURE walk_cycles``; its
        activity gives power
-   * - ``+test=latency,steal_choice +seed=2``
-     - ``latency``, ``steal_choice``
-     - ``FIGURE access_cycles`` at ports 0, 7, 8 and 15, own refills and
-       steals from the farthest queue, also from a rising ready with nothing
-       fetched; at every port, its own queue before any steal and the fuller
-       of two victims first
+   * - ``+test=latency_every_port,steal_choice +seed=2``
+     - ``latency_every_port``, ``steal_choice``
+     - ``FIGURE access_cycles`` at all 16 ports, own refills (a long-pause
+       phase, then cores that take descriptors in pairs) and steals from the
+       farthest queue, also from a rising ready with nothing fetched; at
+       every port, its own queue before any steal and the fuller of two
+       victims first
    * - ``+test=drift +seed=3``
      - ``drift``
      - cores of uneven speed spread over up to 14 scoreboard words, two
@@ -62,10 +65,11 @@ port. These checks run in every cycle of every run:
      - a walk with no completions; ``rst_n`` alone in mid-traffic, a
        pre-reset completion with ``ENABLE`` clear (``TAG``) and later with a
        reused tag (``GEN``), first transfers after the reset
-   * - ``+test=r3_reset_edge,reset_glitch +seed=5``
-     - ``r3_reset_edge``, ``reset_glitch``
+   * - ``+test=r3_reset_edge,reset_glitch,direct_reset +seed=5``
+     - ``r3_reset_edge``, ``reset_glitch``, ``direct_reset``
      - ``rst_n`` falling just before an edge and at arbitrary times, with
-       valid and ready high at every port
+       valid and ready high at every port; in test mode, both resets clear
+       their handshake outputs within the cycle in which they fall
    * - ``+test=errors,dup_pending,completion_rate +seed=6``
      - ``errors``, ``dup_pending``, ``completion_rate``
      - every completion error and oversize records; a repeat while the
@@ -77,14 +81,15 @@ port. These checks run in every cycle of every run:
        events, unmapped offsets, back-to-back APB, ``presetn`` alone with an
        access in flight, and an access held open through 12 cycles of
        ``presetn`` low
-   * - ``+test=grids +seed=8``
-     - ``grids``
-     - 1x1, 8,192 tiles, partial super-tiles, grid changes
+   * - ``+test=grids,ready_drop +seed=8``
+     - ``grids``, ``ready_drop``
+     - 1x1, 8,192 tiles, partial super-tiles, grid changes; cores that hold
+       ready high for 1 to 4 cycles and low for 1 to 12
    * - ``+test=tags,dup_retire,hold_word +seed=9``
      - ``tags``, ``dup_retire``, ``hold_word``
      - four tags and reuse, ``ring_ready`` held low; a duplicate swept over
-       17 cycles around its scene's retirement; holds released at word
-       boundaries
+       17 cycles around its scene's retirement, its companion from both
+       merge lanes; holds released at word boundaries
    * - ``+test=steal_race,r6_steal_refill,r15_slow_core,credit_full +seed=10``
      - ``steal_race``, ``r6_steal_refill``, ``r15_slow_core``,
        ``credit_full``
@@ -92,23 +97,42 @@ port. These checks run in every cycle of every run:
        queue's windows, with round-robin service; a steal followed by an own
        refill; a slow core at the end of a scene; a queue filled to 128 with
        its core stalled
-   * - ``+test=open_words,dup_repeat +seed=11``
-     - ``open_words``, ``dup_repeat``
+   * - ``+test=open_words,dup_repeat,full_words +seed=11``
+     - ``open_words``, ``dup_repeat``, ``full_words``
      - one tile of each of 32 words returned two a cycle after the walk,
        the scene retires with no error; a completion repeated 0 to 6 cycles
-       later, on the oldest scene and on a younger one
+       later, on the oldest scene and on a younger one; 64 words open at
+       once from four ports, which fills all 32 slots and stalls
+       ``complete_ready`` there, and the frame retires only after its held
+       last tile
 
 Results
 -------
 
-All eleven runs pass on the RTL in 3.3 s of simulation (the sign-off
-bench check, ``build/mutfix/signoff2``), which gives ``bench_walk_cycles``
-4,094 and ``bench_access_cycles`` 6. The first ten also pass with seeds 11
-to 100 in local Verilator runs.
+All eleven runs pass on the RTL in 3.6 to 4.2 s of simulation (the sign-off
+bench check, ``build/signoff/bench_fix``), which gives ``bench_walk_cycles``
+4,092 and ``bench_access_cycles`` 6. The runs that changed pass with seeds
+20 to 100 in local Verilator runs.
 
-The same sign-off run catches 27 of 30 mutants over all modules (bar 26)
-and 11 of 20 in control logic (bar 14), so the mutant check fails and is
-listed as pending. The survivors and why they survive:
+Coverage
+~~~~~~~~
+
+The sign-off coverage check reaches all 585 lines and all 182 branches of
+the RTL, with no exclusion (``build/coverage/run3``). Before ``ready_drop``,
+``full_words`` and ``direct_reset`` were added it reached 582 lines and 177
+branches. The points left then were the move of a port's second descriptor
+to the front (no bench core ever dropped ready on its own), the reset bypass
+in test mode, and the scoreboard's input stage waiting for a free slot.
+
+Mutants
+~~~~~~~
+
+The sign-off mutant check (``build/coverage/mutants1``) catches 27 of 30
+mutants over all modules (bar 26) and 13 of 20 in control logic (bar 14), so
+it fails by one and is listed as pending. ``direct_reset`` catches
+"``pslverr`` not gated by the APB reset" and the third pass of
+``dup_retire`` catches "the retirement guard for the second merge lane
+removed". The survivors and why they survive:
 
 .. list-table::
    :header-rows: 1
@@ -118,7 +142,7 @@ listed as pending. The survivors and why they survive:
    * - write-back slot round-robin bit; a data-register gate enable in a
        queue; the APB hold-register gate
      - they change the order of write-backs or load a register whose value
-       nothing reads, so no port shows them
+       nothing reads or a legal master holds stable, so no port shows them
    * - in-flight bits of port 8 not reset
      - they clear within four cycles, inside the 256-cycle sweep
    * - hold re-read match inverted in the walker
@@ -127,29 +151,184 @@ listed as pending. The survivors and why they survive:
    * - the "bit inside a write-back is pending" rule removed
      - it moves the cycle at which a repeat turns from ``DUP`` to
        ``CLEAR``, and the interface states no write-back time
-   * - the retirement guard for the second merge lane removed
-     - the duplicate's write-back ends before the tag can be reused, so
-       only the error type could move
-   * - ``pslverr`` not gated by the APB reset
-     - it shows only with ``pready`` low, where the interface leaves
-       ``pslverr`` open
-   * - two conditions on a queue's read-data register
-     - not reached within the bench's fairness bound
+   * - the queue's round-robin pointer (two mutants)
+     - they change only which port takes a head, which the interface
+       leaves free
    * - ``scene_end`` stuck in the walker's next-scene logic
-     - not attempted
+     - the read ahead of the next word's hold mask ends well inside the 16
+       cycles that a word takes to walk
+
+Port refill fault
+~~~~~~~~~~~~~~~~~
+
+``latency_every_port`` found own-queue refills of 8 cycles at ports 10 and
+11. A port asks for a second descriptor before it knows whether the core is
+ready, and withdraws the request at the arbiter a cycle later if it was not.
+The withdrawn request's reservation stayed counted for four more cycles, so
+the next request was taken for a second one and withdrawn in turn, and a
+busy core came back to an empty port. The reservation now goes with the
+request (``trs_port``). The bench's long-pause phase had taken all its
+own-queue samples from this fault, so its refills are now also measured
+with cores that take descriptors in pairs. With the old port the run fails
+at 8 cycles, with the fixed one every port gives 6 at most.
+
+Gate-level simulations
+----------------------
+
+Two short simulations run a netlist of the block in Icarus Verilog
+(``iverilog -g2012``). They cover what the bench leaves out: that no control
+output stays unknown after reset, and that every scan chain shifts and
+captures. Both take the netlist as an argument, so they run on the
+synthesized netlist and on the routed one alike.
+
+The cell models are made at run time. ``scripts/cell_models.sh`` copies the
+kit's RVT models into the build folder and renames them to the ``_L`` and
+``_SL`` cells that the netlist uses. Logic cells, clock gates, tap and filler
+cells come from the kit. The flops come from ``tb/cells/asap7_flops.sv``,
+our own models, which switch their output 20 ps after the clock. The kit's
+flops switch in the same time step as their clock, and in Icarus a flop
+behind a clock gate and a few buffers then takes the new value of the flop
+that feeds it. Verilator orders that case correctly, but it has only two
+states. The other flops and latches of the kit are left out of the models,
+so a netlist that uses one fails to compile instead of racing. The macros
+use our own models in ``tb/macros``.
+
+Reset with unknown state
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/xcheck.sh NETLIST DIR`` runs ``tb/xcheck_tb.sv``. Every flop and
+SRAM word starts unknown. ``clk`` runs at 1.25 ns and ``pclk`` at 10 ns,
+offset by 2.3 ns so that their edges never meet. ``scan_en`` and
+``test_mode`` are low, valid inputs are low, ready inputs are high and APB is
+idle. ``rst_n`` and ``presetn`` are low from time zero and are released at
+93.8 ns and 92.1 ns, after about 75 ``clk`` and 9 ``pclk`` edges.
+
+Each output is checked for X or Z in the middle of every cycle of its clock,
+from the third edge at which its reset input was seen low, which is the
+latest point at which the reset reaches it (Sheridan-TRS interface, section
+Resets). The checked outputs are:
+
+* ``scene_ready``, ``dispatch_valid``, ``complete_ready`` and
+  ``ring_valid``, on ``clk``;
+* ``pready`` and ``pslverr`` on ``pclk``, and ``prdata`` while ``pready``
+  is high and through the APB reset, up to the second ``pclk`` edge after
+  ``presetn`` rises.
+
+``dispatch_data``, ``ring_tail`` and ``prdata`` outside those cycles may be
+unknown, because the interface gives them no value there.
+
+After the sweep the bench polls ``STATUS`` until ``RUNNING`` is set, reads
+``ID``, sets ``CTRL.ENABLE`` and sends one 1x1 scene. It compares the
+dispatched descriptor and the ring tail with the expected values, returns
+the completion and reads ``ERROR`` as zero. The run ends at 717 ns, or
+at the 200th problem, and prints ``XCHECK PASS`` or ``XCHECK FAIL``.
+
+Scan shift and capture
+~~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/scan_sim.sh NETLIST DIR`` first runs ``scripts/scan_trace.py`` on
+the netlist. It follows each ``scan_out`` port back through buffers and
+through the ``SI`` pin of each flop to a ``scan_in`` port, and counts the
+flops and any inverters on the way. It also follows the clock pin of every
+scan flop through clock gates and buffers to ``clk`` or ``pclk``. The trace
+fails unless chain ``k`` starts at ``scan_in[k]``, every scan flop sits on
+exactly one chain, and chain 23 holds only ``pclk`` flops and the others
+only ``clk`` flops. It writes the chain lengths, the flop counts of both
+clocks and the order of the flops for the bench.
+
+``tb/scan_tb.sv`` holds ``test_mode`` and ``scan_en`` high and runs both
+clocks together at 10 ns. It shifts a pseudo-random pattern into all 24
+inputs, a different one into each, for the longest traced chain plus 64
+cycles. Each ``scan_out`` must show its own input's bits after exactly the
+traced length, inverted when that length (plus any inverters) is odd, for at
+least 32 cycles. When it does not, the bench searches every input, latency
+and polarity and reports where the bits come from. The latencies of chains
+0 to 22 must add up to the number of ``clk`` flops, and that of chain 23 to
+the number of ``pclk`` flops.
+
+Then ``scan_en`` falls and both clocks give one capture edge. Every chained
+flop must see ``SE`` low and take its ``D`` input, which is read from the
+flop's pins just before the edge. The bench prints ``SCAN PASS`` or
+``SCAN FAIL``.
+
+Results
+~~~~~~~
+
+These runs used the synthesized netlist and a stitched netlist from an
+earlier placement (52,302 cells and 5,032 tap cells, 10,403 scan flops). The
+routed netlist has not been simulated yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Netlist
+     - Simulation
+     - Result
+     - Run time
+   * - stitched
+     - reset with unknown state
+     - pass, 571 ``clk`` and 69 ``pclk`` samples
+     - 15 to 18 s, 6 to 8 s of it compiling
+   * - synthesized
+     - reset with unknown state
+     - pass
+     - 15 to 18 s
+   * - stitched
+     - scan shift and capture
+     - pass, 23 chains of 448 or 449 flops and one of 85, 10,403 flops
+       captured (9,986 with a known ``D``, 5,048 with ``D`` unlike ``SI``)
+     - 42 to 54 s for 513 shift cycles, 6 to 8 s of it compiling
+
+Each check was seen to fail on copies of the stitched netlist with one fault
+added:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Result
+   * - ``D`` of the second stage of the core reset synchronizer cut
+     - reset check fails, ``clk`` outputs unknown from 3.75 ns
+   * - the same on the APB reset synchronizer
+     - reset check fails, ``pready`` and ``pslverr`` unknown from 32.3 ns
+   * - one flop of chain 5 bypassed
+     - trace fails (a flop on no chain), and chain 5 shows its pattern after
+       447 cycles, so the latencies add up to 10,317 of 10,318
+   * - a flop of chain 7 fed from the middle of chain 8
+     - trace fails, and ``scan_out[7]`` shows ``scan_in[8]`` after 549 cycles
+   * - ``scan_in[3]`` and ``scan_in[4]`` swapped
+     - trace fails, and each output shows the other chain's input
+   * - ``SE`` of one flop tied high
+     - trace passes, capture fails for that flop
+
+With the tables of the good netlist, so that the trace cannot help, the
+bypassed flop and the swapped inputs also fail in simulation alone.
+
+Not covered
+~~~~~~~~~~~
+
+* Timing. Both simulations are zero-delay apart from the 20 ps of the flop
+  models, and the kit's timing checks are off.
+* Values. The reset check looks only for X and Z, apart from its one scene,
+  and leaves the values to the bench.
+* Unload. Captured values are read at the flops' pins, not shifted out.
+* The macros, which are not on the chains and stay unknown through shift.
+* A reset in test mode, where both synchronizers are bypassed.
 
 Failing checks
 --------------
 
-``latency_every_port`` measures the access latency at all 16 ports. It
-fails: own-queue refills at ports 10 and 11 take 8 cycles after the phase in
-which those ports steal from their farthest queue, with no other port
-asking, against the interface's 7. It is kept in the bench, out of the run
-list so that the other runs still judge the mutants, and is listed in
-``signoff/pending`` until the port logic is fixed.
+``full_words_every_port`` runs ``full_words`` and also requires that, in
+every cycle in which ``complete_ready`` is low at all four returning ports,
+it is low at the twelve idle ports too, as the interface states ("falls at
+every port while the merge waits for a free word"). It fails: in four cycles
+of the burst, ports 4 to 15 keep ``complete_ready`` high, because a port
+with room in its buffer still accepts. The interface sentence or the design
+is to be changed. The test is kept out of the run list and is listed in
+``signoff/pending``.
 
 ``open_words`` with 64 words open at once (``+open_words=64``) drops
-``complete_ready`` at every port for 33 cycles or more. The interface now
+``complete_ready`` at every port for 33 cycles or more. The interface
 bounds the two-a-cycle rate to at most 32 open words, so this is the stated
 behaviour, not a failure. With 36 or more words open the scene retires more
 than 64 cycles after its last completion, which is the bench's own bound.
@@ -158,8 +337,8 @@ The walk figure depends on the bench cores keeping up at the end of a frame.
 With cores that take 2 to 8 cycles a tile, seed 1's first frame took 4,109
 cycles, because the four cores that receive the last super-tile fell
 behind; the workload's cores therefore take 1 to 4 cycles a tile, for which
-every seed gives 4,094. The design's own overhead is about 14 cycles beyond
-the 4,080 issuing cycles.
+every seed gives 4,092 to 4,094. The design's own overhead is about 14 cycles
+beyond the 4,080 issuing cycles.
 
 Not checked
 -----------
@@ -173,4 +352,5 @@ Not checked
   interface's.
 * Windows other than 4 were run only in local copies of the top (8 and 16),
   and at 16 one steal-race round is too loose to judge.
-* Scan and the netlists are not simulated yet.
+* The routed netlist in the gate-level simulations, until ``route-b`` is
+  simulated (see ``runs/``).

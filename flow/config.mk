@@ -121,11 +121,8 @@ export TRS_MACRO_CLOCKS_TCL  := $(call trs_stage,flow/macro_clocks.tcl)
 export HOLD_SLACK_MARGIN      = 10
 
 # Global routing
-# A few edges near the south end of the west strip stay one track over after
-# the router's congestion passes (13 edges in the first full run). The
-# detailed router clears them, so global routing goes on and the overflow is
-# recorded with the run.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
+export PRE_GLOBAL_ROUTE_TCL := $(call trs_stage,flow/global_route.tcl)
+export GLOBAL_ROUTE_ARGS     = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
 
 # Final report
 export PRE_FINAL_REPORT_TCL  := $(call trs_stage,flow/final_report.tcl)

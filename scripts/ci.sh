@@ -25,9 +25,22 @@ step() {
 
 placed=$build/flow/results/asap7/trs/base/3_3_place_gp.odb
 
-step function signoff run signoff/trs.toml --only lock,design,bench,mutants --out "$build/function"
+# The function checks run beside the flow, which leaves them half the cores.
+function_threads=$((threads > 1 ? threads / 2 : 1))
+step function signoff run signoff/trs.toml -j "$function_threads" --only lock,design,bench,coverage,mutants \
+  --out "$build/function" > "$logs/function.step" &
+function_step=$!
 step flow make --no-print-directory -f "$FLOW_HOME/Makefile" DESIGN_CONFIG="$PWD/flow/config.mk" \
   WORK_HOME="$PWD/$build/flow" NUM_CORES="$threads" "$PWD/$placed"
+# The background step's counts stay in its subshell, so its verdict is read
+# from its own line.
+wait $function_step
+cat "$logs/function.step"
+if grep -q '^PASS  function' "$logs/function.step"; then
+  passed=$((passed + 1))
+else
+  failed=$((failed + 1))
+fi
 step placed_checks env TRS_PLACED_DB="$placed" openroad -exit -no_init -threads "$threads" flow/check_placed.tcl
 step floorplan env TRS_PLACED_DB="$placed" openroad -exit -no_init -threads "$threads" scripts/check_floorplan.tcl
 step early signoff run signoff/trs.toml --early "$placed"
