@@ -16,7 +16,7 @@ flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 results = $(abspath $(1))/results/asap7/trs/base
 
-.PHONY: bench mutants model synth floorplan place cts route finish gatesim xcheck scan-sim check-clocks check-layout check-tree pictures ci
+.PHONY: bench mutants model synth floorplan place cts route finish gatesim xcheck scan-sim check-clocks check-layout check-tree views handoff signoff pictures ci
 
 # Function
 bench:
@@ -75,6 +75,21 @@ check-tree:
 	  TRS_DB=$(final)/4_cts.odb TRS_SPEF=placement TRS_CORNER=$$corner \
 	    openroad -no_init -exit -threads $(THREADS) scripts/check_clocks.tcl || status=1; \
 	done; exit $$status
+
+# Hand-off views: GDS, LEF, Liberty at each corner, netlist, SPEF, SDC and
+# the pin order, in build/views. handoff/ keeps the committed copies of the
+# LEF and the pin order for the GPU top level.
+views:
+	bash scripts/views.sh $(final) $(BUILD)/views $(THREADS)
+
+handoff: views
+	cp $(BUILD)/views/trs.lef handoff/trs.lef
+	cp $(BUILD)/views/trs_pins.txt handoff/trs_pins.txt
+
+# Everything from a clean checkout: flow to GDS, views, sign-off and the
+# project's own checks
+signoff:
+	bash scripts/signoff.sh $(BUILD) $(THREADS)
 
 # Pictures of the placed design for runs/ and the README
 pictures:

@@ -301,8 +301,26 @@ Floorplan
 The outline is a rectangle 1.6 wide to 1 tall. Its core area is the
 synthesized standard-cell area, with every flip-flop counted at its scan
 size, plus the 5,899 um2 of the 20 macros, divided by a starting
-utilization of 0.48. The floorplan script computes it from the synthesized
-netlist, so the outline follows the design until RTL freeze.
+utilization of 0.48. The outline was computed from the synthesized netlist
+until RTL freeze, and is now fixed in the flow's configuration:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outline
+     - Width
+     - Height
+     - Area
+   * - die
+     - 219.456 um
+     - 137.160 um
+     - 30,101 um2
+   * - core
+     - 217.296 um (1.080 to 218.376)
+     - 135.000 um (1.080 to 136.080)
+     - 29,335 um2
+
+The derivation:
 
 .. list-table::
    :header-rows: 1

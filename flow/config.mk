@@ -72,15 +72,16 @@ override DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4_ASAP7_75t_
 export DONT_USE_CELLS
 
 # Floorplan
-export TRS_UTILIZATION    = 0.48
-export TRS_DIE_ASPECT     = 1.6
+# The outline came from the synthesized area at 48% utilization, 1.6 wide to
+# 1 tall (plan, Floorplan), and is fixed since RTL freeze.
+export DIE_AREA            = 0 0 219.456 137.160
+export CORE_AREA           = 1.080 1.080 218.376 136.080
 export TRS_WEST_STRIP     = 50
 export TRS_SCORE_CHANNEL  = 12
 export TRS_MACRO_HALO     = 2
 export TRS_CHANNEL_DENSITY = 50
 export TRS_LAYOUT_TCL      := $(call trs_stage,flow/layout.tcl)
 export TRS_SCAN_TCL        := $(call trs_stage,flow/scan_cells.tcl)
-export PRE_FLOORPLAN_TCL   := $(call trs_stage,flow/floorplan.tcl)
 export POST_FLOORPLAN_TCL  := $(call trs_stage,flow/scan_swap.tcl)
 export IO_CONSTRAINTS      := $(call trs_stage,flow/pins.tcl)
 export MACRO_PLACEMENT_TCL := $(call trs_stage,flow/macros.tcl)
@@ -132,7 +133,7 @@ export PRE_FINAL_REPORT_TCL  := $(call trs_stage,flow/final_report.tcl)
 # alone, call that stage's do- target.
 TRS_STAGE_RESULTS := $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/$(FLOW_VARIANT)
 $(TRS_STAGE_RESULTS)/1_1_yosys_canonicalize.rtlil: $(call trs_stage,flow/config.mk)
-$(TRS_STAGE_RESULTS)/2_1_floorplan.odb: $(PRE_FLOORPLAN_TCL) $(POST_FLOORPLAN_TCL) $(TRS_LAYOUT_TCL) $(TRS_SCAN_TCL)
+$(TRS_STAGE_RESULTS)/2_1_floorplan.odb: $(POST_FLOORPLAN_TCL) $(TRS_LAYOUT_TCL) $(TRS_SCAN_TCL)
 $(TRS_STAGE_RESULTS)/2_2_floorplan_macro.odb: $(TRS_LAYOUT_TCL)
 $(TRS_STAGE_RESULTS)/3_3_place_gp.odb: $(POST_GLOBAL_PLACE_TCL) $(TRS_SCAN_STITCH_TCL)
 $(TRS_STAGE_RESULTS)/3_5_place_dp.odb: $(PRE_DETAIL_PLACE_TCL)

@@ -1,7 +1,8 @@
 # Routing resources
-# The platform keeps a quarter of every layer in reserve. With that, a few
-# edges on M4 and M6 near the south end of the west strip stayed over, and
-# the incremental route after repair stopped on them. The upper layers keep
-# 12% instead, as the router suggests (GRT-0704).
+# The platform keeps a quarter of every layer in reserve. With that, edges on
+# M4 and M6 along the west strip's east edge stay over, where the strip's
+# wires meet the backs of queue macros 0 and 8, and the incremental route
+# after repair stops on them. M4 to M7 keep 5% instead; the detailed router
+# has the real tracks.
 set_global_routing_layer_adjustment M2-M3 0.25
-set_global_routing_layer_adjustment M4-M7 0.12
+set_global_routing_layer_adjustment M4-M7 0.05

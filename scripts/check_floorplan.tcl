@@ -15,7 +15,7 @@ foreach line [split [read $config] "\n"] {
   }
 }
 close $config
-foreach {name target} {TRS_UTILIZATION 0.48 TRS_DIE_ASPECT 1.6 MAX_ROUTING_LAYER M7} {
+foreach {name target} {DIE_AREA {0 0 219.456 137.160} CORE_AREA {1.080 1.080 218.376 136.080} MAX_ROUTING_LAYER M7} {
   if {![dict exists $settings $name] || [dict get $settings $name] ne $target} {
     fail "flow/config.mk sets $name to [expr {[dict exists $settings $name] ? [dict get $settings $name] : "nothing"}], not $target"
   }

@@ -28,6 +28,9 @@ step() {
 # Flow to GDS
 step flow make --no-print-directory finish BUILD="$build" THREADS="$threads"
 
+# Hand-off views, which the sign-off compares with the committed ones
+step views bash scripts/views.sh "$results" "$build/views" "$threads"
+
 # Sign-off
 step signoff signoff run signoff/trs.toml -j "$threads" --out "$build/signoff/full"
 

@@ -1,0 +1,105 @@
+First routes
+============
+
+Two runs took the block past the clock tree. ``route-a`` used the RTL of
+``4dfcd84`` (before the port refill fix) and the first clock-tree hooks, in
+which the macros hung on the nearest leaf. ``route-b`` is ``make finish`` on
+``a9449af`` (RTL freeze) with the tree of ``runs/clock-tree.rst``.
+
+Hold repair after the tree
+--------------------------
+
+With the HB delay cells barred, as the platform's list of unused cells has
+them, repair after the tree stopped:
+
+::
+
+    [INFO RSZ-0046] Found 8359 endpoints with hold violations.
+    [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+    [INFO RSZ-0032] Inserted 12021 hold buffers.
+    [ERROR RSZ-0060] Max buffer count reached.
+
+The worst endpoints were the queue macros' write data, 107 ps short at the
+fast corner, and 1,058 of the misses were scan shift paths. We freed the HB
+cells for that repair, allowed buffers up to 40% of the instances and cut
+the hold margin from 15 to 10 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Hold endpoints after the tree
+     - Hold buffers
+     - Area added
+     - Setup after repair
+   * - ``route-a``, first try
+     - 8,359
+     - 12,021, stopped
+     - 6.1%
+     - +3.7 ps
+   * - ``route-a``
+     - 5,058
+     - 6,959
+     - 4.9%
+     - +3.7 ps
+   * - ``route-b``
+     - 4,846
+     - 7,040
+     - 4.9%
+     - +5.2 ps
+
+Global route
+------------
+
+With the platform's 25% reserve on every layer, ``route-a`` ended its 30
+congestion passes with 13 edges over, on M4 and M6 at the south end of the
+west strip, and the incremental route after repair stopped there:
+
+::
+
+    M4              643875        188902           29.34%             1 /  0 /  3
+    M6              490401        140471           28.64%             1 /  0 / 10
+    [WARNING GRT-0704] Try reduce the layer adjustment from 25% to 12%
+    [ERROR GRT-0116] Global routing finished with congestion.
+
+At 12% on M4 to M7, ``route-a`` routed with no overflow. ``route-b`` still
+overflowed after 60 passes at 12%, in the west strip between the scoreboard
+macros and the strip's east edge (x 40 to 50 um, y 50 to 70 um) and along
+the backs of queue macros 0 and 8. At 5% on M4 to M7 it routed with no
+overflow after a few passes. The strip holds the walker, the scoreboard's 32
+open-word slots, the completion merge and APB in 50 um, and is the densest
+part of the block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Reserve on M4 to M7
+     - Overflow
+     - Usage
+   * - ``route-a``
+     - 25%
+     - 13
+     - 31.2%
+   * - ``route-a``
+     - 12%
+     - 0
+     - not kept
+   * - ``route-b``
+     - 12%
+     - over after 60 passes, stopped
+     - not kept
+   * - ``route-b``
+     - 5%
+     - 0
+     - 26.4%
+
+``route-a``'s detailed route was stopped in its first pass (18,226
+violations at 80% of it, 22 GB) to leave the memory to ``route-b``.
+
+What this leaves
+----------------
+
+A reserve of 5% leaves the detailed router little room on M4 to M7 in the
+west strip. A wider strip, or the scoreboard's slot logic spread east of
+it, would be the lasting fix, and needs a new floorplan.
