@@ -3,7 +3,8 @@ Sheridan-TRS runs
 
 Each row is one run of the flow. Figures are from the flow's own reports
 (``logs/asap7/trs/base/*.json`` and ``reports/``) in the named build folder,
-at the slow corner with ideal clocks unless the record says otherwise. Cells
+at the slow corner, with ideal clocks before the clock tree, unless the
+record says otherwise. Cells
 are standard cells without taps. ``runs/placed.png`` and
 ``runs/congestion.png`` are made by ``make pictures`` from the latest placed
 run.
@@ -61,3 +62,24 @@ run.
      - not run
      - 52,268 cells, 8,073 um2, 47.6% with macros and taps
      - ``placement.rst``
+   * - ``route-a``
+     - RTL of ``4dfcd84``, the flow of ``e2fd6d4`` with the macros on the
+       nearest leaf and no root buffer
+     - detailed routing, stopped in its first pass
+     - +3.7 after the tree's repair
+     - 0 after the tree's repair
+     - repaired to 10 ps margin with 6,959 buffers
+     - 13 at 25% reserve, 0 at 12%
+     - 18,226 at 80% of the first pass
+     - 62,091 cells after repair
+     - ``route.rst``, ``clock-tree.rst``
+   * - ``cts-t1`` to ``cts-t6``
+     - the placement of ``route-a``, tree alone in scratch sessions
+     - clock tree without repair
+     - not timed
+     - not timed
+     - not repaired
+     - not routed
+     - not run
+     - not kept
+     - ``clock-tree.rst``
