@@ -16,7 +16,7 @@ flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 results = $(abspath $(1))/results/asap7/trs/base
 
-.PHONY: bench mutants model synth floorplan place cts route finish gatesim xcheck scan-sim check-clocks check-layout check-tree views handoff signoff pictures ci
+.PHONY: bench mutants model synth floorplan place cts route finish gatesim xcheck scan-sim check-clocks check-layout check-tree views handoff signoff pictures pictures-routed ci
 
 # Function
 bench:
@@ -97,6 +97,13 @@ pictures:
 	  openroad -gui -threads $(THREADS) -exit scripts/pictures.tcl
 	convert $(BUILD)/pictures/placed.png -resize 800x -colors 64 runs/placed.png
 	convert $(BUILD)/pictures/congestion.png -resize 800x -colors 64 runs/congestion.png
+
+# Pictures of the routed design and its clock nets
+pictures-routed:
+	QT_QPA_PLATFORM=offscreen TRS_DB=$(final)/6_final.odb TRS_PICTURES=$(BUILD)/pictures \
+	  openroad -gui -threads $(THREADS) -exit scripts/picture_routed.tcl
+	convert $(BUILD)/pictures/routed.png -resize 800x -colors 64 runs/routed.png
+	convert $(BUILD)/pictures/clock.png -resize 800x -colors 64 runs/clock.png
 
 # Continuous integration
 ci:

@@ -127,9 +127,13 @@ in test mode, and the scoreboard's input stage waiting for a free slot.
 Mutants
 ~~~~~~~
 
-The sign-off mutant check (``build/coverage/mutants1``) catches 27 of 30
-mutants over all modules (bar 26) and 13 of 20 in control logic (bar 14), so
-it fails by one and is listed as pending. ``direct_reset`` catches
+The sign-off mutant check catches 27 of 30 mutants over all modules (bar
+26) and 12 of 20 in control logic (bar 14) on the frozen RTL (the CI dry run
+of ``fdc6394``, ``build/ci/function``), so it fails and is listed as
+pending. Before the port fix the draw gave 13 of 20
+(``build/coverage/mutants1``). The draw changed with the port fix, and it
+now holds a second form of the walker's re-read match, which survives like
+the first. ``direct_reset`` catches
 "``pslverr`` not gated by the APB reset" and the third pass of
 ``dup_retire`` catches "the retirement guard for the second merge lane
 removed". The survivors and why they survive:
@@ -145,7 +149,7 @@ removed". The survivors and why they survive:
        nothing reads or a legal master holds stable, so no port shows them
    * - in-flight bits of port 8 not reset
      - they clear within four cycles, inside the 256-cycle sweep
-   * - hold re-read match inverted in the walker
+   * - hold re-read match inverted in the walker (two mutants)
      - it delays a held tile by up to eight cycles; the interface states no
        bound on hold release to check (21 to 40 cycles were measured)
    * - the "bit inside a write-back is pending" rule removed
