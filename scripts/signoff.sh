@@ -11,19 +11,7 @@ passed=0
 failed=0
 results=$build/trs/results/asap7/trs/base
 
-step() {
-  local name=$1
-  shift
-  local start=$SECONDS
-  if "$@" >"$logs/$name.log" 2>&1; then
-    passed=$((passed + 1))
-    echo "PASS  $name ($((SECONDS - start)) s)"
-  else
-    failed=$((failed + 1))
-    echo "FAIL  $name ($((SECONDS - start)) s), last lines of $logs/$name.log:"
-    tail -n 15 "$logs/$name.log" | sed 's/^/      /'
-  fi
-}
+source "$(dirname "$0")/steps.sh"
 
 # Flow to GDS
 step flow make --no-print-directory finish BUILD="$build" THREADS="$threads"
