@@ -87,3 +87,12 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after synthesis, and scan_out is tied low in the RTL"
+
+# Hand-off views committed at RTL freeze
+[[rebuilt]]
+committed = "handoff/trs.lef"
+built = "build/views/trs.lef"
+
+[[rebuilt]]
+committed = "handoff/trs_pins.txt"
+built = "build/views/trs_pins.txt"
