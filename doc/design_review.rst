@@ -98,7 +98,9 @@ named by their ``+test`` plusarg (see Sheridan-TRS verification).
      - Port registers could sit 71 ps from their mean arrival.
      - lesser
      - Port registers within 30 ps of their mean at every corner.
-     - clock tree check (not yet run)
+     - the sign-off's ``clocks`` check, which holds the registers on port
+       paths to 30 ps of their mean at every corner; not yet run, because
+       ``route-b`` is not routed
    * - R14
      - A window of 16 may not route in the middle band.
      - lesser

@@ -388,9 +388,11 @@ Budgets
        a register stage of its own
    * - insertion delay and skew
      - at most 350 ps and 80 ps
-     - the tree starts at the mid-height west pin and runs east along the
-       centre line, with one branch up and one down in each column; the
-       farthest sink is about 217 um east and 67 um off the spine
+     - a root buffer at the mid-height west pin, then an H-tree of SLVT
+       BUFx12f over the whole core, with the gated branches balanced against
+       the free registers and each macro on its own buffer at leaf depth
+       (Clock tree); the farthest sink is about 217 um east and 67 um off
+       the pin's row
    * - port registers
      - within 30 ps of their mean arrival
      - port registers sit beside their pins and hang on the leaf level of

@@ -5,9 +5,10 @@ Each row is one run of the flow. Figures are from the flow's own reports
 (``logs/asap7/trs/base/*.json`` and ``reports/``) in the named build folder,
 at the slow corner, with ideal clocks before the clock tree, unless the
 record says otherwise. Cells
-are standard cells without taps. ``runs/placed.png`` and
-``runs/congestion.png`` are made by ``make pictures`` from the latest placed
-run.
+are standard cells without taps. ``runs/placed.png`` shows ``route-b``
+after the clock tree and hold repair (``scripts/picture_routed.tcl`` on its
+``4_cts.odb``), and ``runs/congestion.png`` the trial global route of
+``place-2`` (``make pictures``).
 
 .. list-table::
    :header-rows: 1
@@ -83,3 +84,13 @@ run.
      - not run
      - not kept
      - ``clock-tree.rst``
+   * - ``route-b``
+     - RTL of ``a9449af`` (freeze), the flow of ``fdc6394``
+     - detailed routing, unfinished at the end of the session
+     - -2.8 after global-route repair
+     - -16.7 after global-route repair
+     - repaired to 10 ps margin with 7,558 buffers
+     - 0 at 5% reserve on M4 to M7 (26.4% usage)
+     - 23,104, 12,579 and 7,272 after the first three passes
+     - 53,030 cells placed, 63,019 after repair, 52.2% with macros and taps
+     - ``route.rst``, ``signoff.rst``

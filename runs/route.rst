@@ -97,6 +97,26 @@ part of the block.
 ``route-a``'s detailed route was stopped in its first pass (18,226
 violations at 80% of it, 22 GB) to leave the memory to ``route-b``.
 
+Detailed route of route-b
+-------------------------
+
+The detailed router converged slowly, about half of the violations a pass,
+with each of the first three passes taking 25 to 35 minutes on 8 threads
+and 24 GB:
+
+::
+
+    [INFO DRT-0195] Start 0th optimization iteration.
+        Completing 100% with 23104 violations.
+    [INFO DRT-0195] Start 1st optimization iteration.
+        Completing 100% with 12579 violations.
+    [INFO DRT-0195] Start 2nd optimization iteration.
+        Completing 100% with 7272 violations.
+
+It was still running when the session ended, so there is no routed database,
+GDS or extracted parasitics from this run yet. After global-route repair the
+flow's own estimate at SS was a setup WNS of -2.8 ps and a TNS of -16.7 ps.
+
 What this leaves
 ----------------
 
