@@ -89,3 +89,14 @@ Own checks on route-b
 
 The clock figures count the late arrival with the 5% derate and the clock
 port's driver, and rest on estimated parasitics.
+
+Each own check was seen to fail once on a planted fault, in scratch copies
+that are not kept: ``check_floorplan.tcl`` on a cut chain, a chain ending on
+a synchronizer's first stage, a flop of chain 0 moved to ``pclk``, two
+chains joined (897 flops), a forked chain, 36.4% SLVT, 1.61 times the
+planned cells, a deleted macro and a deleted scan port; ``check_clocks.tcl``
+on a leaf buffer resized to BUFx2 (427 ps at FF), an unclocked flop, a SPEF
+of unknown nets and missing inputs; ``scan_sim.sh`` and ``xcheck.sh`` on the
+faults listed in the verification document; the view scripts on a pin off
+the die edge, a pin without a shape, a model written with both corners
+loaded and a truncated SPEF.
