@@ -91,6 +91,6 @@ after the clock tree and hold repair (``scripts/picture_routed.tcl`` on its
      - -16.7 after global-route repair
      - repaired to 10 ps margin with 7,558 buffers
      - 0 at 5% reserve on M4 to M7 (26.4% usage)
-     - 23,104, 12,579 and 7,272 after the first three passes
+     - 29,876 after the first pass, 84 after the sixth
      - 53,030 cells placed, 63,019 after repair, 52.2% with macros and taps
      - ``route.rst``, ``signoff.rst``

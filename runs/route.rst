@@ -100,22 +100,28 @@ violations at 80% of it, 22 GB) to leave the memory to ``route-b``.
 Detailed route of route-b
 -------------------------
 
-The detailed router converged slowly, about half of the violations a pass,
-with each of the first three passes taking 25 to 35 minutes on 8 threads
-and 24 GB:
+The detailed router needed 25 to 35 minutes a pass for its first three
+passes on 8 threads and 24 GB, and then converged quickly:
 
 ::
 
     [INFO DRT-0195] Start 0th optimization iteration.
-        Completing 100% with 23104 violations.
+    [INFO DRT-0199]   Number of violations = 29876.
     [INFO DRT-0195] Start 1st optimization iteration.
-        Completing 100% with 12579 violations.
+    [INFO DRT-0199]   Number of violations = 8574.
     [INFO DRT-0195] Start 2nd optimization iteration.
-        Completing 100% with 7272 violations.
+    [INFO DRT-0199]   Number of violations = 7617.
+    [INFO DRT-0195] Start 3rd optimization iteration.
+    [INFO DRT-0199]   Number of violations = 899.
+    [INFO DRT-0195] Start 4th optimization iteration.
+    [INFO DRT-0199]   Number of violations = 152.
+    [INFO DRT-0195] Start 5th optimization iteration.
+    [INFO DRT-0199]   Number of violations = 84.
 
-It was still running when the session ended, so there is no routed database,
-GDS or extracted parasitics from this run yet. After global-route repair the
-flow's own estimate at SS was a setup WNS of -2.8 ps and a TNS of -16.7 ps.
+The seventh pass had been working on one region, on one thread, for more
+than 20 minutes when the session ended, so there is no routed database, GDS
+or extracted parasitics from this run yet. After global-route repair the flow's own estimate at SS was a
+setup WNS of -2.8 ps and a TNS of -16.7 ps.
 
 What this leaves
 ----------------

@@ -2,7 +2,7 @@ Sign-off on route-b
 ===================
 
 No whole sign-off run has been made yet, because ``route-b``'s detailed
-routing had not finished (it stood at 7,272 violations after its third pass,
+routing had not finished (it stood at 84 violations after its sixth pass,
 see ``route.rst``). What could run without a routed database was run as
 partial runs with their own output folders, on the frozen RTL (``a9449af``)
 and ``route-b``'s netlists. A partial run is no sign-off, and every check

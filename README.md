@@ -13,8 +13,9 @@ APB registers on a 100 MHz clock.
 
 The block is **not signed off**. This is the first pass of the
 implementation: scan stitching, clock tree, hold repair and global routing
-come from `make`, but the detailed routing of `route-b` had not finished, so
-there is no routed database, GDS or whole sign-off run yet. Every check that
+come from `make`, but the detailed routing of `route-b` had not finished (84
+violations left after six passes), so there is no routed database, GDS or
+whole sign-off run yet. Every check that
 is not met or not yet run is listed with its figure in `signoff/pending`, and
 the runs are recorded in `runs/`.
 
