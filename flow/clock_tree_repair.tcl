@@ -9,6 +9,10 @@ estimate_parasitics -placement
 
 orfs_write_db $::env(RESULTS_DIR)/4_1_tree.odb
 
+# Electrical repair of test_mode's net, which the later stages leave alone
+source $::env(TRS_TEST_MODE_TCL)
+repair_design_with_test_mode
+
 # Timing repair
 # The platform bars the HB delay cells along with every other *xp* cell. A
 # delay cell gives a hold fix at a fraction of a buffer chain's area, and the

@@ -117,6 +117,7 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL           := $(call trs_stage,flow/clock_tree.tcl)
 export POST_CTS_TCL          := $(call trs_stage,flow/clock_tree_repair.tcl)
 export TRS_MACRO_CLOCKS_TCL  := $(call trs_stage,flow/macro_clocks.tcl)
+export TRS_TEST_MODE_TCL     := $(call trs_stage,flow/test_mode.tcl)
 # Sign-off times each corner alone and with extracted wires, so hold is
 # repaired with some margin (ps).
 export HOLD_SLACK_MARGIN      = 10
@@ -124,6 +125,13 @@ export HOLD_SLACK_MARGIN      = 10
 # Global routing
 export PRE_GLOBAL_ROUTE_TCL := $(call trs_stage,flow/global_route.tcl)
 export GLOBAL_ROUTE_ARGS     = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
+
+# ECO on the routed database, before fill
+# The fill stage erases the earlier stages' variables, so the ECO gets the
+# hold margin and the global-route layer settings under names of its own.
+export PRE_FILLCELL_TCL     := $(call trs_stage,flow/eco.tcl)
+export TRS_HOLD_MARGIN       = $(HOLD_SLACK_MARGIN)
+export TRS_GLOBAL_ROUTE_TCL := $(PRE_GLOBAL_ROUTE_TCL)
 
 # Final report
 export PRE_FINAL_REPORT_TCL  := $(call trs_stage,flow/final_report.tcl)
@@ -137,5 +145,6 @@ $(TRS_STAGE_RESULTS)/2_1_floorplan.odb: $(POST_FLOORPLAN_TCL) $(TRS_LAYOUT_TCL) 
 $(TRS_STAGE_RESULTS)/2_2_floorplan_macro.odb: $(TRS_LAYOUT_TCL)
 $(TRS_STAGE_RESULTS)/3_3_place_gp.odb: $(POST_GLOBAL_PLACE_TCL) $(TRS_SCAN_STITCH_TCL)
 $(TRS_STAGE_RESULTS)/3_5_place_dp.odb: $(PRE_DETAIL_PLACE_TCL)
-$(TRS_STAGE_RESULTS)/4_1_cts.odb: $(PRE_CTS_TCL) $(POST_CTS_TCL) $(TRS_MACRO_CLOCKS_TCL)
+$(TRS_STAGE_RESULTS)/4_1_cts.odb: $(PRE_CTS_TCL) $(POST_CTS_TCL) $(TRS_MACRO_CLOCKS_TCL) $(TRS_TEST_MODE_TCL)
+$(TRS_STAGE_RESULTS)/5_3_fillcell.odb: $(PRE_FILLCELL_TCL) $(TRS_GLOBAL_ROUTE_TCL) $(TRS_TEST_MODE_TCL)
 $(WORK_HOME)/logs/$(PLATFORM)/$(DESIGN_NICKNAME)/$(FLOW_VARIANT)/6_report.log: $(PRE_FINAL_REPORT_TCL)
