@@ -283,6 +283,11 @@ ask again. Every granted word reaches its port a fixed number of cycles after
 the request, so words arrive in request order, at most one a cycle, and a
 steal followed by an own refill a cycle later delivers both, in that order.
 
+When only two ports ask for a queue that holds descriptors, round-robin
+serves a port that was refused at its next request. Its access latency
+then grows by at most one return time of five cycles over the bound in
+Access latency, to 12 cycles.
+
 Completions
 -----------
 
@@ -318,7 +323,9 @@ completion, sets its bit in ``ERROR`` and adds one to ``ERROR_COUNT``:
 A completion is waiting from the cycle after its transfer, at the latest,
 until its word has been written back to the scoreboard. So a completion sent
 twice in a row is dropped as ``DUP`` the second time, and one sent again
-after the first was written is dropped as ``CLEAR``. Two
+after the first was written is dropped as ``CLEAR``. A repeat taken in the
+cycle after its first copy, at the same port or at another, is always
+dropped as ``DUP``. Two
 equal completions at two ports in one cycle count as one good completion and
 one ``DUP``. A completion from a previous use of a tag is caught by ``GEN``, and one that
 arrives after its scene has retired (while the ring tail waits, say) by

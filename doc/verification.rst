@@ -70,17 +70,21 @@ port. These checks run in every cycle of every run:
      - ``rst_n`` falling just before an edge and at arbitrary times, with
        valid and ready high at every port; in test mode, both resets clear
        their handshake outputs within the cycle in which they fall
-   * - ``+test=errors,dup_pending,completion_rate +seed=6``
-     - ``errors``, ``dup_pending``, ``completion_rate``
+   * - ``+test=errors,dup_pending,dup_lanes,completion_rate +seed=6``
+     - ``errors``, ``dup_pending``, ``dup_lanes``, ``completion_rate``
      - every completion error and oversize records; a repeat while the
-       first copy is being written back is a ``DUP``; completion rate of one,
-       four and sixteen ports
-   * - ``+test=registers +seed=7``
-     - ``registers``
+       first copy is being written back is a ``DUP``, also when it comes from
+       another port a cycle later on either merge lane, for a scene on each
+       tag; completion rate of one, four and sixteen ports
+   * - ``+test=registers,apb_reset_write +seed=7``
+     - ``registers``, ``apb_reset_write``
      - every register's reset value and access, counter writes meeting
        events, unmapped offsets, back-to-back APB, ``presetn`` alone with an
        access in flight, and an access held open through 12 cycles of
-       ``presetn`` low
+       ``presetn`` low; a write behind a read with ``psel`` held high, cut
+       by ``presetn`` at 12 times around its start while the master in
+       reset leaves a write of zero to ``CTRL`` on the idle bus, is done
+       once or not at all and changes no other register
    * - ``+test=grids,ready_drop +seed=8``
      - ``grids``, ``ready_drop``
      - 1x1, 8,192 tiles, partial super-tiles, grid changes; cores that hold
@@ -105,14 +109,21 @@ port. These checks run in every cycle of every run:
        once from four ports, which fills all 32 slots and stalls
        ``complete_ready`` there, and the frame retires only after its held
        last tile
+   * - ``+test=steal_pair +seed=12``
+     - ``steal_pair``
+     - each queue shared by its owner and the port of the other edge in its
+       column, the second core raising ready 0 to 11 cycles after the first,
+       with an access latency of at most 12 cycles at both ports
 
 Results
 -------
 
-All eleven runs pass on the RTL in 3.6 to 4.2 s of simulation (the sign-off
-bench check, ``build/signoff/bench_fix``), which gives ``bench_walk_cycles``
-4,092 and ``bench_access_cycles`` 6. The runs that changed pass with seeds
-20 to 100 in local Verilator runs.
+All twelve runs pass on the RTL in 9.8 s of simulation together, 5.3 s of
+it in ``steal_pair`` (the sign-off bench check of ``build/bench-mutants/mut_4``), which
+gives ``bench_walk_cycles`` 4,092 and ``bench_access_cycles`` 6. The runs
+that changed also pass in local Verilator runs, those of ``dup_lanes`` and
+``apb_reset_write`` with eight seeds from 20 to 97 and that of
+``steal_pair`` with seeds 20 and 53.
 
 Coverage
 ~~~~~~~~
@@ -128,15 +139,54 @@ Mutants
 ~~~~~~~
 
 The sign-off mutant check catches 27 of 30 mutants over all modules (bar
-26) and 12 of 20 in control logic (bar 14) on the frozen RTL (the CI dry run
-of ``fdc6394``, ``build/ci/function``), so it fails and is listed as
-pending. Before the port fix the draw gave 13 of 20
-(``build/coverage/mutants1``). The draw changed with the port fix, and it
-now holds a second form of the walker's re-read match, which survives like
-the first. ``direct_reset`` catches
-"``pslverr`` not gated by the APB reset" and the third pass of
-``dup_retire`` catches "the retirement guard for the second merge lane
-removed". The survivors and why they survive:
+26) and 15 of 20 in control logic (bar 14), so it passes
+(``build/bench-mutants/mut_4``). With the bench as it stood at RTL freeze it caught 27
+and 12 (the CI dry run of ``fdc6394``, ``build/ci/function``, and again
+``build/bench-mutants/mut_1`` with the same draw). Before the port fix the draw gave 13
+of 20 (``build/coverage/mutants1``). The draw changed with the port fix,
+and it now holds two forms of the walker's re-read match.
+
+``direct_reset`` catches "``pslverr`` not gated by the APB reset" and the
+third pass of ``dup_retire`` catches "the retirement guard for the second
+merge lane removed". Three tests were added for survivors of the frozen
+RTL:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Caught by
+   * - the "bit inside a write-back is pending" rule removed for merge
+       lane 1 and tag 1
+     - ``dup_lanes``. A repeat on lane 1 that arrives while its word is
+       between the read and the write of a write-back then opens a slot of
+       its own and is dropped as ``CLEAR``. ``dup_pending`` sent each repeat
+       from the port of its first copy, so on lane 0, and on one tag only.
+   * - the APB hold-register gate held open
+     - ``apb_reset_write``. The hold registers then load the bus at every
+       ``pclk`` edge. A write that follows another access raises its
+       request a cycle after it opens, once the previous acknowledge has
+       fallen, so a ``presetn`` that falls in between lets the block carry
+       out what the master in reset left on the bus. In the test that
+       clears ``CTRL``.
+   * - the round-robin pointer of queue 7 frozen
+     - ``steal_pair``. The owner of the queue then wins every meeting with
+       port 15. The owner asks for two words in a row, so port 15 can be
+       refused twice running, and its access latency reached 15 cycles at
+       two of the twelve offsets.
+
+``dup_lanes`` relies on the interface's rule that a repeat taken in the
+cycle after its first copy is always a ``DUP``. We measured the margin in
+local runs (seed 6): with the repeat two cycles behind, all 72 repeats of
+the test were still dropped as ``DUP``, and three cycles behind, 8 were
+dropped as ``CLEAR``, in each case where the first copy had joined a
+write-back already under way.
+
+``steal_pair`` checks the new bound of 12 cycles on the access latency of a
+queue that two ports ask for. Over all 16 queues and 12 offsets the
+unmutated design gave 10 cycles at most, with seeds 12, 20 and 53.
+
+The survivors and why they survive:
 
 .. list-table::
    :header-rows: 1
@@ -144,23 +194,37 @@ removed". The survivors and why they survive:
    * - Mutant
      - Why it survives
    * - write-back slot round-robin bit; a data-register gate enable in a
-       queue; the APB hold-register gate
-     - they change the order of write-backs or load a register whose value
-       nothing reads or a legal master holds stable, so no port shows them
+       queue; a queue macro's write enable held high
+     - they change the order of write-backs, or load or write an entry
+       that nothing reads before it is written again, so no port shows them
    * - in-flight bits of port 8 not reset
      - they clear within four cycles, inside the 256-cycle sweep
-   * - hold re-read match inverted in the walker (two mutants)
-     - it delays a held tile by up to eight cycles; the interface states no
-       bound on hold release to check (21 to 40 cycles were measured)
-   * - the "bit inside a write-back is pending" rule removed
-     - it moves the cycle at which a repeat turns from ``DUP`` to
-       ``CLEAR``, and the interface states no write-back time
-   * - the queue's round-robin pointer (two mutants)
-     - they change only which port takes a head, which the interface
-       leaves free
+   * - hold re-read match inverted in the walker, for an older scene on
+       tag 0 and on tag 2
+     - the walker then re-reads a held word on its eight-cycle timer
+       instead of when the older scene's write-back lands, which delays the
+       held tile by up to nine cycles. ``hold_word`` measures 21 or 22
+       cycles from the releasing completion to the tile's presentation once
+       the walker waits at the tile, and up to 30 with these mutants (local
+       runs of the mutant build of ``build/bench-mutants/mut_1``, seed 9). The interface
+       states no bound here, and one that fell between the two would be
+       fitted to the mutants rather than a guarantee.
+   * - the round-robin pointer of queue 11 cleared in idle cycles
+     - the lower of two ports that meet then wins, but a port that won asks
+       again only after it has taken its word, so the other is refused at
+       most once running and ``steal_pair`` still measures 10 cycles at most
+       (a local run of the mutant build). In ``steal_race`` (local runs, seed
+10), where every
+       port of the queue's windows asks, the longest wait on queue 11 rises
+       from 5 to 9 grants to other ports, while the unmutated arbiter itself
+       reaches 11 on queue 1, where six ports ask, so no bound in grants
+       separates them.
    * - ``scene_end`` stuck in the walker's next-scene logic
-     - the read ahead of the next word's hold mask ends well inside the 16
-       cycles that a word takes to walk
+     - the read ahead of the next word's hold mask is asked for in the
+       first cycle in which the walker moves in a word, and it ends well
+       inside the 16 cycles that a word takes to walk. A stall does not
+       change this, because the walker moves on only after a re-read has
+       ended.
 
 Port refill fault
 ~~~~~~~~~~~~~~~~~
