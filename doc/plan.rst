@@ -252,18 +252,28 @@ Clock tree
 ``clk`` enters at mid-height on the west edge. A strong buffer right at the
 pin takes the wire east, because the port's own driver (a BUFx2 in the
 constraints) would spend 60 ps and a 150 ps edge on it at the slow corner.
-From there the tree builder makes an H-tree of SLVT BUFx12f buffers. Its
-wires are estimated as M5 (the platform's default clock wire is three times
-as resistive) and routed on M4 and above. About 8,000 of the 10,318 ``clk``
-flops sit behind the 199 clock gates, each with a small tree of its own, and
-the tree builder balances the gated branches against the free registers.
+From there the tree builder makes an H-tree of SLVT BUFx12f buffers, with a
+buffer at least every 30 um. Its wires are estimated as M5 (the platform's
+default clock wire is three times as resistive) and routed on M4 and above.
+About 8,000 of the 10,318 ``clk`` flops sit behind the 199 clock gates, each
+with a small tree of its own. The tree builder clusters the gates like
+macros, so clusters are kept to four gates within 20 um, and the first
+buffer of each gated tree is moved beside its gate.
 
 The tree builder would put the 20 macros on a tree of their own, which
 clocked them well ahead of the flops. Their clock pins are therefore taken
-off before the tree is built. Afterwards each macro gets its own buffer,
-fed from the net that feeds the nearest leaf buffer and placed beside it.
+off before the tree is built. Afterwards each macro gets its own buffer at
+its clock pins, fed from the nearest ungated tree net that reaches it early.
 A macro's two clock pins load as much as 80 flops, so on an ordinary leaf
 they would make it the slowest of the tree.
+
+The tree builder balances the gated branches against the free ones only
+coarsely (114 ps of skew at SS on ``route-b``). After the tree, each branch
+(the tree below a gate, or below a leaf buffer) is timed with the
+platform's wire estimate, which is what the clock check uses before
+routing, and a branch that ends early gets a chain of BUFx4f buffers at its
+input until it ends within 8 to 26 ps of the latest. Three passes added
+about 400 buffers in the trial runs (``runs/clock-tree.rst``).
 
 Hold is repaired after the tree with the SDC read again against it. The
 macro inputs need 50 ps of hold at every corner, and the HB delay cells,

@@ -7,8 +7,8 @@ set_wire_rc -clock -layer M5
 
 # Macro clock pins
 # The tree builder gives macros a tree of their own, which clocked them well
-# ahead of the flops. Their clock pins are taken off here and hung on the
-# nearest leaf of the register tree once it is built.
+# ahead of the flops. Their clock pins are taken off here and get drivers of
+# their own on the built tree (macro_clocks.tcl).
 set ::trs_macro_clocks {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {![[$inst getMaster] isBlock]} {

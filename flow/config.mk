@@ -113,6 +113,14 @@ export PRE_DETAIL_PLACE_TCL  := $(call trs_stage,flow/detail_place.tcl)
 # specification's 350 ps. Timing repair waits until the SDC has been read
 # again against the built tree.
 export CTS_BUF_LIST           = BUFx12f_ASAP7_75t_SL
+# The tree builder clusters the 199 clock gates as if they were macros, four
+# to a buffer within 84 um, and such long leaf wires spread the gated
+# branches over 90 ps. Clusters within 20 um and a buffer at least every
+# 30 um halve that. CTS_ARGS replaces the flow's own flags, which are
+# repeated here.
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -buf_list $(CTS_BUF_LIST) \
+                                -distance_between_buffers 30 \
+                                -macro_clustering_size 4 -macro_clustering_max_diameter 20
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL           := $(call trs_stage,flow/clock_tree.tcl)
 export POST_CTS_TCL          := $(call trs_stage,flow/clock_tree_repair.tcl)

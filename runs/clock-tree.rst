@@ -90,3 +90,104 @@ The routed tree of ``route-b`` is measured by ``scripts/check_clocks.tcl``,
 which counts the late arrival with the 5% derate and the port's driver, so
 its figures are about 5% above these. The skew target stays open in
 ``signoff/pending``.
+
+Second study
+------------
+
+A second set of scratch trees (``cts2-*``, logs in ``build/cts_h/trials``,
+index in ``INDEX.txt`` there) started again from ``route-b``'s
+``3_place.odb`` and measured each tree with ``scripts/check_clocks.tcl``
+(placement parasitics, late arrival with the derates and the port driver),
+so its figures compare directly with the ``route-b`` row in the README.
+
+It found three causes. The tree is built on the M5 clock-wire estimate, but
+the check uses the platform's estimate, which puts the same tree about 60 ps
+later. The tree builder clusters the 199 clock gates like macros, four to a
+buffer within 84 um, and then adds 51 delay buffers inside the gate tree and
+7 on the trunk from its own estimate of each gated branch, which here is
+wrong: the scoreboard's slot registers carried five of them and still came
+last. And each macro buffer sat beside a register leaf, fed from a net of 16
+loads, with 20 to 30 um of wire to 50 fF of clock pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Change
+     - SS max, skew (ps)
+     - FF max, skew (ps)
+     - FF hold violators before repair
+   * - ``cts2-t0``
+     - the flow of ``route-b``, rebuilt
+     - 413.5, 114.2
+     - 313.6, 97.0
+     - 3,376
+   * - ``cts2-t1``
+     - ``-no_insertion_delay``
+     - 423.8, 204.3
+     - 331.4, 171.1
+     - 4,398
+   * - ``cts2-t3``
+     - the 51 delay buffers of the gate tree taken out
+     - 413.5, 139.1
+     - 324.7, 130.1
+     - 3,131
+   * - ``cts2-t8``
+     - gate clusters of four within 20 um
+     - 401.5, 97.6
+     - 306.3, 95.2
+     - 3,350
+   * - ``cts2-t10``
+     - ``cts2-t8`` and a buffer at least every 30 um
+     - 403.1, 93.7
+     - 301.5, 85.4
+     - 3,254
+   * - ``cts2-f2``
+     - ``cts2-t10``, gated roots beside their gates, macro buffers at the
+       macros' pins fed from an early free net, three balancing passes, in
+       the flow's tree stage after its repair
+     - 373.3, 36.0
+     - 278.4, 40.8
+     - 0 after repair (5,942 hold buffers)
+
+In ``cts2-f2`` the port registers (the 1,697 registers in the fan-in or
+fan-out of the dispatch and completion ports) lie within 15.0 ps of their
+mean at SS and 20.9 ps at FF. The balancing adds 392 BUFx4f buffers ahead of
+early branches. Insertion delay at SS is still 23 ps over 350 ps. On the
+latest path 69 ps go from the root buffer at the west pin to the H-tree's
+root at the die centre, so the west gates' branches cross the die and come
+back. A placed trunk along the spine is the likely fix and was not tried.
+Clock slew and capacitance on the balancing chains, the SLVT share and power
+were not checked in this study.
+
+route-d
+-------
+
+``route-d`` took ``route-c``'s placement (the RTL of ``51f7a93``) through
+the flow's tree stage and global route with the files of ``cts2-f2``
+(``make do-4_1_cts do-4_cts do-5_1_grt``, 4 threads). ``scripts/check_clocks.tcl``
+on its ``5_1_grt.odb`` with placement parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - SS insertion, skew (ps)
+     - FF insertion, skew (ps)
+     - Hold buffers, tree and global route
+     - Setup WNS at global route
+   * - ``route-b``
+     - 413.5, 114.2
+     - 313.6, 97.0
+     - 7,040 and 518
+     - -2.8 ps
+   * - ``route-d``
+     - 361.6, 38.1
+     - 263.0, 34.2
+     - 5,980 and 285
+     - +1.5 ps
+
+Global route of ``route-d`` had no overflow (26.06% usage) and the flow's
+report showed no slew or capacitance violation. Insertion delay at SS is
+11.6 ps over its 350 ps target. These figures rest on estimated
+parasitics, and ``route-d`` has not been routed in detail.
