@@ -140,6 +140,7 @@ export GLOBAL_ROUTE_ARGS     = -congestion_iterations 30 -congestion_report_iter
 export PRE_FILLCELL_TCL     := $(call trs_stage,flow/eco.tcl)
 export TRS_HOLD_MARGIN       = $(HOLD_SLACK_MARGIN)
 export TRS_GLOBAL_ROUTE_TCL := $(PRE_GLOBAL_ROUTE_TCL)
+export TRS_ECO_ROUTE_ITERATIONS = 10
 
 # Final report
 export PRE_FINAL_REPORT_TCL  := $(call trs_stage,flow/final_report.tcl)

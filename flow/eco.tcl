@@ -104,11 +104,11 @@ dict for {name net} $dirty {
 utl::report "ECO: [dict size $dirty] nets to route again"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
-set eco_route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1]
-if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
-  lappend eco_route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
-}
-detailed_route {*}$eco_route_args
+# The router also works again on the violations that the first route left,
+# and in route-b a dozen of them, against the supply vias, held out through
+# every pass. The ECO's passes are therefore bounded.
+detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1 \
+  -droute_end_iter $::env(TRS_ECO_ROUTE_ITERATIONS)
 if {![design_is_routed]} {
   utl::error FLW 930 "The ECO left unrouted nets"
 }
