@@ -134,6 +134,13 @@ export HOLD_SLACK_MARGIN      = 10
 export PRE_GLOBAL_ROUTE_TCL := $(call trs_stage,flow/global_route.tcl)
 export GLOBAL_ROUTE_ARGS     = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
 
+# Detailed routing
+# route-b came down to one violation by its 14th pass, next to the supply
+# vias at mid-height, and held it to the router's limit of 64 passes, some
+# 90 minutes more. Twenty passes leave such a last violation to the ECO and
+# to sign-off's routing check.
+export DETAILED_ROUTE_END_ITERATION = 20
+
 # ECO on the routed database, before fill
 # The fill stage erases the earlier stages' variables, so the ECO gets the
 # hold margin and the global-route layer settings under names of its own.
