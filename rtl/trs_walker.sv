@@ -323,8 +323,23 @@ module trs_walker (
     end
   end
 
+  // Every scene loads the position at start, but it is cleared in reset too.
+  // Synthesis may merge the start load into the address adder so that it only
+  // resolves through both polarities of the old value, and an unknown old
+  // value then reaches the descriptor in the four-state reset simulation.
   always_ff @(posedge clk) begin
-    if (start) begin
+    if (core_reset) begin
+      column      <= '0;
+      row         <= '0;
+      last_column <= 1'b1;
+      last_row    <= 1'b1;
+      group       <= '0;
+      pair        <= '0;
+      fill        <= '0;
+      index       <= '0;
+      bin_address <= '0;
+      opening     <= 1'b0;
+    end else if (start) begin
       column      <= '0;
       row         <= '0;
       last_column <= (start_width[6:3] == 4'd0);
