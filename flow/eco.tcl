@@ -1,10 +1,10 @@
 # ECO on the routed database, before fill
 
-set eco_block [ord::get_db_block]
-set eco_spef $::env(RESULTS_DIR)/5_eco.spef
+set ::eco_block [ord::get_db_block]
+set ::eco_spef $::env(RESULTS_DIR)/5_eco.spef
 
+define_process_corner -ext_model_index 0 X
 proc eco_extract {} {
-  define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $::eco_spef
   read_spef $::eco_spef
@@ -36,11 +36,11 @@ proc eco_pins {net} {
   lsort [lmap iterm [$net getITerms] {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
 }
 set before [dict create]
-foreach inst [$eco_block getInsts] {
+foreach inst [$::eco_block getInsts] {
   dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]
 }
 set pins_before [dict create]
-foreach net [$eco_block getNets] {
+foreach net [$::eco_block getNets] {
   if {![$net isSpecial]} {
     dict set pins_before [$net getName] [eco_pins $net]
   }
@@ -58,7 +58,7 @@ repair_timing -setup -max_passes 50
 
 # Legalize only what the ECO added or resized
 set changed {}
-foreach inst [$eco_block getInsts] {
+foreach inst [$::eco_block getInsts] {
   set name [$inst getName]
   if {![dict exists $before $name] || [lindex [dict get $before $name] 1] ne [[$inst getMaster] getName]} {
     lappend changed $inst
@@ -68,7 +68,7 @@ foreach inst [$eco_block getInsts] {
 }
 utl::report "ECO: [llength $changed] instances added or resized"
 detailed_placement
-foreach inst [$eco_block getInsts] {
+foreach inst [$::eco_block getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
     $inst setPlacementStatus PLACED
   }
@@ -77,13 +77,13 @@ check_placement -verbose
 
 # Routes of every net whose pins changed or whose cells moved
 set dirty [dict create]
-foreach net [$eco_block getNets] {
+foreach net [$::eco_block getNets] {
   set name [$net getName]
   if {![$net isSpecial] && (![dict exists $pins_before $name] || [dict get $pins_before $name] ne [eco_pins $net])} {
     dict set dirty $name $net
   }
 }
-foreach inst [$eco_block getInsts] {
+foreach inst [$::eco_block getInsts] {
   set name [$inst getName]
   if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]} {
     continue
@@ -115,4 +115,4 @@ if {![design_is_routed]} {
 
 eco_extract
 eco_report "after the ECO"
-file delete $eco_spef
+file delete $::eco_spef
