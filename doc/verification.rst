@@ -322,9 +322,15 @@ flop's pins just before the edge. The bench prints ``SCAN PASS`` or
 Results
 ~~~~~~~
 
-These runs used the synthesized netlist and a stitched netlist from an
-earlier placement (52,302 cells and 5,032 tap cells, 10,403 scan flops). The
-routed netlist has not been simulated yet.
+The first runs used the synthesized netlist and a stitched netlist from an
+earlier placement (52,302 cells and 5,032 tap cells, 10,403 scan flops).
+On the netlists of ``route-b`` (the RTL freeze) the reset check failed: the
+sanity scene's descriptor carried X in bits 44, 52 and 54. Those bits come
+from ``u_walker.bin_address``, which had no reset. Synthesis had merged the
+load at a scene's start into the address logic, so three of its bits
+resolved only through both polarities of their own old value, which
+four-state simulation cannot resolve. The walker's position registers are
+now cleared in reset (``de7c6d1``), and ``route-c``'s netlists pass.
 
 .. list-table::
    :header-rows: 1
@@ -333,19 +339,28 @@ routed netlist has not been simulated yet.
      - Simulation
      - Result
      - Run time
-   * - stitched
+   * - stitched, earlier placement
      - reset with unknown state
      - pass, 571 ``clk`` and 69 ``pclk`` samples
      - 15 to 18 s, 6 to 8 s of it compiling
-   * - synthesized
-     - reset with unknown state
-     - pass
-     - 15 to 18 s
-   * - stitched
+   * - stitched, earlier placement
      - scan shift and capture
      - pass, 23 chains of 448 or 449 flops and one of 85, 10,403 flops
        captured (9,986 with a known ``D``, 5,048 with ``D`` unlike ``SI``)
      - 42 to 54 s for 513 shift cycles, 6 to 8 s of it compiling
+   * - ``route-b``, synthesized and globally routed
+     - reset with unknown state
+     - fail, X in descriptor bits 44, 52 and 54; every control output known
+     - 15 to 20 s
+   * - ``route-c``, synthesized and globally routed
+     - reset with unknown state
+     - pass, 571 ``clk`` and 69 ``pclk`` samples
+     - 12 to 14 s
+   * - ``route-c``, globally routed
+     - scan shift and capture
+     - pass, 10,403 flops captured (9,684 with a known ``D``, 4,881 with
+       ``D`` unlike ``SI``)
+     - 51 s
 
 Each check was seen to fail on copies of the stitched netlist with one fault
 added:

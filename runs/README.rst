@@ -94,3 +94,23 @@ after the clock tree and hold repair (``scripts/picture_routed.tcl`` on its
      - 29,876 after the first pass, 84 after the sixth
      - 53,030 cells placed, 63,019 after repair, 52.2% with macros and taps
      - ``route.rst``, ``signoff.rst``
+   * - ``route-c``
+     - RTL of ``51f7a93`` (walker reset), the flow of ``727e08b``
+     - global route
+     - +11.7 after global-route repair
+     - 0 after global-route repair
+     - repaired to 10 ps margin with 7,340 buffers
+     - 0 at 5% reserve on M4 to M7 (26.06% usage)
+     - not routed
+     - 52,891 cells placed, 62,693 after repair, 52.1% with macros and taps
+     - ``route.rst``
+   * - ``route-d``
+     - ``route-c``'s placement, the clock tree of ``7c57056``
+     - global route
+     - +1.5 after global-route repair
+     - 0 after global-route repair
+     - repaired to 10 ps margin with 6,265 buffers
+     - 0 at 5% reserve on M4 to M7 (26.06% usage)
+     - not routed
+     - 62,151 cells after repair, 51.9% with macros and taps
+     - ``clock-tree.rst``

@@ -123,6 +123,42 @@ than 20 minutes when the session ended, so there is no routed database, GDS
 or extracted parasitics from this run yet. After global-route repair the flow's own estimate at SS was a
 setup WNS of -2.8 ps and a TNS of -16.7 ps.
 
+route-c to global route
+-----------------------
+
+``route-c`` is the flow of ``727e08b`` on the RTL of ``51f7a93`` (the
+walker's position registers cleared in reset, on a branch), run to global
+route on 4 threads. The tree stage repaired ``test_mode`` with its case
+analysis lifted, which put 21 buffers on the net, and everything else
+followed ``route-b`` closely:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``route-b``
+     - ``route-c``
+   * - standard cells placed, with taps
+     - 58,062
+     - 57,923
+   * - hold buffers after the tree, at global route
+     - 7,040, 518
+     - 6,897, 443
+   * - global route usage, overflow
+     - 26.40%, 0
+     - 26.06%, 0
+   * - setup WNS after global-route repair (flow's estimate, SS)
+     - -2.8 ps
+     - +11.7 ps
+   * - pins over the slew limit (flow's report)
+     - 207, the 199 clock-gate test enables on ``test_mode`` among them
+     - none
+
+Its synthesized and globally routed netlists pass ``scripts/xcheck.sh``
+(``XCHECK PASS``), and the globally routed one passes
+``scripts/scan_sim.sh`` (``SCAN PASS``, 10,403 flops captured). Its
+detailed routing has not been run.
+
 What this leaves
 ----------------
 
