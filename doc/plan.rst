@@ -307,21 +307,11 @@ only the shift paths are timed there.
 
 The resizer takes a net held by case analysis for a constant and never
 buffers it, which left ``test_mode`` driving all 199 clock-gate test enables
-and the reset bypasses from the port (a 4 ns edge). After the tree, and
-again in the routed ECO, the flow lifts the case analysis for one
-``repair_design`` and sets it again before any timing repair. With
+and the reset bypasses from the port (a 4 ns edge). After the tree the
+flow lifts the case analysis for one ``repair_design`` and sets it again
+before any timing repair. With
 ``test_mode`` free the timer would also time paths through the test arms of
 the reset bypasses, which neither mode can reach.
-
-Routed ECO
-----------
-
-After detailed routing the flow extracts the wires, times both corners and
-makes one ECO before fill: the electrical repair above, hold repair with the
-flow's 10 ps margin, then setup repair. New and resized cells are legalized
-with every other cell locked, only the nets of cells that were added, moved
-or resized lose their wires, and the global and detailed routers route
-those nets again. The stage reports its slack before and after.
 
 Floorplan
 ---------

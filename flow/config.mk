@@ -135,19 +135,11 @@ export PRE_GLOBAL_ROUTE_TCL := $(call trs_stage,flow/global_route.tcl)
 export GLOBAL_ROUTE_ARGS     = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
 
 # Detailed routing
-# route-b came down to one violation by its 14th pass, next to the supply
-# vias at mid-height, and held it to the router's limit of 64 passes, some
-# 90 minutes more. Twenty passes leave such a last violation to the ECO and
-# to sign-off's routing check.
-export DETAILED_ROUTE_END_ITERATION = 20
-
-# ECO on the routed database, before fill
-# The fill stage erases the earlier stages' variables, so the ECO gets the
-# hold margin and the global-route layer settings under names of its own.
-export PRE_FILLCELL_TCL     := $(call trs_stage,flow/eco.tcl)
-export TRS_HOLD_MARGIN       = $(HOLD_SLACK_MARGIN)
-export TRS_GLOBAL_ROUTE_TCL := $(PRE_GLOBAL_ROUTE_TCL)
-export TRS_ECO_ROUTE_ITERATIONS = 10
+# route-b came down to 12 violations by its 8th pass, next to the supply
+# vias at mid-height, and needed 21 passes of some 2 minutes each to clear
+# them. Thirty passes, against the router's 64, bound the stage's time and
+# leave any last violation to sign-off's routing check.
+export DETAILED_ROUTE_END_ITERATION = 30
 
 # Final report
 export PRE_FINAL_REPORT_TCL  := $(call trs_stage,flow/final_report.tcl)
@@ -162,5 +154,4 @@ $(TRS_STAGE_RESULTS)/2_2_floorplan_macro.odb: $(TRS_LAYOUT_TCL)
 $(TRS_STAGE_RESULTS)/3_3_place_gp.odb: $(POST_GLOBAL_PLACE_TCL) $(TRS_SCAN_STITCH_TCL)
 $(TRS_STAGE_RESULTS)/3_5_place_dp.odb: $(PRE_DETAIL_PLACE_TCL)
 $(TRS_STAGE_RESULTS)/4_1_cts.odb: $(PRE_CTS_TCL) $(POST_CTS_TCL) $(TRS_MACRO_CLOCKS_TCL) $(TRS_TEST_MODE_TCL)
-$(TRS_STAGE_RESULTS)/5_3_fillcell.odb: $(PRE_FILLCELL_TCL) $(TRS_GLOBAL_ROUTE_TCL) $(TRS_TEST_MODE_TCL)
 $(WORK_HOME)/logs/$(PLATFORM)/$(DESIGN_NICKNAME)/$(FLOW_VARIANT)/6_report.log: $(PRE_FINAL_REPORT_TCL)
