@@ -135,10 +135,11 @@ export PRE_GLOBAL_ROUTE_TCL := $(call trs_stage,flow/global_route.tcl)
 export GLOBAL_ROUTE_ARGS     = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
 
 # Detailed routing
-# route-b came down to 12 violations by its 8th pass, next to the supply
-# vias at mid-height, and needed 21 passes of some 2 minutes each to clear
-# them. Thirty passes, against the router's 64, bound the stage's time and
-# leave any last violation to sign-off's routing check.
+# route-b's router came down to 12 violations by its 10th pass, next to the
+# supply vias at mid-height, held one of them from its 12th to its 20th pass
+# and cleared it in its 21st, at some 2 minutes a pass. Thirty passes,
+# against the router's 64, bound the stage's time and leave any last
+# violation to sign-off's routing check.
 export DETAILED_ROUTE_END_ITERATION = 30
 
 # Final report
