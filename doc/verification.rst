@@ -139,8 +139,9 @@ Mutants
 ~~~~~~~
 
 The sign-off mutant check catches 27 of 30 mutants over all modules (bar
-26) and 15 of 20 in control logic (bar 14), so it passes
-(``build/bench-mutants/mut_4``). With the bench as it stood at RTL freeze it caught 27
+26) and 15 of 20 in control logic (bar 14), so it passes (the whole
+sign-off run ``signoff-b-full``, and ``build/bench-mutants/mut_4`` before
+it). With the bench as it stood at RTL freeze it caught 27
 and 12 (the CI dry run of ``fdc6394``, ``build/ci/function``, and again
 ``build/bench-mutants/mut_1`` with the same draw). Before the port fix the draw gave 13
 of 20 (``build/coverage/mutants1``). The draw changed with the port fix,
@@ -348,10 +349,14 @@ now cleared in reset (``de7c6d1``), and ``route-c``'s netlists pass.
      - pass, 23 chains of 448 or 449 flops and one of 85, 10,403 flops
        captured (9,986 with a known ``D``, 5,048 with ``D`` unlike ``SI``)
      - 42 to 54 s for 513 shift cycles, 6 to 8 s of it compiling
-   * - ``route-b``, synthesized and globally routed
+   * - ``route-b``, synthesized, globally routed and routed
      - reset with unknown state
      - fail, X in descriptor bits 44, 52 and 54; every control output known
-     - 15 to 20 s
+     - 11 to 20 s
+   * - ``route-b``, routed
+     - scan shift and capture
+     - pass
+     - 41 s
    * - ``route-c``, synthesized and globally routed
      - reset with unknown state
      - pass, 571 ``clk`` and 69 ``pclk`` samples

@@ -5,10 +5,12 @@ Each row is one run of the flow. Figures are from the flow's own reports
 (``logs/asap7/trs/base/*.json`` and ``reports/``) in the named build folder,
 at the slow corner, with ideal clocks before the clock tree, unless the
 record says otherwise. Cells
-are standard cells without taps. ``runs/placed.png`` shows ``route-b``
-after the clock tree and hold repair (``scripts/picture_routed.tcl`` on its
-``4_cts.odb``), and ``runs/congestion.png`` the trial global route of
-``place-2`` (``make pictures``).
+are standard cells without taps. ``runs/routed.png`` and ``runs/clock.png``
+show ``route-b``'s routed database and its clock nets (``make
+pictures-routed``), ``runs/placed.png`` the same run after the clock tree
+and hold repair (``scripts/picture_routed.tcl`` on its ``4_cts.odb``), and
+``runs/congestion.png`` the trial global route of ``place-2`` (``make
+pictures``).
 
 .. list-table::
    :header-rows: 1
@@ -85,14 +87,17 @@ after the clock tree and hold repair (``scripts/picture_routed.tcl`` on its
      - not kept
      - ``clock-tree.rst``
    * - ``route-b``
-     - RTL of ``a9449af`` (freeze), the flow of ``fdc6394``
-     - detailed routing, unfinished at the end of the session
-     - -2.8 after global-route repair
-     - -16.7 after global-route repair
-     - repaired to 10 ps margin with 7,558 buffers
+     - RTL of ``a9449af`` (freeze), the flow of ``fdc6394``, detailed
+       routing run again from global route with 64 passes, fill without
+       the ECO
+     - routed database and GDS, whole sign-off run ``signoff-b-full``
+     - -91.9 extracted (-2.8 at global route)
+     - -312.2 extracted, 12 endpoints
+     - -5.9 extracted at FF, 45 endpoints (repaired to a 10 ps margin with
+       7,558 buffers on the estimate)
      - 0 at 5% reserve on M4 to M7 (26.4% usage)
-     - 29,876 after the first pass, 84 after the sixth
-     - 53,030 cells placed, 63,019 after repair, 52.2% with macros and taps
+     - 0 after 22 passes of the router
+     - 53,030 cells placed, 63,019 routed, 52.2% with macros and taps
      - ``route.rst``, ``signoff.rst``
    * - ``route-c``
      - RTL of ``51f7a93`` (walker reset), the flow of ``727e08b``

@@ -100,28 +100,46 @@ violations at 80% of it, 22 GB) to leave the memory to ``route-b``.
 Detailed route of route-b
 -------------------------
 
-The detailed router needed 25 to 35 minutes a pass for its first three
-passes on 8 threads and 24 GB, and then converged quickly:
+The first detailed route of ``route-b`` was stopped at the end of a session
+in its seventh pass. It was run again from ``5_1_grt.odb`` with the same
+settings and 8 threads, and repeated the first run's counts exactly. It
+took 3 h 21 min and 26.1 GB at its peak, most of it in the first three
+passes and in the last passes on a few tiles:
 
 ::
 
-    [INFO DRT-0195] Start 0th optimization iteration.
-    [INFO DRT-0199]   Number of violations = 29876.
-    [INFO DRT-0195] Start 1st optimization iteration.
-    [INFO DRT-0199]   Number of violations = 8574.
-    [INFO DRT-0195] Start 2nd optimization iteration.
-    [INFO DRT-0199]   Number of violations = 7617.
-    [INFO DRT-0195] Start 3rd optimization iteration.
-    [INFO DRT-0199]   Number of violations = 899.
-    [INFO DRT-0195] Start 4th optimization iteration.
-    [INFO DRT-0199]   Number of violations = 152.
-    [INFO DRT-0195] Start 5th optimization iteration.
-    [INFO DRT-0199]   Number of violations = 84.
+    pass     0     1     2    3    4   5   6   7   8   9  10  11  12 .. 20  21
+    viol 29876  8574  7617  899  152  84  57  29  18  16  12  12   1 ..  1   0
 
-The seventh pass had been working on one region, on one thread, for more
-than 20 minutes when the session ended, so there is no routed database, GDS
-or extracted parasitics from this run yet. After global-route repair the flow's own estimate at SS was a
-setup WNS of -2.8 ps and a TNS of -16.7 ps.
+The last violations were metal spacing between signal or clock wires and
+the supply vias near mid-height, where the M2 rails meet the M5 straps
+(``5_route_drc.rpt-10.rpt``), among them the clock root's wider-spaced M4
+wire. The flow now bounds the router to 30 passes
+(``DETAILED_ROUTE_END_ITERATION``).
+
+Routed ECO
+----------
+
+An ECO stage before fill (``flow/eco.tcl`` at ``dd3f320``) extracted the
+routed wires and timed both corners. Extracted, ``route-b`` missed setup by
+91.9 ps and hold by 6.9 ps, against -2.8 and +9.7 ps at global route:
+
+::
+
+    ECO timing after detailed routing
+    worst slack max -91.9
+    tns max -1206.9
+    worst slack min -6.9
+    tns min -94.5
+
+Its repairs ran (35 buffers on 18 nets, ``test_mode``'s among them, 614 hold
+buffers, and 27 cells resized with 2 cloned, which brought setup to +12.3 ps
+on the resizer's wire-load estimate for the changed nets). Its detailed
+route, after an incremental global route in a new session, then took guides
+for all 64,418 nets and counted 1.9 million violations at 70% of its first
+pass, so it was stopped (``build/final2/eco_try1.log``). ``route-b`` was
+finished without the ECO, and the stage is out of the flow until its
+detailed route works on the changed nets alone.
 
 route-c to global route
 -----------------------
@@ -163,5 +181,8 @@ What this leaves
 ----------------
 
 A reserve of 5% leaves the detailed router little room on M4 to M7 in the
-west strip. A wider strip, or the scoreboard's slot logic spread east of
-it, would be the lasting fix, and needs a new floorplan.
+west strip. Where the router spent its time was not measured by region. A
+wider strip, or the
+scoreboard's slot logic spread east of it, would be the lasting fix, and
+needs a new floorplan. The routed ECO needs a detailed route that works
+only on the nets it changed.

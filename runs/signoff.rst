@@ -1,66 +1,102 @@
 Sign-off on route-b
 ===================
 
-No whole sign-off run has been made yet, because ``route-b``'s detailed
-routing had not finished (it stood at 84 violations after its sixth pass,
-see ``route.rst``). What could run without a routed database was run as
-partial runs with their own output folders, on the frozen RTL (``a9449af``)
-and ``route-b``'s netlists. A partial run is no sign-off, and every check
-that needs the routed database, its GDS or its parasitics (placement,
-macros, grid, routing, antenna, power, ir, drc, lvs, corners, parasitics,
-slack, clocks, electrical, sdc, constrained, exceptions, rebuilt, frozen,
-levels, faults) has not been run on ``route-b``. ``signoff/pending`` lists
-each with what is known.
+``signoff-b-full`` is the first whole sign-off run, on ``route-b``'s routed
+database, GDS and netlists (the RTL freeze ``a9449af``, the flow of
+``fdc6394`` to global route, then detailed routing and fill without the
+ECO, see ``route.rst``). It ran in both modes, ``func`` and ``shift``, from
+a checkout of ``43d40a2`` (the frozen RTL with the bench of ``fe5a933``):
 
-Function (``signoff-b-function``)
----------------------------------
+::
 
-``signoff run signoff/trs.toml -j 4 --only lock,design,bench,coverage,mutants
---record --out build/signoff/b_function``, which started
-``runs/signoff.csv``:
+    signoff run signoff/trs.toml -j 14 --record --out build/signoff/full
+
+It wrote ``runs/signoff.csv``. The pending list it read is the one
+committed with this record, so every failed item has its row there.
 
 ::
 
     PASS  lock         2 of 2 items passed, 0 s
-    PASS  design       14 of 14 items passed, 18 s
-    PASS  bench        15 of 15 items passed, 202 s
-    PASS  coverage     3 of 3 items passed, 208 s
-    OPEN  mutants      1 of 2 items passed, 470 s
-            fail control: 60 % (at least 70), 12 of 20 caught (0 others proved equivalent)
-    figures: bench_walk_cycles=4092 bench_access_cycles=6
+    N/A   frozen       the configuration freezes nothing
+    PASS  rebuilt      2 of 2 items passed, 0 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 35 s
+    PASS  size         2 of 2 items passed, 38 s
+    PASS  structure    7 of 7 items passed, 46 s
+    PASS  grid         7 of 7 items passed, 57 s
+    PASS  design       14 of 14 items passed, 70 s
+    PASS  crossings    8 of 8 items passed, 96 s
+    PASS  equiv        6 of 6 items passed, 113 s
+    PASS  macros       11 of 11 items passed, 115 s
+    PASS  bench        16 of 16 items passed, 120 s
+    PASS  coverage     3 of 3 items passed, 131 s
+    OPEN  electrical   7 of 13 items passed, 163 s
+    PASS  parasitics   3 of 3 items passed, 165 s
+    OPEN  slack        33 of 36 items passed, 173 s
+    PASS  corners      11 of 11 items passed, 174 s
+    PASS  lvs          7 of 7 items passed, 250 s
+    PASS  power        4 of 4 items passed, 484 s
+    OPEN  ir           0 of 2 items passed, 621 s
+    PASS  routing      6 of 6 items passed, 650 s
+    PASS  drc          3 of 3 items passed, 665 s
+    PASS  exceptions   3 of 3 items passed, 672 s
+    OPEN  clocks       14 of 16 items passed, 672 s
+    PASS  constrained  19 of 19 items passed, 672 s
+    PASS  sdc          21 of 21 items passed, 674 s
+    PASS  rtl          6 of 6 items passed, 712 s
+    PASS  mutants      2 of 2 items passed, 745 s
+    PASS  gatesim      24 of 24 items passed, 788 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        2 of 2 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    SIGNOFF OPEN trs (not signed off): 25 passed; open: ir, slack, clocks, electrical; not applicable: frozen, antenna, levels, faults, record
 
-The goals (walk at most 4,100 cycles, access at most 7) were judged in
-``build/signoff/b_goals`` with the bench.
-
-Logic on the globally routed netlist (``signoff-b-logic``)
------------------------------------------------------------
-
-A copy of the configuration pointed ``files.odb`` at ``route-b``'s
-``5_1_grt.odb`` and ``files.synth`` at its synthesized netlist
-(``build/draft/trs_grt.toml``, ``--only
-lock,size,structure,crossings,equiv,rtl,gatesim``, ``build/draft/grt``).
-Detailed routing changes no cell of the netlist, but these figures are
-still those of the globally routed netlist, not of the final one.
+The open items:
 
 ::
 
-    PASS  size         2 of 2 items passed, 32 s
-            note: the design has 46263 of the 96000 cells planned
-    PASS  structure    7 of 7 items passed, 36 s
-            note: unread inputs that are listed: 53
-    PASS  equiv        6 of 6 items passed, 81 s
-            note: compared only with scan_en = 0, test_mode = 0
-    PASS  crossings    8 of 8 items passed, 81 s
-    PASS  gatesim      22 of 22 items passed, 407 s
-    PASS  rtl          6 of 6 items passed, 441 s
-    figures: synth_cells=51399
+    fail setup/func/SS: -0.091927 ns (at least 0), u_scoreboard.merge_bit[44]$_SDFFCE_PP0P_/QN
+         to u_scoreboard.g_slot[3].u_identity_gate.u_icg/ENA; 12 of 22455 endpoints miss, by 0.3122 ns in all
+    fail hold/func/FF: -0.005858 ns (at least 0), complete_data[120]
+         to u_complete.g_port[7].stored_second[8]$_DFF_P_/D; 45 of 22446 endpoints miss, by 0.0899 ns in all
+    fail hold/shift/FF: the same
+    fail slew/func/SS: 283 pins over; worst g_core[7].u_queue.u_write_gate.u_icg/SE 4.46 ns (at most 0.32)
+         (and TT, FF and the shift mode alike)
+    fail slew/func/TT: 124.1 ps (at most 60), u_walker.enq_data[96]$_DFF_P_/CLK; 17 of 10403 pins over
+         (clocks, and the shift mode alike)
+    fail drop/VDD: 6.9713 % (at most 3), 48.8 mV at g_core[7].u_queue.u_ram.u_macro (214.196, 119.424)
+    fail drop/VSS: 5.9234 % (at most 3), 41.5 mV at g_core[7].u_queue.u_ram.u_macro (214.196, 119.04)
 
-Structure and crossings had already passed on an earlier placed database of
-the same flow (``build/draft/out2``), which first showed that the 53 unread
-inputs and the six crossing schemes were listed correctly.
+Setup and hold are what the routed ECO was to repair. Extracted, the
+scoreboard's slot gate enables lost about 90 ps against the flow's estimate
+at global route. The slew misses come from ``test_mode``, which ``route-b``'s
+flow held constant and so never buffered; the flow has buffered it since
+``727e08b``. IR drop is judged with the supplies fed only at the block's ten
+M9 pin shapes on each rail, and is worst at queue macro 7 in the north-east
+corner.
+
+Notes of the run that bear on what was judged: the sign-off's DRC deck ran
+on 62 of the die's 308 windows, and 36,753 markers in 15 rules that stock
+blocks also break were not judged. ASAP7 has no LVS deck, so the GDS's metal
+and vias were traced to the cells' pins with no device extracted. The two
+macro types have no layout and were taken as their LEF pins. Timing through
+the macros rests on their typical views. Power and IR drop count the macros
+only as far as their Liberty states. Equivalence and the RTL comparison ran
+with ``scan_en`` and ``test_mode`` at 0. Mutants: 27 of 30 over all modules
+and 15 of 20 in control logic (bars 26 and 14).
+
+An earlier whole run on the same results (``build/final2/signoff.log``)
+came from a checkout outside the project's folder, where the lock could not
+be compared, and read the pending list of the previous stop. It found the
+same four open checks and failed 15 others only on stale pending rows. It
+is not the record.
 
 Own checks on route-b
 ---------------------
+
+Run on ``route-b``'s routed results (``build/final2``), from the same
+checkout.
 
 .. list-table::
    :header-rows: 1
@@ -69,34 +105,36 @@ Own checks on route-b
      - Input
      - Result
    * - ``scripts/check_floorplan.tcl``
-     - ``5_1_grt.odb``
-     - pass: 48.0% utilization placed, 52.2% after repair, 63,019 standard
-       cells (1.31 times 48,000), SLVT 10.4%, 20 macros, 24 chains
+     - ``6_final.odb``
+     - pass: 52.2% utilization, 63,019 standard cells (1.31 times 48,000),
+       SLVT 10.4%, 20 macros, pins, signals on M1 to M7, 24 chains
    * - ``scripts/check_clocks.tcl``, SS
-     - ``5_1_grt.odb``, placement parasitics
-     - fail: insertion 413.5 ps, skew 114.2 ps (flops 299 to 396, macros
-       350 to 414)
+     - ``6_final.odb``, ``6_final.spef``
+     - fail: insertion 404.1 ps, skew 125.6 ps
    * - ``scripts/check_clocks.tcl``, FF
      - the same
-     - insertion 313.6 ps passes, skew 97.0 ps fails
-   * - ``scripts/scan_sim.sh``
-     - netlist of ``5_1_grt.odb``
-     - pass: 24 chains, 23 of 448 or 449 flops and one of 85
+     - fail: insertion 275.1 ps, skew 84.6 ps
    * - ``scripts/xcheck.sh``
-     - netlist of ``5_1_grt.odb``, and the synthesized netlist
-     - fail: every control output known, but the sanity scene dispatches X
-       in three descriptor bits (``signoff/pending``, row ``xcheck``)
+     - ``6_final.v``
+     - fail: ``port 0 dispatched 00X1X340c0000000, expected
+       00012340c0000000``; every control output known
+   * - ``scripts/scan_sim.sh``
+     - ``6_final.v``
+     - pass
 
-The clock figures count the late arrival with the 5% derate and the clock
-port's driver, and rest on estimated parasitics.
+The layout check first stopped on the routed database, since its layer
+check called a ``dbWire`` method that this OpenROAD lacks. It now walks each
+wire with ``dbWireDecoder``. On a copy of ``6_final.odb`` with one wire
+planted on M8 (``build/planted``) it fails with ``planted_m8 is routed
+above M7``.
 
-Each own check was seen to fail once on a planted fault, in scratch copies
-that are not kept: ``check_floorplan.tcl`` on a cut chain, a chain ending on
-a synchronizer's first stage, a flop of chain 0 moved to ``pclk``, two
-chains joined (897 flops), a forked chain, 36.4% SLVT, 1.61 times the
-planned cells, a deleted macro and a deleted scan port; ``check_clocks.tcl``
-on a leaf buffer resized to BUFx2 (427 ps at FF), an unclocked flop, a SPEF
-of unknown nets and missing inputs; ``scan_sim.sh`` and ``xcheck.sh`` on the
-faults listed in the verification document; the view scripts on a pin off
-the die edge, a pin without a shape, a model written with both corners
-loaded and a truncated SPEF.
+Each own check was also seen to fail once on a planted fault in the
+previous stop, in scratch copies that are not kept: ``check_floorplan.tcl``
+on a cut chain, a chain ending on a synchronizer's first stage, a flop of
+chain 0 moved to ``pclk``, two chains joined (897 flops), a forked chain,
+36.4% SLVT, 1.61 times the planned cells, a deleted macro and a deleted
+scan port; ``check_clocks.tcl`` on a leaf buffer resized to BUFx2 (427 ps at
+FF), an unclocked flop, a SPEF of unknown nets and missing inputs;
+``scan_sim.sh`` and ``xcheck.sh`` on the faults listed in the verification
+document; the view scripts on a pin off the die edge, a pin without a
+shape, a model written with both corners loaded and a truncated SPEF.

@@ -9,51 +9,58 @@ of four single-port SRAMs, and returns each scene's parameter buffer on the
 ring tail in order. It is one flat block, `trs`, in ASAP7 at 800 MHz, with
 APB registers on a 100 MHz clock.
 
-![Placed layout after the clock tree](runs/placed.png)
+![Routed layout of route-b](runs/routed.png)
 
-The block is **not signed off**. This is the first pass of the
-implementation: scan stitching, clock tree, hold repair and global routing
-come from `make`, but the detailed routing of `route-b` had not finished (84
-violations left after six passes), so there is no routed database, GDS or
-whole sign-off run yet. Every check that
-is not met or not yet run is listed with its figure in `signoff/pending`, and
-the runs are recorded in `runs/`.
+The block is **not signed off**. `route-b`, the first complete
+implementation, was taken from the frozen RTL to a routed database and GDS
+by the flow's stages, and the sign-off has run on it in full, in both
+modes, `func` and `shift` (`runs/signoff.rst`). Four checks are open: setup
+and hold slack, the slew of the unbuffered `test_mode` net, clock slew at
+17 of 10,403 clock pins, and static IR drop. Every miss is listed with its figure in
+`signoff/pending`, and the runs are recorded in `runs/`.
 
 RTL freeze is at `a9449af`. The outline is fixed since then (die 219.456 x
 137.160 um, core 217.296 x 135.000 um, see the plan's Floorplan section), and
 the pin order (`handoff/trs_pins.txt`) and the block abstract
-(`handoff/trs.lef`) for the GPU top level are committed. Both were generated
-from `route-b`'s placed database by the scripts that `make views` runs, and
-the sign-off compares them with the rebuilt ones. A later RTL change needs a
-reason from a report, a review or a failing test; the four-state simulation
-has given one (below).
+(`handoff/trs.lef`) for the GPU top level are committed. The views rebuilt
+from `route-b`'s routed database equal them (`rebuilt` passes). One RTL
+change has been made since the freeze, for a failing test: the four-state
+reset simulation found X in three descriptor bits from the walker's
+unreset position registers, which are now cleared in reset (`de7c6d1`).
+Its synthesized and globally routed netlists pass that check (`route-c`),
+but no routed run of it exists yet.
+
+Since `route-b`, the flow buffers `test_mode` after the tree and builds a
+balanced clock tree (`route-d`: skew 38.1 ps at SS on placement
+parasitics, against 114.2 ps). Both are judged only to global route so far.
 
 ## Targets
 
-Measured on the RTL freeze and the flow of `fdc6394`. Each figure names its
-run, recorded in `runs/`. `route-b` is the run of that flow, up to global
-routing and three passes of detailed routing, and `signoff-b-function` the
-partial sign-off run of the function checks.
+Measured on `route-b` (the RTL freeze, the flow of `fdc6394` to global
+route, then detailed routing and fill), in its whole sign-off run
+`signoff-b-full` unless another run is named. Each run is recorded in
+`runs/`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core clock | 800 MHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | setup WNS -2.8 ps, TNS -16.7 ps, the flow's estimate after global-route repair; not yet extracted | `route-b` |
-| hold | met at FF, 10 ps uncertainty | repaired to a 10 ps margin with 7,558 buffers (HB delay cells); not yet extracted | `route-b` |
-| walk of a 3840x2160 frame | at most 4,100 cycles | 4,092 | `signoff-b-function` |
-| queue access | at most 7 cycles | 6 at every port, own queue and farthest queue | `signoff-b-function` |
+| core clock | 800 MHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | **setup WNS -91.9 ps** (12 of 22,455 endpoints), extracted | `signoff-b-full` |
+| hold | met at FF, 10 ps uncertainty | **-5.9 ps** (45 endpoints), extracted | `signoff-b-full` |
+| walk of a 3840x2160 frame | at most 4,100 cycles | 4,092 | `signoff-b-full` |
+| queue access | at most 7 cycles | 6 at every port, own queue and farthest queue | `signoff-b-full` |
 | completions | two a cycle | 2.00 a cycle over 14 open words | bench run `drift` |
-| cells | about 48,000 placed | 53,030 placed, 63,019 after the clock tree and hold repair (51,399 synthesized) | `route-b` |
+| cells | about 48,000 placed | 53,030 placed, 63,019 routed (51,399 synthesized) | `route-b` |
 | steal window | 4 to 16, nearest 48,000 cells | 4 | `synth-w8`, `synth-w4` |
-| outline | 1.6 to 1 from 48% | 219.456 x 137.160 um die, 48.0% placed, 52.2% after repair | `route-b` |
+| outline | 1.6 to 1 from 48% | 219.456 x 137.160 um die, 48.0% placed, 52.2% routed | `route-b` |
 | pins | cores 0-7 north, 8-15 south, in order; the rest west | floorplan check passes | `route-b` |
 | Vt mix | SLVT at most 32% of cells | 10.4% | `route-b` |
-| insertion delay | at most 350 ps to every flop and SRAM clock pin | **413.5 ps** at SS, 313.6 ps at FF (estimated parasitics) | `route-b` |
-| skew | within 80 ps | **114.2 ps** at SS, 97.0 ps at FF | `route-b` |
-| layers | signals on M1 to M7 | routed on M2 to M7 (global route) | `route-b` |
-| static IR drop | within 3% per rail | not run, no routed database yet | |
-| coverage | 90% of lines and branches | 100% and 100% | `signoff-b-function` |
-| mutants | 85% of 30, 70% of 20 in control | 90% and **60%** | `signoff-b-function` |
-| sign-off | SIGNOFF PASS | no whole run yet, detailed routing unfinished | `signoff.rst` |
+| insertion delay | at most 350 ps to every flop and SRAM clock pin | **404.1 ps** at SS, 275.1 ps at FF, routed; `route-d` 361.6 ps at SS on placement parasitics | `route-b`, `route-d` |
+| skew | within 80 ps | **125.6 ps** at SS, **84.6 ps** at FF, routed; `route-d` 38.1 and 34.2 ps on placement parasitics | `route-b`, `route-d` |
+| layers | signals on M1 to M7 | routed on M1 to M7 | `route-b` |
+| static IR drop | within 3% per rail | **6.97%** on VDD, **5.92%** on VSS | `signoff-b-full` |
+| power | | 147.2 mW, sign-off's estimate | `signoff-b-full` |
+| coverage | 90% of lines and branches | 100% and 100% | `signoff-b-full` |
+| mutants | 85% of 30, 70% of 20 in control | 90% and 75% | `signoff-b-full` |
+| sign-off | SIGNOFF PASS | **SIGNOFF OPEN**, four checks open | `signoff-b-full` |
 
 The design is one flat level, so the sign-off's timing is already flat and
 no separate flat timing run is needed.
@@ -61,33 +68,34 @@ no separate flat timing run is needed.
 ## Sign-off
 
 `signoff` is the installed sign-off command, and only its `SIGNOFF PASS`
-counts. What has run on the frozen RTL and `route-b` (`runs/signoff.rst`,
+counts. Its whole run on `route-b` (`signoff-b-full`, `runs/signoff.rst`,
 figures in `runs/signoff.csv`):
 
 | Checks | Result |
 |---|---|
-| lock, design, bench, coverage, goals | pass |
-| mutants | 27 of 30 over all modules (pass), 12 of 20 in control logic (bar 14, open) |
-| size, structure, crossings, equiv, rtl, gatesim | pass on the globally routed netlist of `route-b`, not yet on a final one |
-| placement, macros, grid, routing, antenna, power, ir, drc, lvs, corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions, rebuilt, record | not run on `route-b`: its detailed routing had not finished |
-
-These were partial runs, and a partial run is no sign-off. The whole run in
-both modes, `func` and `shift`, is the next step once `route-b` is routed.
+| lock, rebuilt, placement, size, structure, grid, design, crossings, equiv, macros, bench, coverage, parasitics, corners, lvs, power, routing, drc (on 62 of 308 windows), exceptions, constrained, sdc, rtl, mutants, gatesim, goals | pass (25) |
+| slack, electrical, clocks, ir | open, each with its row in `signoff/pending`: setup -91.9 ps and hold -5.9 ps, 283 pins over the slew limit (the `test_mode` net), clock slew 124.1 ps at 17 pins, IR drop 6.97% |
+| antenna, frozen, levels, faults, record | not applicable (the kit has no antenna rules, nothing is frozen, there is no lower level, no fault is listed, the run wrote the record) |
 
 The project's own checks cover what the sign-off does not measure, and
 `make signoff` runs them after it:
 
 | Check | Script | Result on `route-b` |
 |---|---|---|
-| scan shift and capture through all 24 chains | `scripts/scan_sim.sh` | pass on the globally routed netlist |
-| four-state reset, no control output unknown | `scripts/xcheck.sh` | control outputs pass; **fails** on X in three descriptor bits of its sanity scene (`signoff/pending`, row `xcheck`) |
+| scan shift and capture through all 24 chains | `scripts/scan_sim.sh` | pass on the routed netlist |
+| four-state reset, no control output unknown | `scripts/xcheck.sh` | control outputs pass; **fails** on X in three descriptor bits of its sanity scene on the routed netlist (fixed in the RTL at `de7c6d1`, see `signoff/pending`, row `xcheck`) |
 | clock insertion and skew at SS and FF | `scripts/check_clocks.tcl` | **fails** (above) |
 | Vt mix, cell count, macro count, utilization, pin sides and order, layers, scan chains | `scripts/check_floorplan.tcl` | pass |
 
 Each own check was seen to fail on a planted fault (the verification
-document lists them for the simulations). The port-register spread of the
-design review's finding R13 is the sign-off's own `clocks` check, so no
-script of ours repeats it.
+document lists them for the simulations, `runs/signoff.rst` the others).
+The port-register spread of the design review's finding R13 is the
+sign-off's own `clocks` check, so no script of ours repeats it.
+
+A routed ECO stage was written and tried on `route-b`. Its repairs worked,
+but its detailed route rerouted every net, so it was stopped and is not in
+the flow (`runs/route.rst`). `route-b`'s timing misses are what that ECO was
+to repair.
 
 ## Layout of the repository
 
