@@ -141,6 +141,14 @@ pass, so it was stopped (``build/final2/eco_try1.log``). ``route-b`` was
 finished without the ECO, and the stage is out of the flow until its
 detailed route works on the changed nets alone.
 
+A scratch trial on ``route-b``'s ``5_2_route.odb`` (``build/ecox``) put one
+buffer on ``test_mode``'s net, wrote the guides after the incremental global
+route, kept only the two changed nets' (1,073 guides), cleared the global
+router's guides and read the kept ones back before the detailed route. The
+router then kept the other nets' wires, but its first pass, which still
+walked the whole die in 27 minutes, ended at 1,233 violations, 645 of them
+M2 spacing. Its later passes were not seen before the session ended.
+
 route-c to global route
 -----------------------
 
