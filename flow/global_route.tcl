@@ -5,4 +5,4 @@
 # after repair stops on them. M4 to M7 keep 5% instead; the detailed router
 # has the real tracks.
 set_global_routing_layer_adjustment M2-M3 0.25
-set_global_routing_layer_adjustment M4-M7 0.05
+set_global_routing_layer_adjustment M4-M7 0.15

@@ -29,11 +29,11 @@ foreach inst [macros_of fakeregfile_128x64] {
 }
 
 # Scoreboard macros
-# The four tags form a 2x2 block at mid-height against the queue columns,
-# pins facing a shared channel, with a gap of the same width between the
-# upper and lower pairs for the clock spine.
+# The four tags stand in two pairs at the north and south ends of the west
+# strip, against the queue columns, pins facing a shared channel. The middle
+# of the strip stays open between the intake, walker and merge logic and the
+# middle band, where the walker spine and the completion wires run.
 set channel $::env(TRS_SCORE_CHANNEL)
-set middle [expr {($core_ly + $core_uy) / 2}]
 foreach inst [macros_of fakeram7_256x32] {
   set tag [block_index $inst g_tag]
   set upper [expr {$tag < 2}]
@@ -46,7 +46,7 @@ foreach inst [macros_of fakeram7_256x32] {
     set x [expr {$west - $width}]
     set orientation [expr {$upper ? "R0" : "MX"}]
   }
-  set y [expr {$upper ? $middle + $channel / 2 : $middle - $channel / 2 - $height}]
+  set y [expr {$upper ? $core_uy - $height : $core_ly}]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
 }
 

@@ -27,6 +27,7 @@ set ::env(MIN_ROUTING_LAYER) M2
 set ::env(MAX_ROUTING_LAYER) M7
 set ::env(MIN_CLK_ROUTING_LAYER) M4
 source $::env(FLOW_HOME)/platforms/asap7/fastroute.tcl
+source [file join [file dirname [info script]] .. flow global_route.tcl]
 global_route -congestion_report_file $folder/congestion.rpt -allow_congestion -verbose
 
 gui::set_display_controls "*" visible false

@@ -1,0 +1,91 @@
+Floorplan rework
+================
+
+``route-b`` only routed globally with the router's reserve cut to 5% on M4
+to M7. At 12% it still overflowed between the scoreboard macros and the
+west strip's east edge (x 40 to 50 um, y 50 to 70 um) and along the backs of
+queue macros 0 and 8, its detailed route took 22 passes, and its worst
+setup paths, from the scoreboard's merge registers to the slot clock gates,
+started in the same place (run records First routes and Sign-off).
+
+Cause
+-----
+
+The four scoreboard macros stood in a 2 x 2 block at mid-height on the east
+side of the strip, 96 um tall with the gap between its pairs. The middle
+band, between the north and south queue macros, is 64 um tall at the same
+height, so the block walled the strip off from the middle band except for
+its 12 um gap. Everything that leaves the strip eastward passed there or
+round the block's ends beside queues 0 and 8: the walker's write spine to
+16 queues, the completion wires from 16 ports into the merge, and the
+scoreboard's own slot logic, which the placer had to put both west and east
+of the block.
+
+Fix
+---
+
+The scoreboard pairs now stand at the north and south ends of the strip's
+east side, flush with the core edge like the queue macros, with the pin
+edges of each pair facing a shared 12 um channel (``flow/macros.tcl``). The
+middle of the strip, 51 um tall, is open to the middle band along its whole
+height. Outline, pins and pin order are unchanged. The router's reserve on
+M4 to M7 is back at 15% (``flow/global_route.tcl``).
+
+``fp-a`` is ``make grt`` with the RTL of ``ee48aa6`` and this floorplan
+(build folder ``fpa``, 4 threads). The global route started with overflow
+and cleared it in two of its extra passes:
+
+::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2              612134        241376           39.43%             0 /  0 /  0
+    M3              831302        376100           45.24%             0 /  0 /  0
+    M4              717449        204293           28.47%             0 /  0 /  0
+    M5              764456        155258           20.31%             0 /  0 /  0
+    M6              558574        132437           23.71%             0 /  0 /  0
+    M7              599255         19127            3.19%             0 /  0 /  0
+    Total          4083170       1128591           27.64%             0 /  0 /  0
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Scoreboard macros
+     - Reserve on M4 to M7
+     - Overflow
+     - Usage
+     - WNS at global route (ps)
+     - Hold (ps)
+   * - ``route-b``
+     - 2 x 2 block at mid-height
+     - 12%
+     - over after 60 passes
+     - not kept
+     - not reached
+     - not reached
+   * - ``route-b``
+     - 2 x 2 block at mid-height
+     - 5%
+     - 0
+     - 26.4%
+     - -2.8
+     - +9.7
+   * - ``fp-a``
+     - pairs at the north and south edges
+     - 15%
+     - 0
+     - 27.6%
+     - +13.2
+     - +5.1
+
+The congestion map of ``fp-a`` (``scripts/pictures.tcl`` on its
+``5_1_grt.odb``, with the flow's reserves) still shows the densest routing
+in the strip's middle and the west end of the middle band, where the
+walker, merge and slot logic sit, but no edge over. The slot clock gates'
+enables are still the worst setup endpoints of ``fp-a`` at global route
+(+13.2 ps), with the gates clocked 116 ps ahead of the merge registers; the
+RTL change for them is recorded in the plan (Clocks and resets) and in
+``runs/signoff.rst`` once a routed run has it.
+
+The floorplan check (``scripts/check_floorplan.tcl``) passes on ``fp-a``'s
+``3_place.odb``. Not checked here: detailed routing of this floorplan.
