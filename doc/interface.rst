@@ -291,15 +291,17 @@ Access latency, to 12 cycles.
 Completions
 -----------
 
-``complete_ready[n]`` is high when the core domain is running, the port's
-two-entry input buffer has room and the merge toward the scoreboard is not
-stalled. A port takes two completions in two cycles from empty and one every
-two cycles sustained, which is faster than a core renders. The block takes
-two completions a cycle in total, sustained, once four or more ports are
+``complete_ready[n]`` is high when the core domain is running and the
+port's two-entry input buffer has room, whatever the other ports do. A port
+takes two completions in two cycles from empty and one every two cycles
+sustained, which is faster than a core renders. The block takes two
+completions a cycle in total, sustained, once four or more ports are
 returning them and the completions waiting to be written fall in at most 32
 scoreboard words (32 tiles of walk order each). Completions scattered over
-more words at once are taken more slowly, and ``complete_ready`` then falls
-at every port while the merge waits for a free word.
+more words at once are taken more slowly. While the merge waits for a free
+word, the buffers of the returning ports fill and ``complete_ready`` falls
+at those ports, but a port with room in its buffer (one that has sent
+nothing, for example) keeps it high.
 Completions are checked in this order, and the first failure drops the
 completion, sets its bit in ``ERROR`` and adds one to ``ERROR_COUNT``:
 
