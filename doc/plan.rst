@@ -246,6 +246,14 @@ Every clock-gate enable includes the reset and the sweep, so a gated register
 cannot keep its value through a reset. ``test_mode`` opens every gate through
 its test enable and bypasses both reset synchronizers.
 
+A gate's clock pin is clocked ahead of its registers by the gated branch
+below it, about 110 ps at the slow corner, so an enable that comes out of a
+long cone loses that time. The open-word slots are the case in point. Their
+gates open whenever a merge lane holds a completion (the identity gate only
+at a free slot), and the slot search picks the register inputs, where a
+mask that gets no bit keeps its value. ``route-b`` had the search on the
+gate enables and missed setup there by 91.9 ps after extraction.
+
 Clock tree
 ~~~~~~~~~~
 
@@ -360,7 +368,7 @@ The derivation:
      - rows rounded to whole multiples, so 46.8% at the start
    * - west strip
      - 50 um
-     - intake, walker, scoreboard block, ring, APB and the completion merge
+     - intake, walker, scoreboard macros and slots, ring, APB and the completion merge
    * - queue columns
      - 8 x 20.9 um
      - (217.3 - 50) / 8
@@ -378,10 +386,21 @@ both macros of a pair face one shared channel. Only the pin registers and
 the registers at the macro pins belong in the channel, together with the
 hold buffers that the macro inputs need at the fast corner. The rest of the
 port and queue logic, the crossbar, the steal compare and the walker's write
-spine are placed in the middle band. The four scoreboard macros form a 2 x 2
-block at mid-height on the east side of the west strip, pin edges facing a
-shared 12 um channel, with the same gap between the upper and lower pairs
-for the clock spine.
+spine are placed in the middle band. The four scoreboard macros stand in
+two pairs on the east side of the west strip, tags 0 and 1 against the north
+edge and tags 2 and 3 against the south edge, like a column of their own
+beside queues 0 and 8. The macros of a pair face their pins into a shared
+12 um channel. The middle of the strip, 51 um high, stays open, so the
+intake, walker, slot and merge logic placed there meet the middle band along
+its whole height.
+
+The first layout had the scoreboard macros in a 2 x 2 block at mid-height,
+which left only the 12 um gap between its pairs as a way from the strip into
+the middle band. Its global route needed the router's reserve cut to 5% on
+M4 to M7 to clear overflow between the macros and the strip's east edge, and
+the worst setup paths ran through the same place (``route-b``, run record
+First routes). With the pairs at the edges the global route has no overflow
+at a 15% reserve (``fp-a``, run record Floorplan rework).
 
 The cores' 84 pins each are grouped over their column, north for cores 0 to
 7 and south for 8 to 15, in core order from west to east, on M5 and M7. The

@@ -262,6 +262,7 @@ module trs_scoreboard #(
   logic [3:0][7:0]   engine_word;
   logic [3:0][31:0]  engine_mask;
   logic [1:0]        pending_write;
+  logic              merging;
 
   for (genvar slot = 0; slot < 32; slot++) begin : g_compare
     assign lane_hit[0][slot] = slot_valid[slot] && slot_tag[slot] == merge_tag[0] && slot_word[slot] == merge_word[0];
@@ -306,6 +307,7 @@ module trs_scoreboard #(
   assign duplicate[0] = merge_valid[0] & (|(lane_hit[0] & lane_seen[0]) | pending_write[0]);
   assign duplicate[1] = merge_valid[1] & (|(lane_hit[1] & lane_seen[1]) | pending_write[1] | share & merge_same_bit & merged[0]);
 
+  assign merging = merge_valid[0] | merge_valid[1];
   assign fill_first = first_free & {32{place_first}};
   assign fill_last = last_free & {32{place_second}};
   assign gets_first = lane_hit[0] & {32{merge_valid[0] & ~pending_write[0]}} | fill_first;
@@ -325,23 +327,29 @@ module trs_scoreboard #(
                      | merge_bit[0] & {32{gets_first[slot]}}
                      | merge_bit[1] & {32{gets_second[slot]}};
 
+    // The gates open on merge registers alone, and the slot search picks
+    // the register inputs. A gate's clock runs ahead of its registers by the
+    // gated branch, some 110 ps, which the search cannot spare. A mask that
+    // gets no bit keeps its value through mask_next.
     trs_clock_gate u_identity_gate (
       .clk         (clk),
-      .enable      (filled | core_reset),
+      .enable      (merging & ~slot_valid[slot] | core_reset),
       .test_enable (test_mode),
       .gated_clk   (identity_clk)
     );
 
     trs_clock_gate u_mask_gate (
       .clk         (clk),
-      .enable      (gets_first[slot] | gets_second[slot] | core_reset),
+      .enable      (merging | core_reset),
       .test_enable (test_mode),
       .gated_clk   (mask_clk)
     );
 
     always_ff @(posedge identity_clk) begin
-      stored_tag  <= fill_last[slot] ? merge_tag[1] : merge_tag[0];
-      stored_word <= fill_last[slot] ? merge_word[1] : merge_word[0];
+      if (filled) begin
+        stored_tag  <= fill_last[slot] ? merge_tag[1] : merge_tag[0];
+        stored_word <= fill_last[slot] ? merge_word[1] : merge_word[0];
+      end
     end
 
     always_ff @(posedge mask_clk) begin

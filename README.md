@@ -23,12 +23,18 @@ RTL freeze is at `a9449af`. The outline is fixed since then (die 219.456 x
 137.160 um, core 217.296 x 135.000 um, see the plan's Floorplan section), and
 the pin order (`handoff/trs_pins.txt`) and the block abstract
 (`handoff/trs.lef`) for the GPU top level are committed. The views rebuilt
-from `route-b`'s routed database equal them (`rebuilt` passes). One RTL
-change has been made since the freeze, for a failing test: the four-state
-reset simulation found X in three descriptor bits from the walker's
-unreset position registers, which are now cleared in reset (`de7c6d1`).
-Its synthesized and globally routed netlists pass that check (`route-c`),
-but no routed run of it exists yet.
+from `route-b`'s routed database equal them (`rebuilt` passes). Two RTL
+changes have been made since the freeze, each for a failing check. The
+four-state reset simulation found X in three descriptor bits from the
+walker's unreset position registers, which are now cleared in reset
+(`de7c6d1`; `route-c`'s synthesized and globally routed netlists pass).
+Sign-off's setup check on `route-b` failed by 91.9 ps at the enables of the
+scoreboard's slot clock gates (`signoff-b-full`, 12 endpoints), whose clock
+runs some 110 ps ahead of their registers; the slot gates now open on the
+merge registers alone and the slot search drives the register inputs
+(`fp-b`: worst clock path at global route +72.5 ps, against +13.2 ps at the
+gate enables in `fp-a`). Bench, coverage and mutants pass on it unchanged
+(27 of 30, 15 of 20).
 
 Since `route-b`, the flow buffers `test_mode` after the tree and builds a
 balanced clock tree (`route-d`: skew 38.1 ps at SS on placement
