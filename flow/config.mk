@@ -126,9 +126,11 @@ export PRE_CTS_TCL           := $(call trs_stage,flow/clock_tree.tcl)
 export POST_CTS_TCL          := $(call trs_stage,flow/clock_tree_repair.tcl)
 export TRS_MACRO_CLOCKS_TCL  := $(call trs_stage,flow/macro_clocks.tcl)
 export TRS_TEST_MODE_TCL     := $(call trs_stage,flow/test_mode.tcl)
-# Sign-off times each corner alone and with extracted wires, so hold is
-# repaired with some margin (ps).
-export HOLD_SLACK_MARGIN      = 10
+# Sign-off times each corner alone and with extracted wires. Over route-b's
+# 500 worst hold endpoints the global-route estimate was 8.5 ps optimistic
+# on average and 14.1 ps at the 90th percentile (runs/timing-gap.rst), so
+# hold is repaired with 15 ps of margin (ps).
+export HOLD_SLACK_MARGIN      = 15
 
 # Global routing
 export PRE_GLOBAL_ROUTE_TCL := $(call trs_stage,flow/global_route.tcl)

@@ -6,3 +6,10 @@
 # has the real tracks.
 set_global_routing_layer_adjustment M2-M3 0.25
 set_global_routing_layer_adjustment M4-M7 0.15
+
+# Setup margin of the repair after global routing
+# Over route-b's 500 worst setup endpoints, all in the scoreboard, extraction
+# came out 79 ps slower than this stage's estimate on average and 96 ps at
+# the 90th percentile, from coupling in the dense slot logic
+# (runs/timing-gap.rst). The repair after the tree runs without margin.
+set ::env(SETUP_SLACK_MARGIN) 100

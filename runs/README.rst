@@ -98,7 +98,7 @@ pictures``).
      - 0 at 5% reserve on M4 to M7 (26.4% usage)
      - 0 after 22 passes of the router
      - 53,030 cells placed, 63,019 routed, 52.2% with macros and taps
-     - ``route.rst``, ``signoff.rst``
+     - ``route.rst``, ``signoff.rst``, ``hold.rst``
    * - ``route-c``
      - RTL of ``51f7a93`` (walker reset), the flow of ``727e08b``
      - global route
@@ -118,4 +118,4 @@ pictures``).
      - 0 at 5% reserve on M4 to M7 (26.06% usage)
      - not routed
      - 62,151 cells after repair, 51.9% with macros and taps
-     - ``clock-tree.rst``
+     - ``clock-tree.rst``, ``hold.rst``

@@ -1,0 +1,204 @@
+Hold buffers by class
+=====================
+
+``route-b`` carries 7,558 hold buffers, 12.0% of its 63,019 standard cells.
+The repair after the clock tree put in 7,040 of them (HB4xp67) and the repair
+at global route 518 (BUFx2). ``route-d``, on the tree of ``cts2-f2``, carries
+6,265 (5,980 and 285), 10.1% of its 62,151 cells. We sorted both sets by the
+kind of path that each buffer serves, to see which part of the design pays
+for hold and why.
+
+``scripts/hold_classes.tcl`` follows each buffer forward through the hold
+buffers after it, and on through any gates, to the timing endpoints behind
+it. It takes the worst hold path at FF through the end of that chain, on the
+flow's global-route estimate, and files the buffer under the class of that
+path:
+
+- scan shift, ending on a scan flop's SI pin
+- macro input, ending on a pin of a queue macro (``fakeregfile_128x64``) or
+  a scoreboard macro (``fakeram7_256x32``)
+- input port, starting at a port
+- functional, from a flop to a flop or a clock gate
+- output port
+
+A buffer that serves paths of several classes counts once, under its worst
+path. The runs were:
+
+::
+
+    TRS_DB=build/trs/results/asap7/trs/base/6_final.odb \
+      openroad -no_init -exit -threads 1 scripts/hold_classes.tcl
+    TRS_DB=build/rund/trs/results/asap7/trs/base/5_1_grt.odb \
+      openroad -no_init -exit -threads 1 scripts/hold_classes.tcl
+
+Skew below is the capture clock's late arrival less the launch clock's early
+arrival on each buffered endpoint's worst path, at FF on the estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - ``route-b`` buffers
+     - Endpoints
+     - Skew mean (ps)
+     - ``route-d`` buffers
+     - Endpoints
+     - Skew mean (ps)
+   * - macro input
+     - 3,965 (52.5%)
+     - 1,307
+     - 79.3
+     - 1,971 (31.5%)
+     - 1,281
+     - 30.5
+   * - scan shift
+     - 2,917 (38.6%)
+     - 2,770
+     - 33.6
+     - 3,526 (56.3%)
+     - 3,491
+     - 30.7
+   * - functional
+     - 317 (4.2%)
+     - 271
+     - 42.8
+     - 325 (5.2%)
+     - 323
+     - 34.0
+   * - input port
+     - 303 (4.0%)
+     - 281
+     - 24.4
+     - 443 (7.1%)
+     - 356
+     - 33.1
+   * - output port
+     - 56 (0.7%)
+     - 56
+     - not computed
+     - 0
+     - 0
+     -
+   * - all
+     - 7,558
+     - 4,685
+     -
+     - 6,265
+     - 5,451
+     -
+
+Macro inputs
+------------
+
+In ``route-b`` the macro class is the largest. 3,455 of its 3,965 buffers sit
+on the write data of the 16 queue macros (``wdata_in``), about 3.4 a pin.
+Their read and write addresses take 217 and 214, and the four scoreboard
+macros 58. The write data is launched by the queues' ``write_word``
+registers, which hang on the early gated trees of ``u_write_gate``, while
+the macros' clock comes late:
+
+::
+
+    Macro inputs: 1307 endpoints, launch flops' early clock 168.6 to 219.4 ps (mean 188.5),
+    macro clock late 234.3 to 282.2 ps (mean 267.8), hold time 50.0 to 50.0 ps
+
+The macros' typical view also asks for 50 ps of hold at every corner, so
+with the 20 ps of uncertainty and margin a pin needs about 150 ps of data
+path. The repair gave each pin three HB4xp67 cells on average. The tree of ``route-d`` brings the macros' clock forward to
+218.9 to 236.5 ps against 185.4 to 200.5 ps at the launching registers. That
+cuts the skew to 30.5 ps and the class to 1,971 buffers, 1.5 a pin, of which
+1,599 are still on ``wdata_in``. What is left comes mostly from the 50 ps
+hold time. Clocking the queue macros a little ahead of their write-data
+registers would remove most of the rest, if the write path's setup slack
+allows it. We have not measured that slack or tried the change.
+
+Scan shift
+----------
+
+``flow/scan_stitch.tcl`` orders each chain by location, so consecutive flops
+are close (1.9 um apart on average on the buffered links of ``route-b``).
+The order takes no account of the clock, and neighbouring flops often hang
+on different clock trees, the ungated tree or one of the 199 clock gates'.
+No link whose two flops share a leaf buffer needed a buffer. Links across
+two trees took almost all of them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flops of a shift link
+     - ``route-b`` links
+     - With buffers
+     - Buffers
+     - ``route-d`` links
+     - With buffers
+     - Buffers
+   * - on one leaf buffer
+     - 4,258
+     - 0
+     - 0
+     - 4,118
+     - 0
+     - 0
+   * - on two leaves of one tree
+     - 2,344
+     - 198
+     - 198
+     - 2,415
+     - 462
+     - 465
+   * - on the ungated tree and a gated one
+     - 1,047
+     - 816
+     - 997
+     - 1,058
+     - 989
+     - 1,021
+   * - on two gated trees
+     - 2,729
+     - 1,902
+     - 1,986
+     - 2,788
+     - 2,198
+     - 2,199
+
+A shift path is one clock-to-output and a short wire, so it covers the
+hold time and the 20 ps of uncertainty and margin only where the two clocks
+agree. The buffered links see 33.6 ps of skew on average in ``route-b``
+(90th percentile 46.6 ps) and 30.7 ps in ``route-d`` (36.1 ps). The balanced
+tree of ``route-d`` narrowed the spread, but most links still fall between
+20 and 40 ps, where one buffer is needed. On its placement and chains the
+class grew from 2,917 to 3,526 buffers, 465 of them within one tree against
+198 in ``route-b``.
+If each chain kept its flops but took them tree by tree, 590 links would
+cross trees in ``route-b`` and 624 in ``route-d``, against 3,776 and 3,846
+now. That could save most of the 2,983 buffers on cross-tree links in
+``route-b`` and the 3,220 in ``route-d``. The clock gates are in the netlist
+when the chains are stitched, after global placement, so the grouping can be
+done there. The chains would still need to meet the 600-flop limit and end
+near the west edge. This has not been tried.
+
+Functional paths and ports
+--------------------------
+
+The functional class is small in both runs. In ``route-b`` it is led by
+paths inside ``u_walker`` (91 buffers), from ``u_xbar`` to the queues of
+``g_core[1]``, ``g_core[7]`` and ``g_core[14]`` (122), from ``u_complete``
+to ``u_scoreboard`` (29) and from ``u_intake`` to ``u_ring`` (29). In
+``route-d`` the crossbar's paths to the queues take 232 of the 325.
+
+Input ports have a minimum input delay of 0 against the reference register
+that ``at_mean_arrival`` picks, and the registers that capture them come
+24.4 ps later on average in ``route-b`` and 33.1 ps in ``route-d``. Of the
+303 buffers in ``route-b``, 140 are on ``complete_data`` and 99 on
+``scene_data``.
+
+What this leaves
+----------------
+
+Every figure here rests on the flow's global-route estimate at FF. On
+``route-b``'s 500 worst hold endpoints the estimate's slack was 6.4 ps above
+that of the flow's extraction on average (``scripts/timing_gap.tcl``), so
+the classes and skews would change little once extracted, but we did not
+rerun the classes on extracted parasitics. ``route-d`` has not been routed.
+Neither fix above has been tried, and the setup slack of the queue macros'
+write path was not measured.
