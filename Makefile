@@ -16,7 +16,7 @@ flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 results = $(abspath $(1))/results/asap7/trs/base
 
-.PHONY: bench mutants model synth floorplan place cts route finish gatesim xcheck scan-sim check-clocks check-layout check-tree views handoff signoff pictures pictures-routed ci
+.PHONY: bench mutants model synth floorplan place cts route finish gatesim xcheck scan-sim check-clocks check-layout check-tree check-model views handoff signoff pictures pictures-routed ci
 
 # Function
 bench:
@@ -78,13 +78,28 @@ check-tree:
 
 # Hand-off views: GDS, LEF, Liberty at each corner, netlist, SPEF, SDC and
 # the pin order, in build/views. handoff/ keeps the committed copies of the
-# LEF and the pin order for the GPU top level.
+# LEF, the pin order and both Liberty models for the GPU top level.
 views:
 	bash scripts/views.sh $(final) $(BUILD)/views $(THREADS)
 
 handoff: views
 	cp $(BUILD)/views/trs.lef handoff/trs.lef
 	cp $(BUILD)/views/trs_pins.txt handoff/trs_pins.txt
+	cp $(BUILD)/views/trs_slow.lib handoff/trs_slow.lib
+	cp $(BUILD)/views/trs_fast.lib handoff/trs_fast.lib
+
+# Liberty models in build/views against the routed block, a corner a session,
+# with the library lists that the flow times with
+flow_libraries = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+  WORK_HOME=$(abspath $(BUILD))/views/flow print-$(1)_LIB_FILES | sed -n "s/^$(1)_LIB_FILES: //p"
+
+check-model:
+	status=0; for corner in slow fast; do \
+	  libraries=$$($(call flow_libraries,$${corner^^})); \
+	  env -u TRS_SCAN_FREE TRS_DB=$(final)/6_final.odb TRS_SPEF=$(final)/6_final.spef TRS_SDC=constraints/func.sdc \
+	    TRS_LIBS="$$libraries" TRS_CORNER=$$corner TRS_LIBERTY=$(BUILD)/views/trs_$$corner.lib \
+	    openroad -no_init -exit -threads $(THREADS) scripts/check_model.tcl || status=1; \
+	done; exit $$status
 
 # Everything from a clean checkout: flow to GDS, views, sign-off and the
 # project's own checks

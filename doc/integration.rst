@@ -10,8 +10,9 @@ Views
 -----
 
 ``make views`` builds them from the routed database into ``build/views``.
-The LEF abstract and the pin order are also kept in ``handoff/`` since RTL
-freeze, and the sign-off compares them with the rebuilt ones.
+The LEF abstract, the pin order and both Liberty models are also kept in
+``handoff/`` (``make handoff``), and the sign-off compares them with the
+rebuilt ones.
 
 .. list-table::
    :header-rows: 1
@@ -19,16 +20,14 @@ freeze, and the sign-off compares them with the rebuilt ones.
    * - File
      - Contents
    * - ``trs.gds``
-     - the layout; the 20 macros have no layout of their own and stay
+     - the layout; the 20 SRAM macros have no layout of their own and stay
        empty cells
    * - ``trs.lef``
      - the abstract, 219.456 x 137.160 um, pins on M4 to M7 and the supply
        straps on M8 and M9; every layer from M1 to M9 is an obstruction
        over the core
    * - ``trs_slow.lib``, ``trs_fast.lib``
-     - timing models at SS and FF, each written with its corner alone and
-       without the ports' driving cell; they keep the block's 5% and 10%
-       derates
+     - timing models at SS and FF, see below
    * - ``trs.v``, ``trs.spef``
      - the routed netlist and its extracted parasitics
    * - ``trs_func.sdc``, ``trs_shift.sdc``
@@ -37,7 +36,82 @@ freeze, and the sign-off compares them with the rebuilt ones.
    * - ``trs_pins.txt``
      - every pin's edge, order, layer and centre
 
-The Liberty models report ``VDD`` and ``VSS`` as plain input pins.
+``scripts/abstract.tcl`` refuses an abstract in which ``VDD`` or ``VSS``
+lacks shapes on either M8 or M9. One SPEF serves both corners. The
+platform's extraction rules for ASAP7 describe a single corner, so the
+flow's extraction gives one set of values, and the sign-off times both
+corners with the same wires.
+
+Timing models
+-------------
+
+Each model is written by ``write_timing_model`` in a session that loads
+only its corner's libraries, from a copy of ``func.sdc`` without
+``set_driving_cell`` and ``set_load``, because the top level times its own
+drivers and loads. Setup and hold are scalars against the rising edge of
+``clk`` or ``pclk``. The Liberty models report ``VDD`` and ``VSS`` as plain
+input pins.
+
+Each output pin carries the port's wire inside the block as its
+capacitance, and its clock-to-output table is indexed by the whole load on
+the block's driver, that capacitance included. ``write_timing_model``
+builds the table from the path at the SDC's load, so a model written with
+the 4 fF of ``func.sdc`` would count that load twice. A timer that leaves an
+output pin's own capacitance out of the load reads these arcs early, by up
+to 60 ps on the long ``scan_out`` wires at SS.
+
+The arcs are nominal. ``write_timing_model`` leaves the SDC's derates out,
+and the top level derates the model as it derates any cell. That covers the
+clock-to-output arcs. Setup and hold arcs are checks, which derates do not
+touch, so they lack the block's own 5% on the data and clock paths behind
+each input. On ``route-b`` those paths are at most 613 ps at SS and 323 ps
+at FF, so the top level must allow about 31 ps more setup and 16 ps more
+hold at the block's inputs than the models state.
+
+``make check-model`` compares every port arc of both models with the block
+itself (``scripts/check_model.tcl``). Each corner is timed in its own
+session on the routed database with its SPEF, the flow's libraries and
+``func.sdc`` without driving cells or derates, as the models are written.
+Setup and hold come from the worst path from each input, measured from the
+port to the register and from the clock port to that register's clock pin.
+Clock-to-output is the latest arrival at each output at its 4 fF, against
+the model's table at 4 fF plus the pin's own capacitance. An arc fails
+when model and block differ by more than 2 ps or 2% of the block's figure,
+whichever is larger. The 2 ps floor is well below the 10 ps hold
+uncertainty, and 2% is less than half the 5% derate that the top level
+applies. The check also fails on an arc that only one side has, and on any
+Liberty line or timing group that it cannot read.
+
+On ``route-b`` (``make check-model`` on its routed results, about 3 minutes
+a corner):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Arcs
+     - Compared, rise and fall
+     - Worst difference at SS
+     - Worst difference at FF
+   * - setup
+     - 876
+     - 0.0 ps
+     - 0.0 ps
+   * - hold
+     - 872
+     - 0.0 ps
+     - 0.0 ps
+   * - clock to output
+     - 2296
+     - -9.7 ps (``scan_out[22]``)
+     - -11.5 ps (``scan_out[22]``)
+
+A negative difference means the model is early. The check passes at SS and
+fails at FF on six arcs of ``scan_out[21]`` to ``scan_out[23]``, whose
+models are 7 to 11.5 ps early. The ``scan_out`` pins sit together at the
+south end of the west edge, while their ``BUFx2`` drivers stay beside the
+last flop of each chain, up to 130 um further north. The table counts such
+a wire as a lumped load on the driver, without the delay along it. Every
+other output is within the tolerance.
 
 Clocks
 ------

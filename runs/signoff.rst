@@ -138,3 +138,72 @@ FF), an unclocked flop, a SPEF of unknown nets and missing inputs;
 ``scan_sim.sh`` and ``xcheck.sh`` on the faults listed in the verification
 document; the view scripts on a pin off the die edge, a pin without a
 shape, a model written with both corners loaded and a truncated SPEF.
+
+The Liberty models were checked later, from a checkout of ``ee48aa6`` with
+the changed view scripts and ``scripts/check_model.tcl``.
+``scripts/views.sh`` rebuilt the views from ``route-b``'s routed results
+into ``build/views``, and ``make check-model`` compared both models with
+the routed block:
+
+::
+
+    arcs        count worst (ps)  port and edge                block     model
+    setup         876      -0.00  pwdata[25] fall               20.4      20.4
+    hold          872       0.00  scene_data[52] fall          128.3     128.3
+    clk-to-out   2296      -9.69  scan_out[22] fall            514.4     504.7
+    Model check passed at the slow corner
+    clk-to-out   2296     -11.46  scan_out[22] fall            345.8     334.3
+    FAIL scan_out[21] clk-to-out (rise): model 325.8 ps, block 336.1 ps, apart by more than 6.7 ps
+    Model check failed at the fast corner: 6 problems
+
+Setup and hold agreed from the first run. The clock-to-output tables took
+four tries, all on the same routed results:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Models written with
+     - Tables read at
+     - Clock-to-output arcs failed, SS and FF
+     - Worst at SS
+   * - 4 fF on every output (``func.sdc``)
+     - 4 fF, in a scratch session
+     - not counted
+     - ``prdata[0]`` 11 ps late
+   * - no output load
+     - 4 fF
+     - 500 and 351
+     - ``scan_out[18]`` 60.1 ps early
+   * - each output loaded with its own wire
+     - 4 fF
+     - 8 and 20
+     - ``scan_out[22]`` 31.2 ps late
+   * - no output load
+     - 4 fF plus the pin's capacitance
+     - 0 and 6
+     - ``scan_out[22]`` 9.7 ps early
+
+The cause was in how the tables are read. ``write_timing_model`` gives
+each output the port's wire inside the block as its pin capacitance and
+indexes the table by the whole load on the driver, that capacitance
+included. Read at the outside load alone, the tables missed the wire, and
+loading each output with its wire while writing put the wire in twice on
+the long ``scan_out`` nets. The models are now written with no output load,
+and the check reads each table at the SDC's load plus the pin's
+capacitance, as a timer does. What is left fails at FF on ``scan_out[21]``
+to ``scan_out[23]``, whose models are 7 to 11.5 ps early. Their pins sit at
+the south end of the west edge and their ``BUFx2`` drivers 100 to 165 um
+from them, and the table counts the long wire as a lumped load on the
+driver, without the delay along it. Buffering the ``scan_out`` ports at the
+pins would shorten those wires. The miss stands in ``signoff/pending``.
+
+The model check was seen to fail on a copy of the slow model whose rising
+setup arc of ``scene_valid`` was made 20 ps later
+(``tests/faults/model_setup_arc.tcl``): ``FAIL scene_valid setup (rise):
+model -28.9 ps, block -48.9 ps, apart by more than 2.0 ps``. The fault
+entries of ``signoff/trs.toml`` plant that fault and one from each earlier
+list above. Only this one was run by hand.
+
+The supply check of ``scripts/abstract.tcl`` was seen to fail on a scratch
+copy of ``route-b``'s routed database whose ``VSS`` pin kept its seven M8
+straps and lost its M9 ones: ``has no VSS shape on M9``.

@@ -31,6 +31,7 @@ for corner in slow fast; do
     openroad -exit -no_init -threads "$threads" scripts/check_clocks.tcl
 done
 step layout env TRS_PLACED_DB="$results/6_final.odb" openroad -exit -no_init -threads "$threads" scripts/check_floorplan.tcl
+step model make --no-print-directory check-model BUILD="$build" THREADS="$threads"
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -44,19 +44,25 @@ step pin_order env TRS_DB="$results/6_final.odb" TRS_PIN_ORDER="$views/trs_pins.
 
 # Timing model constraints
 # write_timing_model counts the driving cell on clk into every arc, some
-# 50 ps at the slow corner, although the top level times its own driver. The
-# models are therefore written from a copy of func.sdc without
-# set_driving_cell, and the copy is refused if that command spans lines.
+# 50 ps at the slow corner, although the top level times its own driver. It
+# also gives each output its own wire as pin capacitance and builds the
+# output table from the path at the SDC's load, so with the 4 fF of func.sdc
+# the top level would count that load twice (about 11 ps through a BUFx2 at
+# SS). The models are therefore written from a copy of func.sdc without
+# set_driving_cell and set_load, and the copy is refused if either command
+# spans lines.
 model_sdc=$views/func_model.sdc
-grep -v '^[[:space:]]*set_driving_cell' constraints/func.sdc >"$model_sdc"
-if grep -q 'set_driving_cell' "$model_sdc" || grep -q 'set_driving_cell.*\\$' constraints/func.sdc; then
-  echo "FAIL  set_driving_cell is not on lines of its own in constraints/func.sdc"
-  exit 1
-fi
-if cmp -s constraints/func.sdc "$model_sdc"; then
-  echo "FAIL  constraints/func.sdc has no set_driving_cell to take out"
-  exit 1
-fi
+grep -Ev '^[[:space:]]*(set_driving_cell|set_load)' constraints/func.sdc >"$model_sdc"
+for command in set_driving_cell set_load; do
+  if grep -q "$command" "$model_sdc" || grep -q "$command"'.*\\$' constraints/func.sdc; then
+    echo "FAIL  $command is not on lines of its own in constraints/func.sdc"
+    exit 1
+  fi
+  if ! grep -q "^[[:space:]]*$command" constraints/func.sdc; then
+    echo "FAIL  constraints/func.sdc has no $command to take out"
+    exit 1
+  fi
+done
 
 # Library lists of the flow
 # The flow's own makefile gives SLOW_LIB_FILES and FAST_LIB_FILES, so the

@@ -88,7 +88,7 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after synthesis, and scan_out is tied low in the RTL"
 
-# Hand-off views committed at RTL freeze
+# Hand-off views
 [[rebuilt]]
 committed = "handoff/trs.lef"
 built = "build/views/trs.lef"
@@ -96,3 +96,57 @@ built = "build/views/trs.lef"
 [[rebuilt]]
 committed = "handoff/trs_pins.txt"
 built = "build/views/trs_pins.txt"
+
+[[rebuilt]]
+committed = "handoff/trs_slow.lib"
+built = "build/views/trs_slow.lib"
+
+[[rebuilt]]
+committed = "handoff/trs_fast.lib"
+built = "build/views/trs_fast.lib"
+
+# Faults that the project's own checks must catch
+# Each needs a routed database, its views or a gate simulation, so they run
+# only in a release run.
+[[fault]]
+name = "swapped_scan_inputs"
+build = "tclsh tests/faults/swap_scan_inputs.tcl"
+command = "make scan-sim"
+says = "scan_trace: chain 3 starts at scan_in[4]"
+needs = ["build/trs/results/asap7/trs/base/6_final.v"]
+release = true
+
+[[fault]]
+name = "open_reset_synchronizer"
+build = "tclsh tests/faults/cut_reset_synchronizer.tcl"
+command = "make xcheck"
+says = "scene_ready is unknown"
+needs = ["build/trs/results/asap7/trs/base/6_final.v", "build/trs/results/asap7/trs/base/1_2_yosys.v"]
+release = true
+
+[[fault]]
+name = "weak_clock_leaf"
+build = "openroad -no_init -exit tests/faults/weak_clock_buffer.tcl"
+command = "make check-clocks"
+says = "clk insertion delay is"
+needs = ["build/trs/results/asap7/trs/base/6_final.odb", "build/trs/results/asap7/trs/base/6_final.spef"]
+release = true
+
+[[fault]]
+name = "signals_on_m8"
+patch = "tests/faults/routing_layer_m8.patch"
+command = "make check-layout"
+says = "flow/config.mk sets MAX_ROUTING_LAYER to M8, not M7"
+needs = ["build/trs/results/asap7/trs/base/6_final.odb"]
+release = true
+
+[[fault]]
+name = "edited_model_arc"
+build = "tclsh tests/faults/model_setup_arc.tcl"
+command = "make check-model"
+says = "FAIL scene_valid setup (rise)"
+needs = [
+  "build/trs/results/asap7/trs/base/6_final.odb", "build/trs/results/asap7/trs/base/6_final.spef",
+  "build/views/trs_slow.lib", "build/views/trs_fast.lib"
+]
+release = true

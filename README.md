@@ -22,8 +22,14 @@ and hold slack, the slew of the unbuffered `test_mode` net, clock slew at
 RTL freeze is at `a9449af`. The outline is fixed since then (die 219.456 x
 137.160 um, core 217.296 x 135.000 um, see the plan's Floorplan section), and
 the pin order (`handoff/trs_pins.txt`) and the block abstract
-(`handoff/trs.lef`) for the GPU top level are committed. The views rebuilt
-from `route-b`'s routed database equal them (`rebuilt` passes). Two RTL
+(`handoff/trs.lef`) for the GPU top level are committed, and so are the
+Liberty models at SS and FF written from `route-b`'s routed database
+(`handoff/trs_slow.lib`, `handoff/trs_fast.lib`). The sign-off compares
+each with the one rebuilt from the routed database. `make check-model`
+finds every setup and hold arc of the models equal to the block's own
+timing, and every clock-to-output arc within its tolerance but those of
+`scan_out[21]` to `scan_out[23]` at FF, which are up to 11.5 ps early (see
+the integration notes, Timing models). Two RTL
 changes have been made since the freeze, each for a failing check. The
 four-state reset simulation found X in three descriptor bits from the
 walker's unreset position registers, which are now cleared in reset
@@ -116,7 +122,7 @@ to repair.
 | `flow/` | OpenROAD-flow-scripts configuration and the project's hooks |
 | `scripts/` | CI, `make signoff`, the own checks, hand-off views and pictures |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
-| `handoff/` | pin order and block abstract for the GPU top level |
+| `handoff/` | pin order, block abstract and Liberty models for the GPU top level |
 | `runs/` | run table, run records, layout pictures and report excerpts |
 
 ## Tools
@@ -138,8 +144,9 @@ judges the block. Only `SIGNOFF PASS` from `signoff` counts as signed off.
 | `make place`, `make cts`, `make route`, `make finish` | the flow in `build/trs`, up to placement, tree, routing and GDS |
 | `make signoff` | from a clean checkout: flow to GDS, views, the full sign-off run and the own checks; every step runs, and it fails if any failed |
 | `make views` | hand-off views in `build/views`: GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC, pin order |
-| `make handoff` | the views, and the LEF and pin order copied to `handoff/` |
+| `make handoff` | the views, and the LEF, pin order and both Liberty models copied to `handoff/` |
 | `make gatesim`, `make check-clocks`, `make check-layout` | the own checks alone, on the routed results |
+| `make check-model` | both Liberty models in `build/views` against the routed block's port timing |
 | `make pictures`, `make pictures-routed` | the pictures in `runs/` |
 
 `make ci` runs `signoff run --only lock,design,bench,coverage,mutants`
