@@ -16,7 +16,7 @@ flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 results = $(abspath $(1))/results/asap7/trs/base
 
-.PHONY: bench mutants model synth floorplan place cts route finish gatesim xcheck scan-sim check-clocks check-layout check-tree check-model views handoff signoff pictures pictures-routed ci
+.PHONY: bench mutants model synth floorplan place cts route finish gatesim xcheck scan-sim check-clocks check-layout check-tree check-model ir-estimate ir-grid views handoff signoff pictures pictures-routed ci
 
 # Function
 bench:
@@ -75,6 +75,22 @@ check-tree:
 	  TRS_DB=$(final)/4_cts.odb TRS_SPEF=placement TRS_CORNER=$$corner \
 	    openroad -no_init -exit -threads $(THREADS) scripts/check_clocks.tcl || status=1; \
 	done; exit $$status
+
+# Static IR drop estimate on the routed database
+# The ratio scales the estimate to sign-off's figure. On route-b sign-off read
+# 6.97% on VDD where this estimate reads 7.135%.
+IR_SCALE   := 0.977
+MACRO_HALO := $(shell sed -n 's/^export TRS_MACRO_HALO *= *//p' flow/config.mk)
+
+ir-estimate:
+	TRS_DB=$(final)/6_final.odb TRS_SDC=$(final)/6_final.sdc TRS_IR_SCALE=$(IR_SCALE) TRS_IR_OUT=$(BUILD)/ir/routed \
+	  openroad -no_init -exit -threads $(THREADS) scripts/ir_estimate.tcl
+
+# The grid of flow/pdn.tcl, built anew on the placed database and estimated
+# before routing
+ir-grid:
+	TRS_DB=$(final)/4_cts.odb TRS_SDC=$(final)/4_cts.sdc TRS_IR_SCALE=$(IR_SCALE) TRS_IR_OUT=$(BUILD)/ir/placed \
+	  TRS_PDN=flow/pdn.tcl TRS_MACRO_HALO=$(MACRO_HALO) openroad -no_init -exit -threads $(THREADS) scripts/ir_estimate.tcl
 
 # Hand-off views: GDS, LEF, Liberty at each corner, netlist, SPEF, SDC and
 # the pin order, in build/views. handoff/ keeps the committed copies of the

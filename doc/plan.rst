@@ -409,6 +409,59 @@ at mid-height, ``rst_n``, scene intake, ring tail and the test ports, on M4
 and M6. The macros block M1 to M4 only, so the core pins reach the channels
 over the queue macros on M5 and above.
 
+Power grid
+----------
+
+The GPU's grid lands on the block's own M8 and M9 straps, which are its
+supply pins. Signals route on M2 to M7, so M8 and M9 cost no tracks and are
+dense, while the straps on M5 to M7 are kept to what the current needs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Straps
+     - Width
+     - Pitch of a VDD and VSS pair
+   * - M1, M2
+     - rails along the rows
+     - 0.018 um
+     - 0.54 um
+   * - M5
+     - vertical
+     - 0.12 um
+     - 5.4 um
+   * - M6
+     - horizontal
+     - 0.288 um
+     - 5.4 um
+   * - M7
+     - vertical, under every second M9 pair, and one pair over each macro
+     - 0.544 um
+     - 21.6 um
+   * - M8
+     - horizontal, supply pins
+     - 1.6 um
+     - 10.8 um
+   * - M9
+     - vertical, supply pins
+     - 1.6 um
+     - 10.8 um
+
+Each macro gets M5 straps every 2.7 um, landing on its M4 supply stripes and
+joined to the M6 straps above, and a pair of M7 straps over its middle,
+joined down to M6 and up to M8. The last M9 pair ends 2.7 um from the east
+edge.
+
+A queue macro draws about 10 mA in sign-off's analysis, far more than the
+cells around it. With the first grid (M7, M8 and M9 every
+21.6 um, no M7 east of x 199 um) queue 7's current ran 17.5 um sideways on
+the M6 straps, and sign-off read 6.97% of drop there on ``route-b``. The
+estimate of ``scripts/ir_estimate.tcl``, scaled to sign-off, reads 1.39% on
+VDD and 1.21% on VSS at the worst macro with this grid on ``route-d``'s
+placement, against 6.96% and 5.99% with the first (run record Power grid
+and static IR drop). The specification allows 3% per rail.
+
 Budgets
 -------
 
