@@ -69,10 +69,11 @@ check-clocks:
 check-layout:
 	TRS_PLACED_DB=$(final)/6_final.odb openroad -no_init -exit -threads $(THREADS) scripts/check_floorplan.tcl
 
-# The tree before routing, with parasitics estimated from placement
+# The tree before detailed routing, with parasitics from the global routes,
+# which follow the tree's wide wires
 check-tree:
 	status=0; for corner in slow fast; do \
-	  TRS_DB=$(final)/4_cts.odb TRS_SPEF=placement TRS_CORNER=$$corner \
+	  TRS_DB=$(final)/5_1_grt.odb TRS_SPEF=global_route TRS_CORNER=$$corner \
 	    openroad -no_init -exit -threads $(THREADS) scripts/check_clocks.tcl || status=1; \
 	done; exit $$status
 

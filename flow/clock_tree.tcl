@@ -1,9 +1,11 @@
 # Clock tree setup
 
 # Clock wire estimate
-# The platform estimates clock wires at 51 ohm/um, but the tree is routed on
-# M4 and above, so the estimate follows M5.
-set_wire_rc -clock -layer M5
+# The platform estimates clock wires at 51 ohm/um. The tree nets are routed
+# wide on M4 and above (macro_clocks.tcl), and came out near 8 ohm/um at
+# global route, so the tree builder sizes its branches and delay buffers on
+# the same estimate that the balancing after it uses.
+set_wire_rc -clock -resistance 0.008 -capacitance 0.18
 
 # Macro clock pins
 # The tree builder gives macros a tree of their own, which clocked them well

@@ -1,14 +1,21 @@
-# Clock tree finishing: root buffer, gated roots, macro drivers, balance
+# Clock tree finishing: root buffer, gated roots, macro drivers, balance, wide wires
 
 # Clock wire estimate
-# The tree is built on the M5 estimate, but scripts/check_clocks.tcl judges
-# it on the platform's clock wires, which put it about 60 ps later. From here
-# on, through timing repair, the platform's values are used, so that the
-# branches are balanced on the figures that are judged.
+# The tree nets are routed wide (see the end of this file), at about
+# 4 ohm/um on M4 and M5. With the vias and detours of global routing they
+# came out near 8 ohm/um, so from here on, through timing repair, the tree
+# is estimated with that. The platform's clock estimate (51 ohm/um)
+# overrates long wires. Balanced on it, route-d's tree ended 36 ps later at
+# global route than its latest unpadded branch.
 source $::env(PLATFORM_DIR)/setRC.tcl
+set_wire_rc -clock -resistance 0.008 -capacitance 0.18
 
-set block [ord::get_db_block]
-set units [$block getDbUnitsPerMicron]
+# Hook scripts run inside a procedure, so what the procedures below share is
+# global.
+set ::block [ord::get_db_block]
+set ::units [$::block getDbUnitsPerMicron]
+set block $::block
+set units $::units
 set buffer_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
 
 # Root buffer
@@ -17,7 +24,8 @@ set buffer_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
 # at the slow corner. A strong buffer right at the pin takes that wire.
 set clock_net [[$block findBTerm clk] getNet]
 set pin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
-set root_net [odb::dbNet_create $block clknet_root_clk]
+set ::root_net [odb::dbNet_create $block clknet_root_clk]
+set root_net $::root_net
 $root_net setSigType CLOCK
 foreach iterm [$clock_net getITerms] {
   $iterm disconnect
@@ -61,70 +69,77 @@ proc timing_pin {iterm} {
   get_pins -quiet "[string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"
 }
 
-# Branch of a clock pin
-# A branch starts at a clock gate's clock pin, or else at the input of the
-# buffer that drives the pin.
-proc branch_input {iterm} {
-  set net [$iterm getNet]
-  set first ""
-  while {$net ne "NULL"} {
-    set driver ""
-    foreach load [$net getITerms] {
-      if {[$load isOutputSignal]} {
-        set driver [$load getInst]
-      }
+# Output of a buffer or clock gate, or "" for a sink
+proc cell_output {inst} {
+  foreach name {Y GCLK} {
+    set iterm [$inst findITerm $name]
+    if {$iterm ne "NULL"} {
+      return $iterm
     }
-    if {$driver eq ""} {
-      break
-    }
-    if {[string match ICG* [[$driver getMaster] getName]]} {
-      return [$driver findITerm CLK]
-    }
-    set input [$driver findITerm A]
-    if {$input eq "NULL"} {
-      break
-    }
-    if {$first eq ""} {
-      set first $input
-    }
-    set net [$input getNet]
   }
-  return $first
+  return ""
 }
 
-# Latest arrival in each branch of clk
-proc branch_arrivals {} {
-  # The arrival queries start no timing update of their own.
-  sta::worst_slack -max
-  set sinks [all_registers -clock clk -clock_pins]
-  foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ fake*" *] -filter "is_clock==1"] {
-    lappend sinks $pin
+proc net_loads {net} {
+  set loads {}
+  if {$net eq "NULL"} {
+    return $loads
   }
-  set latest [dict create]
-  foreach pin $sinks {
-    set time [late_arrival $pin]
-    set branch [branch_input [sta::sta_to_db_pin $pin]]
-    if {$time eq "" || $branch eq ""} {
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getIoType] eq "INPUT"} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+# Latest sink arrival below each tree pin
+# Fills ::latest (input pin of a buffer, gate or sink, to ps) and ::sink_times,
+# and returns the latest arrival below the net. A dummy load of the tree
+# builder has no sink below it and gets no entry.
+proc latest_below {net} {
+  set worst ""
+  foreach load [net_loads $net] {
+    set output [cell_output [$load getInst]]
+    if {$output eq ""} {
+      set time [late_arrival [timing_pin $load]]
+      if {$time ne ""} {
+        lappend ::sink_times $time
+      }
+    } else {
+      set time [latest_below [$output getNet]]
+    }
+    if {$time eq ""} {
       continue
     }
-    if {![dict exists $latest $branch] || $time > [dict get $latest $branch]} {
-      dict set latest $branch $time
+    dict set ::latest $load $time
+    if {$worst eq "" || $time > $worst} {
+      set worst $time
     }
   }
-  return $latest
+  return $worst
+}
+
+proc measure_tree {} {
+  estimate_parasitics -placement
+  # The arrival queries start no timing update of their own.
+  sta::worst_slack -max
+  set ::latest [dict create]
+  set ::sink_times {}
+  latest_below $::root_net
 }
 
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-set times [lsort -real [dict values [branch_arrivals]]]
+measure_tree
+set times [lsort -real $::sink_times]
 set early [lindex $times [expr {[llength $times] / 10}]]
 
 # Macro drivers
 # A macro's clock pins load as much as 80 flops, so each macro gets its own
 # buffer beside its pins. It is fed from the nearest ungated tree net that
-# brings it no later than the earliest tenth of the branches, counting 45 ps
+# brings it no later than the earliest tenth of the sinks, counting 45 ps
 # for the buffer and its load and 0.5 ps for each um of wire from the
-# feeding net. The balancing below then moves it up to the latest branch.
+# feeding net. The balancing below then moves it up to the latest sink.
 set feeds {}
 foreach inst [$block getInsts] {
   if {![string match clkbuf_* [$inst getName]] && ![string match delaybuf_* [$inst getName]]} {
@@ -193,41 +208,105 @@ dict for {macro pins} $pins_of {
   incr index
 }
 
-# Branch balancing
-# An early branch gets a chain of BUFx4f buffers, about 18 ps each at the
-# slow corner, at its input, until it ends within 8 to 26 ps of the latest.
-# Each pass measures again, since the chains change the loads above them.
-set delay_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
-set index 0
-for {set pass 0} {$pass < 3} {incr pass} {
-  estimate_parasitics -placement
-  set latest [branch_arrivals]
-  set top [tcl::mathfunc::max {*}[dict values $latest]]
+# Balancing
+# The input of every buffer or clock gate whose sinks all end early gets a
+# chain of BUFx4f buffers, about 18 ps each at the slow corner, until its
+# latest sink ends within 8 to 26 ps of the latest sink of the tree before
+# balancing. The chains go in from the root down, so that a delay that a
+# whole subtree needs is added once above it, and never at a sink, where
+# the slow edge at the end of a long leaf made a buffer take 30 ps. Each
+# pass measures again, since the chains change the loads above them.
+set ::delay_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
+set ::balance_index 0
+
+proc insert_chain {load count} {
+  lassign [$load getAvgXY] found x y
+  set source [$load getNet]
+  for {set i 0} {$i < $count} {incr i} {
+    set buffer [odb::dbInst_create $::block $::delay_master "clkbuf_balance_$::balance_index"]
+    set net [odb::dbNet_create $::block "clknet_balance_$::balance_index"]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $source
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+    $buffer setPlacementStatus PLACED
+    set source $net
+    incr ::balance_index
+  }
+  $load disconnect
+  $load connect $source
+}
+
+proc balance_below {net added} {
   set inserted 0
-  dict for {branch time} $latest {
-    set count [expr {int(($top - 8 - $time) / 18)}]
-    if {$count <= 0} {
+  foreach load [net_loads $net] {
+    set output [cell_output [$load getInst]]
+    if {$output eq "" || ![dict exists $::latest $load]} {
       continue
     }
-    lassign [$branch getAvgXY] found x y
-    set source [$branch getNet]
-    for {set i 0} {$i < $count} {incr i} {
-      set buffer [odb::dbInst_create $block $delay_master "clkbuf_balance_$index"]
-      set net [odb::dbNet_create $block "clknet_balance_$index"]
-      $net setSigType CLOCK
-      [$buffer findITerm A] connect $source
-      [$buffer findITerm Y] connect $net
-      $buffer setLocation [expr {int($x)}] [expr {int($y)}]
-      $buffer setPlacementStatus PLACED
-      set source $net
-      incr index
-      incr inserted
+    set count [expr {int(($::target - [dict get $::latest $load] - $added) / 18)}]
+    if {$count > 0} {
+      insert_chain $load $count
+      incr inserted $count
+    } else {
+      set count 0
     }
-    $branch disconnect
-    $branch connect $source
+    incr inserted [balance_below [$output getNet] [expr {$added + 18 * $count}]]
   }
-  utl::report [format "Balancing pass %d: latest branch %.1f ps, %d buffers added" $pass $top $inserted]
+  return $inserted
+}
+
+set ::target [expr {[measure_tree] - 8}]
+
+# The balancing sees only what hangs below the root net, so every flop and
+# macro clock pin of clk must be timed there.
+set expected [dict create]
+foreach pin [all_registers -clock clk -clock_pins] {
+  dict set expected [get_full_name $pin] 1
+}
+foreach entry $::trs_macro_clocks {
+  dict set expected [get_full_name [timing_pin [lindex $entry 0]]] 1
+}
+if {[llength $::sink_times] != [dict size $expected]} {
+  error "clk tree: [llength $::sink_times] clock pins timed below the root, [dict size $expected] expected"
+}
+
+for {set pass 0} {$pass < 3} {incr pass} {
+  set latest_sink [measure_tree]
+  set inserted [balance_below $root_net 0.0]
+  utl::report [format "Balancing pass %d: latest sink %.1f ps, %d buffers added" $pass $latest_sink $inserted]
   if {$inserted == 0} {
     break
   }
 }
+
+# Wide tree wires
+# Every tree net longer than 20 um, and every leaf net longer than 45 um, is
+# routed at the next width that the kit allows above the minimum (0.12 um on
+# M4 and M5, 0.16 um on M6 and M7), with the wide-metal spacing. That is a
+# fifth of the resistance. On route-d's placement the root net alone came
+# out 22 ps faster at global route, and the leaves of the walker's spine
+# flops, which spread over 60 um, kept their clock-pin slew under 50 ps at
+# TT.
+create_ndr -name clock_wide \
+  -width {M4 0.12 M5 0.12 M6 0.16 M7 0.16} \
+  -spacing {M4 0.072 M5 0.072 M6 0.072 M7 0.072}
+set wide 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set tree 1
+  foreach load [net_loads $net] {
+    if {[cell_output [$load getInst]] eq ""} {
+      set tree 0
+    }
+  }
+  set box [$net getTermBBox]
+  set length [expr {double([$box dx] + [$box dy]) / $units}]
+  if {$length > ($tree ? 20 : 45)} {
+    assign_ndr -ndr clock_wide -net [$net getName]
+    incr wide
+  }
+}
+utl::report "Wide wires on $wide clock nets"

@@ -191,3 +191,65 @@ Global route of ``route-d`` had no overflow (26.06% usage) and the flow's
 report showed no slew or capacitance violation. Insertion delay at SS is
 11.6 ps over its 350 ps target. These figures rest on estimated
 parasitics, and ``route-d`` has not been routed in detail.
+
+Clock tree insertion delay
+--------------------------
+
+``route-d``'s tree had 353.7 ps of insertion and 45.5 ps of skew at SS on
+parasitics from its global routes, and ``route-b`` had come out routed
+close to its own estimate, so the tree had to come down. Three causes set
+the insertion delay. The gated branches end latest, the walker's spine gate
+first, with its 109 flops over 140 by 57 um, and everything else is padded
+to meet them (the seven ``delaybuf`` buffers ahead of ``clkbuf_regs_0_clk``
+in ``route-b``). The padding was balanced on the platform's clock wire
+estimate of 51 ohm/um, which ended ``route-d`` 36 ps above its latest
+unpadded branch at global route. And the root net detoured through the
+scoreboard channel, 180 um on M4 to M6 for a 103 um distance.
+
+The tree builder and the padding now estimate clock wires at 8 ohm/um and
+0.18 fF/um, the padding goes at the highest input below which every sink
+is early and aims at a target fixed before it starts, and tree nets over
+20 um and leaf nets over 45 um get a wide routing rule (0.12 um on M4 and
+M5, 0.16 um on M6 and M7). The padding script stops unless every ``clk``
+flop and macro clock pin is timed below the root; a variant that connected
+one clock pin per macro stopped with "clk tree: 10338 clock pins timed
+below the root, 10354 expected".
+
+``f1`` is the flow's tree and global-route stages on a copy of
+``route-d``'s placement (4 threads), measured with
+``scripts/check_clocks.tcl`` on a SPEF written from the global routes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - At global route
+     - ``route-d``
+     - ``f1``
+   * - insertion and skew, SS (ps)
+     - 353.7, 45.5
+     - 297.5, 33.8
+   * - insertion and skew, FF (ps)
+     - 244.2, 34.1
+     - 190.2, 25.0
+   * - worst clock-pin slew at TT (pins over 60 ps)
+     - 87.7 (11)
+     - 43.7 (0)
+   * - port registers, largest deviation from the mean at SS, TT, FF (ps)
+     - 23.6, 16.5, 12.6
+     - 19.6, 15.7, 14.3
+   * - setup WNS of the flow (ps)
+     - +1.5
+     - +6.6
+   * - hold buffers after the tree and at global route
+     - 5,980 + 285
+     - 4,343 + 292
+   * - BUFx4f padding buffers
+     - 498
+     - 185
+
+Removing the tree builder's own delay buffers made the spine branch later
+(261.6 to 298.3 ps) and was dropped, and ``-delay_buffer_derate`` changed
+nothing. ``make check-tree`` judges the tree on the placement estimate with
+the platform's clock wires, which cannot see the wide wires; on ``f1`` it
+reads 355.1 ps at SS, 58 ps above the global route. Not run here: detailed
+routing of ``f1`` and sign-off's extraction of the wide wires.

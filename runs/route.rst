@@ -120,34 +120,126 @@ wire. The flow now bounds the router to 30 passes
 Routed ECO
 ----------
 
-An ECO stage before fill (``flow/eco.tcl`` at ``dd3f320``) extracted the
-routed wires and timed both corners. Extracted, ``route-b`` missed setup by
-91.9 ps and hold by 6.9 ps, against -2.8 and +9.7 ps at global route:
+The first ECO stage (``flow/eco.tcl`` at ``dd3f320``) repaired ``route-b``
+on extracted wires, but its detailed route counted 1.9 million violations
+at 70% of its first pass and was stopped (``build/final2/eco_try1.log``).
+A scratch trial (``build/ecox``) then gave the detailed router only the
+changed nets' guides. It kept the other nets' wires, but ended its first
+pass at 1,233 violations after 27 minutes. We traced both to three habits
+of the tools, first on the platform's ``gcd`` example, where a try takes a
+minute, and then on ``route-b``.
+
+The extractor rewrites every routed wire of its session into ordered paths
+and drops the router's patches. On ``gcd``'s routed database a detailed
+route with no edit counted 4 violations in its first pass, and 5,699 once
+the database had been extracted in the same session, after which it stopped
+with ``DRT-0206`` (checkConnectivity). The first ECO extracted the wires in
+the session in which it then routed, and that is where its 1.9 million
+violations came from.
+
+In a new session the global router holds no routes, so ``global_route
+-start_incremental`` routes every net afresh and ``-end_incremental`` writes
+new guides for every net. On ``gcd`` the guides of 99 of 443 nets changed
+with no edit in between. ``route-b``'s routed database still holds the
+global route's guides for every net (674,062 guides on 63,714 nets), so
+nothing needs to be rebuilt from the wires.
+
+The detailed router's first pass routes only the nets that have no wires,
+whatever guides the other nets have, and a routed net is not taken for
+dirty because it has no guides. The later passes rip up any net in a
+violation and route it again within its guides, and a net without guides
+then wanders. On ``gcd``, with one buffer on a 45-pin net, the router was
+clean after four passes and routed 7 unchanged nets again when every net
+kept its guides. With only the changed nets' guides, as in the scratch
+trial, it routed 305 of 441 nets again and still had 67 violations after 64
+passes. The first pass also walks the whole die however few nets it routes.
+On ``route-b`` it took 2 h 36 min to 2 h 47 min of processor time whether
+it routed every net (the flow's own route), 2 nets (the scratch trial) or
+1,026 (below).
+
+The stage is back in the flow as the fill stage's ``PRE_FILLCELL_TCL``,
+with these changes:
+
+* Extraction and the timing figures run in a separate ``openroad`` session
+  (``flow/eco_extract.tcl``), on ``5_2_route.odb`` before the ECO and on
+  ``5_3_eco.odb`` after it. The ECO session only reads the SPEF, once for
+  each corner.
+* Every net's guides are saved before the incremental global route, and the
+  nets that keep their wires get their own guides back before the detailed
+  route.
+* The resizer estimates the nets that it changes from placement. With the
+  global router as the source, ``repair_design`` stopped at once on a net
+  that already had wires:
 
 ::
 
-    ECO timing after detailed routing
-    worst slack max -91.9
-    tns max -1206.9
-    worst slack min -6.9
-    tns min -94.5
+    [ERROR RSZ-0074] Failed to build tree from global routes for pin
+    'place6693/Y' and net 'net6692' at grid (127965, 69255): found route to
+    1 pins, expected 8
 
-Its repairs ran (35 buffers on 18 nets, ``test_mode``'s among them, 614 hold
-buffers, and 27 cells resized with 2 cloned, which brought setup to +12.3 ps
-on the resizer's wire-load estimate for the changed nets). Its detailed
-route, after an incremental global route in a new session, then took guides
-for all 64,418 nets and counted 1.9 million violations at 70% of its first
-pass, so it was stopped (``build/final2/eco_try1.log``). ``route-b`` was
-finished without the ECO, and the stage is out of the flow until its
-detailed route works on the changed nets alone.
+We ran the stage (``eco-b``) on a copy of ``route-b``'s ``5_2_route.odb``
+in ``build/routeb``, with ``make do-5_3_fillcell`` on 4 threads:
 
-A scratch trial on ``route-b``'s ``5_2_route.odb`` (``build/ecox``) put one
-buffer on ``test_mode``'s net, wrote the guides after the incremental global
-route, kept only the two changed nets' (1,073 guides), cleared the global
-router's guides and read the kept ones back before the detailed route. The
-router then kept the other nets' wires, but its first pass, which still
-walked the whole die in 27 minutes, ended at 1,233 violations, 645 of them
-M2 spacing. Its later passes were not seen before the session ended.
+::
+
+    ECO figures 5_2_route.odb: setup SS -91.9 ps (TNS -1206.9), hold FF -3.9 ps (TNS -27.8), slew 283 pins, capacitance 0 pins
+    [INFO RSZ-0038] Inserted 36 buffers in 18 nets.
+    [INFO RSZ-0032] Inserted 263 hold buffers.
+    [INFO RSZ-0051] Resized 19 instances: 12 up, 0 up match, 0 down, 7 VT
+    [INFO RSZ-0049] Cloned 2 instances.
+    ECO: 501 cells added, 15 resized, 0 removed, 1026 nets to route again
+    [INFO DRT-0199]   Number of violations = 4075.
+    [INFO DRT-0267] cpu time = 02:35:42, elapsed time = 00:40:22, memory = 25331.04 (MB), peak = 26469.78 (MB)
+
+The run was terminated from outside (``make: *** ... Terminated``) at 70% of
+the router's second pass, at 2,628 violations, so the figures after routing
+are missing. A second run of the stage up to its detailed route made the
+same repairs and listed the new cells. The hold repair's message counts 263
+insertions, but 463 new hold cells stood in the database, 460 of them HB4
+delay cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``route-b`` as routed
+     - ``eco-b``
+   * - setup WNS at SS, flow's extraction (TNS)
+     - -91.9 ps (-1,206.9 ps)
+     - +7.2 ps on the resizer's estimate, not extracted
+   * - hold WNS at FF, flow's extraction (TNS)
+     - -3.9 ps (-27.8 ps)
+     - +10.0 ps on the resizer's estimate, not extracted
+   * - pins over the slew limit, capacitance limit
+     - 283, 0
+     - 18 nets repaired, none left on the estimate
+   * - cells added, resized, removed
+     -
+     - 501 (36 buffers for slew, 463 cells for hold and 2 clones for
+       setup), 15, 0
+   * - nets routed again
+     -
+     - 1,026
+   * - detailed routing, violations by pass
+     - 29,876, 8,574, 7,617 and 0 after 21 passes
+     - 4,075, then 2,628 at 70% of the second pass
+   * - time and peak memory
+     - 3 h 21 min on 8 threads, 26.1 GB
+     - 5 min to the detailed route, 40 min for its first pass, stopped after
+       80 min, 26.5 GB
+
+Sign-off's own figures for ``route-b`` are -91.9 ps for setup and -5.9 ps for
+hold. The whole stage, with the wire and guide bookkeeping and the timing
+after it, ran to the end on ``gcd``, where one buffer stood in for the
+repairs. It routed 2 nets again, its passes counted 51, 8, 5 and 0
+violations, and its repair passes routed 7 unchanged nets again. With
+a missing extraction script the stage stops with ``child process exited
+abnormally`` and writes no database. The ``DRT-1231`` stop that other
+blocks have met (a pin with no access point on an untouched net) was not
+seen in ``eco-b``'s first two passes. Still open are the routed and
+extracted figures after the ECO, the number of passes it needs, whether
+``route-b`` then passes sign-off's ``slack`` and ``electrical``, and a
+``make signoff`` from a clean checkout with the stage in place.
 
 route-c to global route
 -----------------------
@@ -192,5 +284,4 @@ A reserve of 5% leaves the detailed router little room on M4 to M7 in the
 west strip. Where the router spent its time was not measured by region. A
 wider strip, or the
 scoreboard's slot logic spread east of it, would be the lasting fix, and
-needs a new floorplan. The routed ECO needs a detailed route that works
-only on the nets it changed.
+needs a new floorplan.

@@ -1,5 +1,5 @@
 # Clock insertion delay and skew of trs at one corner
-#   TRS_DB=<odb> TRS_SPEF=<spef> TRS_CORNER=slow|fast openroad -no_init -exit scripts/check_clocks.tcl
+#   TRS_DB=<odb> TRS_SPEF=<spef>|placement|global_route TRS_CORNER=slow|fast openroad -no_init -exit scripts/check_clocks.tcl
 
 set failures {}
 proc fail {message} {
@@ -28,7 +28,7 @@ foreach file [list $::env(TRS_DB) constraints/func.sdc] {
     give_up "$file is missing"
   }
 }
-if {$parasitics ne "placement" && ![file readable $parasitics]} {
+if {$parasitics ni {placement global_route} && ![file readable $parasitics]} {
   give_up "$parasitics is missing"
 }
 
@@ -53,10 +53,19 @@ read_db $::env(TRS_DB)
 # Parasitics
 # Before routing they can be estimated from placement, to follow the tree
 # while it is built. Such figures are marked and are not for sign-off.
+# After global routing they come from the global routes, which follow the
+# tree's wide wires.
 if {$parasitics eq "placement"} {
   source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
   estimate_parasitics -placement
   set source "estimated from placement"
+} elseif {$parasitics eq "global_route"} {
+  if {![grt::have_routes]} {
+    give_up "$::env(TRS_DB) holds no global routes"
+  }
+  source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+  estimate_parasitics -global_routing
+  set source "estimated from the global routes"
 } else {
   sta::redirect_string_begin
   set code [catch {read_spef $parasitics} message]
@@ -199,8 +208,8 @@ dict for {clock figure} $figures {
     judge "$clock skew" $skew ""
   }
 }
-if {$parasitics eq "placement"} {
-  puts "These figures rest on parasitics estimated from placement."
+if {$parasitics in {placement global_route}} {
+  puts "These figures rest on parasitics $source."
 }
 
 if {[llength $failures]} {
