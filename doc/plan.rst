@@ -257,31 +257,40 @@ gate enables and missed setup there by 91.9 ps after extraction.
 Clock tree
 ~~~~~~~~~~
 
-``clk`` enters at mid-height on the west edge. A strong buffer right at the
-pin takes the wire east, because the port's own driver (a BUFx2 in the
-constraints) would spend 60 ps and a 150 ps edge on it at the slow corner.
-From there the tree builder makes an H-tree of SLVT BUFx12f buffers, with a
-buffer at least every 30 um. Its wires are estimated as M5 (the platform's
-default clock wire is three times as resistive) and routed on M4 and above.
-About 8,000 of the 10,318 ``clk`` flops sit behind the 199 clock gates, each
-with a small tree of its own. The tree builder clusters the gates like
-macros, so clusters are kept to four gates within 20 um, and the first
-buffer of each gated tree is moved beside its gate.
+Insertion delay is counted from the ``clk`` port, driven by the
+constraints' BUFx2, to every flop clock pin and to both clock pins of every
+macro. It is the late arrival of the rising edge at the slow corner, with
+propagated clocks and the 5% late derate on cells and wires, so the root
+buffer, the clock gates and the port's own driver are all in it. Skew is
+the spread of the same arrivals. We judge the tree at global route, on
+parasitics from the global routes, because the placement estimate knows
+nothing of the wide clock wires and reads about 55 ps late. Sign-off then
+judges it on extracted wires.
 
-The tree builder would put the 20 macros on a tree of their own, which
-clocked them well ahead of the flops. Their clock pins are therefore taken
-off before the tree is built. Afterwards each macro gets its own buffer at
-its clock pins, fed from the nearest ungated tree net that reaches it early.
-A macro's two clock pins load as much as 80 flops, so on an ordinary leaf
-they would make it the slowest of the tree.
+``clk`` enters at mid-height on the west edge, and a BUFx16f right at the
+pin takes the wire east. From there the tree builder makes two H-trees of
+SLVT BUFx12f from the middle of the core, one to the 199 clock gates
+(clustered four to a buffer within 20 um) and one to the 2,329 ungated
+flops. Each gate drives a small tree of its own, whose first buffer sits
+beside the gate. The tree builder would put the 20 macros on a tree of
+their own, which clocked them well ahead of the flops, so their clock pins
+are taken off before the tree is built. Afterwards each macro gets a
+BUFx16f at its clock pins, fed from an early net of the ungated tree.
 
-The tree builder balances the gated branches against the free ones only
-coarsely (114 ps of skew at SS on ``route-b``). After the tree, each branch
-(the tree below a gate, or below a leaf buffer) is timed with the
-platform's wire estimate, which is what the clock check uses before
-routing, and a branch that ends early gets a chain of BUFx4f buffers at its
-input until it ends within 8 to 26 ps of the latest. Three passes added
-about 400 buffers in the trial runs (``runs/clock-tree.rst``).
+The gated branches end latest, since they pass a clock gate and two or
+three more levels, and the walker's spine gate is the latest of them
+because its 109 flops spread over 140 by 57 um. Every other branch is
+padded to meet them. Chains of BUFx4f (about 18 ps each) go at the highest
+buffer or gate input below which every sink ends early, until each ends
+within 26 ps of the latest. Tree nets longer than 20 um and leaf nets
+longer than 45 um are routed 0.12 um wide on M4 and M5 and 0.16 um on M6
+and M7, the next widths that the kit allows, for a fifth of the resistance.
+The tree builder and the padding both estimate clock wires at 8 ohm/um and
+0.18 fF/um, which is what those wires came to at global route. On
+``route-d``'s placement this tree gave 297.5 ps of insertion and 33.8 ps of
+skew at SS at global route, against 353.7 and 45.5 ps for the tree before
+it, and no clock pin over 60 ps of slew at TT (run record Clock tree
+insertion delay).
 
 Hold is repaired after the tree with the SDC read again against it. The
 macro inputs need 50 ps of hold at every corner, and the HB delay cells,
@@ -320,6 +329,32 @@ flow lifts the case analysis for one ``repair_design`` and sets it again
 before any timing repair. With
 ``test_mode`` free the timer would also time paths through the test arms of
 the reset bypasses, which neither mode can reach.
+
+Routed ECO
+----------
+
+Setup and hold are repaired on estimated wires up to global routing, and
+the extracted wires of a routed run differ from them by tens of
+picoseconds. The flow can therefore make one ECO on the routed database,
+before the fill cells are placed (``make finish TRS_ECO=1``). It is off by
+default until it has been run to the end on a routed block, since its
+router's first pass walks the whole die however few nets changed. It extracts the wires, times both corners
+on them and repairs what it finds, first the electrical limits (with the
+``test_mode`` net, as above), then hold with the flow's 15 ps margin, then
+setup. Cells that the repair adds or resizes are legalized while every
+other cell is locked. Only the nets whose pins changed or whose cells moved
+lose their wires. The global router routes those nets again, and the
+detailed router routes them among the wires that stay.
+
+The stage depends on three habits of the tools, which the run record First
+routes (Routed ECO) gives in full. The extractor rewrites every wire of its
+session, so the ECO extracts in a separate session and only reads the
+SPEF. The global router holds no routes in a new session, so its
+incremental mode first routes the whole block again and then rewrites every
+net's guides. The unchanged nets get their own guides back before the
+detailed route. In its first pass the detailed router routes only the nets
+that have no wires, and its later passes reroute any net that a violation
+touches, within that net's guides.
 
 Floorplan
 ---------

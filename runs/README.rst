@@ -119,3 +119,47 @@ pictures``).
      - not routed
      - 62,151 cells after repair, 51.9% with macros and taps
      - ``clock-tree.rst``, ``hold.rst``
+   * - ``f1``
+     - ``route-d``'s placement, the clock tree of this record (wide tree
+       wires, 8 ohm/um estimate)
+     - global route
+     - +6.6 after global-route repair
+     - 0 after global-route repair
+     - repaired to 10 ps margin with 4,635 buffers
+     - 0
+     - not routed
+     - not kept
+     - ``clock-tree.rst``
+   * - ``fp-a``
+     - RTL of ``ee48aa6``, scoreboard pairs at the strip's north and south
+       edges
+     - global route
+     - +13.2 after global-route repair
+     - 0 after global-route repair
+     - repaired to 10 ps margin with 6,737 buffers
+     - 0 at 15% reserve on M4 to M7 (27.6% usage)
+     - not routed
+     - 67,642 cells after repair, 52.1% with macros and taps
+     - ``floorplan.rst``
+   * - ``fp-b``
+     - ``fp-a`` with the slot clock gates of ``7a73130``
+     - global route
+     - +24.8 (``scan_en`` paths, which sign-off holds constant); +72.5 on
+       clock paths
+     - 0 after global-route repair
+     - repaired to 10 ps margin with 6,214 buffers
+     - 0 at 15% reserve on M4 to M7 (27.3% usage)
+     - not routed
+     - 66,898 cells after repair, 51.9% with macros and taps
+     - ``floorplan.rst``
+   * - ``eco-b``
+     - ``route-b``'s ``5_2_route.odb``, the routed ECO of ``flow/eco.tcl``
+     - ECO repairs and the router's first pass, stopped in its second pass
+     - +7.2 on the resizer's estimate (-91.9 on the flow's extraction before)
+     - 0 on the estimate (-1,206.9 on the flow's extraction before)
+     - +10.0 on the estimate with 463 new hold cells (-3.9 at FF on the
+       flow's extraction before)
+     - not reported by the incremental route of the 1,026 changed nets
+     - 4,075 after the first pass, 2,628 at 70% of the second
+     - 501 cells added and 15 resized, not routed to the end
+     - ``route.rst``

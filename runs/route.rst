@@ -158,7 +158,7 @@ it routed every net (the flow's own route), 2 nets (the scratch trial) or
 1,026 (below).
 
 The stage is back in the flow as the fill stage's ``PRE_FILLCELL_TCL``,
-with these changes:
+when ``TRS_ECO=1`` is given, with these changes:
 
 * Extraction and the timing figures run in a separate ``openroad`` session
   (``flow/eco_extract.tcl``), on ``5_2_route.odb`` before the ECO and on
@@ -178,7 +178,7 @@ with these changes:
     1 pins, expected 8
 
 We ran the stage (``eco-b``) on a copy of ``route-b``'s ``5_2_route.odb``
-in ``build/routeb``, with ``make do-5_3_fillcell`` on 4 threads:
+in ``build/h_eco/routeb``, with ``make do-5_3_fillcell`` on 4 threads:
 
 ::
 
@@ -191,9 +191,9 @@ in ``build/routeb``, with ``make do-5_3_fillcell`` on 4 threads:
     [INFO DRT-0199]   Number of violations = 4075.
     [INFO DRT-0267] cpu time = 02:35:42, elapsed time = 00:40:22, memory = 25331.04 (MB), peak = 26469.78 (MB)
 
-The run was terminated from outside (``make: *** ... Terminated``) at 70% of
-the router's second pass, at 2,628 violations, so the figures after routing
-are missing. A second run of the stage up to its detailed route made the
+The run was stopped at 70% of the router's second pass, at 2,628
+violations, to leave the memory to ``route-e``'s detailed route, so the
+figures after routing are missing. A second run of the stage up to its detailed route made the
 same repairs and listed the new cells. The hold repair's message counts 263
 insertions, but 463 new hold cells stood in the database, 460 of them HB4
 delay cells.

@@ -104,10 +104,12 @@ document lists them for the simulations, `runs/signoff.rst` the others).
 The port-register spread of the design review's finding R13 is the
 sign-off's own `clocks` check, so no script of ours repeats it.
 
-A routed ECO stage was written and tried on `route-b`. Its repairs worked,
-but its detailed route rerouted every net, so it was stopped and is not in
-the flow (`runs/route.rst`). `route-b`'s timing misses are what that ECO was
-to repair.
+The flow has a routed ECO stage before fill (`flow/eco.tcl`, `make finish
+TRS_ECO=1`), which repairs the extracted timing and routes again only the
+nets that it changed. On a copy of `route-b` its repairs and the router's
+first pass ran, but the run was stopped in the second pass, so there are no
+routed figures after the ECO yet, and the stage is off by default
+(`runs/route.rst`).
 
 ## Layout of the repository
 
