@@ -5,7 +5,7 @@
 # after repair stops on them. M4 to M7 keep 5% instead; the detailed router
 # has the real tracks.
 set_global_routing_layer_adjustment M2-M3 0.25
-set_global_routing_layer_adjustment M4-M7 0.15
+set_global_routing_layer_adjustment M4-M7 0.05
 
 # Setup margin of the repair after global routing
 # Over route-b's 500 worst setup endpoints, all in the scoreboard, extraction

@@ -3,6 +3,11 @@
 # flops are cut into 23 horizontal bands of equal count. Each chain runs east
 # along the lower half of its band and back west along the upper half, so
 # that both its ends lie near the west edge, where the scan pins are.
+#
+# The flops behind one clock gate are taken together. A link between two
+# gated trees, or between a gated tree and the free one, sees the skew of
+# both branches at the fast corner and needed some three hold buffers in
+# route-b, where a link inside one tree needed none.
 
 set block [ord::get_db_block]
 set core_chains 23
@@ -33,16 +38,57 @@ proc clock_source {net} {
 
 proc flop_entry {inst} {
   lassign [$inst getLocation] x y
-  return [list $inst $x $y]
+  set clock_net [[$inst findITerm CLK] getNet]
+  set gate ""
+  if {[llength [$clock_net getBTerms]] == 0} {
+    set gate [$clock_net getName]
+  }
+  return [list $inst $x $y $gate]
 }
 
-# Serpentine order of one band: east along the lower half, west along the upper
+proc centre {entries} {
+  set x 0
+  set y 0
+  foreach entry $entries {
+    set x [expr {$x + [lindex $entry 1]}]
+    set y [expr {$y + [lindex $entry 2]}]
+  }
+  list [expr {$x / [llength $entries]}] [expr {$y / [llength $entries]}]
+}
+
+# Serpentine order of one band: east along the lower half, west along the
+# upper. A gate's flops form one group at their centre, and each free flop
+# is a group of its own.
 proc band_order {entries} {
-  set by_y [lsort -integer -index 2 $entries]
+  set groups [dict create]
+  set index 0
+  foreach entry $entries {
+    set gate [lindex $entry 3]
+    if {$gate eq ""} {
+      set gate "free [incr index]"
+    }
+    dict lappend groups $gate $entry
+  }
+  set centres {}
+  dict for {gate members} $groups {
+    lappend centres [list $gate {*}[centre $members]]
+  }
+  set by_y [lsort -real -index 2 $centres]
   set half [expr {[llength $by_y] / 2}]
-  set lower [lsort -integer -index 1 [lrange $by_y 0 [expr {$half - 1}]]]
-  set upper [lsort -integer -decreasing -index 1 [lrange $by_y $half end]]
-  return [lmap entry [concat $lower $upper] {lindex $entry 0}]
+  set lower [lsort -real -index 1 [lrange $by_y 0 [expr {$half - 1}]]]
+  set upper [lsort -real -decreasing -index 1 [lrange $by_y $half end]]
+  set order {}
+  foreach group $lower {
+    foreach entry [lsort -integer -index 1 [dict get $groups [lindex $group 0]]] {
+      lappend order [lindex $entry 0]
+    }
+  }
+  foreach group $upper {
+    foreach entry [lsort -integer -decreasing -index 1 [dict get $groups [lindex $group 0]]] {
+      lappend order [lindex $entry 0]
+    }
+  }
+  return $order
 }
 
 # Flops by domain

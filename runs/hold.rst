@@ -202,3 +202,37 @@ the classes and skews would change little once extracted, but we did not
 rerun the classes on extracted parasitics. ``route-d`` has not been routed.
 Neither fix above has been tried, and the setup slack of the queue macros'
 write path was not measured.
+
+route-e
+-------
+
+``route-e`` stitches each chain's flops gate by gate (``flow/scan_stitch.tcl``),
+has the clock tree of ``f1`` and repairs hold to 15 ps instead of 10 ps
+(run record Global-route estimate against extraction). On its
+``5_1_grt.odb``:
+
+::
+
+    5_1_grt.odb: 6807 hold buffers among 62564 standard cells (10.9%)
+
+    class           buffers  share  endpoints  buffers/end  skew mean   skew p90  distance mean
+    scan shift         4582  67.3%       4576         1.00       24.6       25.8         2.2 um
+    functional          272   4.0%        272         1.00       25.4       27.7         4.6 um
+    input port          444   6.5%        369         1.20       27.2       34.7              -
+    macro input        1509  22.2%       1248         1.21       21.7       26.5        15.7 um
+
+    Scan shift links between flops by clock branch
+      branch                  links   with buffers  buffers
+      one leaf                 5964           2233     2237
+      one tree                 3648           2045     2053
+      gated and ungated         391            306      309
+      two gates                 374            245      245
+
+Links between clock branches fell from 3,846 in ``route-d`` to 765, and
+the macro inputs from 1,971 buffers to 1,509. The scan class still grew,
+from 3,526 to 4,582, because the larger margin now reaches links inside one
+leaf or one tree, which carry about 25 ps of skew at FF and needed no buffer
+at 10 ps: 4,290 of the 4,582 buffers sit on such links. The margin was set
+for the worst functional endpoints, and a shift path, which sign-off times
+at 100 MHz, needs none of it. A hold margin that applies to functional
+paths alone is the next step for this class.
