@@ -89,3 +89,28 @@ RTL change for them is recorded in the plan (Clocks and resets) and in
 
 The floorplan check (``scripts/check_floorplan.tcl``) passes on ``fp-a``'s
 ``3_place.odb``. Not checked here: detailed routing of this floorplan.
+
+route-e
+-------
+
+``route-e`` has this floorplan with the reworked grid, the clock tree with
+wide wires (run record Clock tree insertion delay) and the 100 ps setup
+margin at global route. Its first global route had no overflow at 15%, but
+the incremental route after the global-route repair overflowed by one or
+two tracks in one row of gcells, y 66.1 to 66.7 um and x 50 to 93 um:
+
+::
+
+    violation type: Horizontal congestion
+        srcs: net:_06669_ net:_09821_ ... net:clknet_leaf_36_clk_regs
+        comment: capacity:20 usage:21 overflow:1
+        bbox = (50.7300, 66.1200) - (51.3000, 66.6900) on Layer -
+
+The row holds the VSS and VDD M6 straps of the grid at mid-height, and a
+wide clock leaf net (0.12 um on M4) runs in each of its congested gcells,
+at the west end of the middle band where the walker, merge and slot logic
+are densest. It stayed at 12% on M4 to M7 (and at 20% on M2 and M3). At 5%
+on M4 to M7, as ``route-b`` had, the global route and its incremental
+routes have no overflow. Routing the clock's leaf nets at minimum width
+where they cross this band, or moving the mid-height M6 pair, would let the
+reserve go back to 12%, and is not yet tried.
