@@ -7,10 +7,10 @@ at the slow corner, with ideal clocks before the clock tree, unless the
 record says otherwise. Cells
 are standard cells without taps. ``runs/routed.png`` and ``runs/clock.png``
 show ``route-b``'s routed database and its clock nets (``make
-pictures-routed``), ``runs/placed.png`` the same run after the clock tree
-and hold repair (``scripts/picture_routed.tcl`` on its ``4_cts.odb``), and
-``runs/congestion.png`` the trial global route of ``place-2`` (``make
-pictures``).
+pictures-routed``). ``runs/placed.png`` and ``runs/congestion.png`` show
+``route-e`` at global route, its cells and the congestion map of a global
+route with the flow's reserves (``scripts/pictures.tcl`` on its
+``5_1_grt.odb``).
 
 .. list-table::
    :header-rows: 1
@@ -163,3 +163,16 @@ pictures``).
      - 4,075 after the first pass, 2,628 at 70% of the second
      - 501 cells added and 15 resized, not routed to the end
      - ``route.rst``
+   * - ``route-e``
+     - RTL of ``7a73130`` (slot clock gates), the flow of ``c12d06f``:
+       reworked floorplan, grid and clock tree, scan chains gate by gate,
+       margins from ``timing-gap.rst``
+     - global route; detailed routing started on 12 threads
+     - +102.4 after global-route repair to a 100 ps margin
+     - 0 after global-route repair
+     - repaired to 15 ps margin with 6,807 buffers
+     - 0 at 5% reserve on M4 to M7 (28.3% usage)
+     - not yet routed
+     - 51,325 synthesized, 57,882 placed, 62,564 after repair, 52.0% with
+       macros and taps
+     - ``floorplan.rst``, ``hold.rst``, ``clock-tree.rst``
