@@ -414,6 +414,15 @@ The derivation:
      - 63.8 um
      - 135.0 less two 33.6 um queue macros and their halos
 
+The specification planned about 48,000 placed cells. The block as built is
+larger, because the steal window already stands at its smallest, 4, and the
+scoreboard's 32 shared open-word slots (about 1,500 flops with their
+compare logic) came after the first estimate. ``route-e`` counts 51,325
+cells after synthesis, 57,882 placed with the scan, port and timing buffers
+of placement, and 62,564 after the clock tree and the hold repair, of which
+6,807 are hold buffers. Its cells fill 52.0% of the core with the macros
+and taps.
+
 Column ``k`` holds queue ``k`` against the north edge and queue ``8+k``
 against the south edge, under its cores' pins. The queue macros stand in
 mirrored pairs (columns 0 and 1, 2 and 3, and so on), so that the pins of
