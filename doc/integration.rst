@@ -144,13 +144,13 @@ block's own arrival:
      - Skew
      - Run
    * - SS
-     - CLOCK_SS_LATEST ps
-     - CLOCK_SS_SKEW ps
-     - CLOCK_RUN
+     - 308.8 ps
+     - 41.7 ps
+     - ``route-e``, on parasitics from its global routes (``make check-tree``)
    * - FF
-     - CLOCK_FF_LATEST ps
-     - CLOCK_FF_SKEW ps
-     - CLOCK_RUN
+     - 193.5 ps
+     - 26.7 ps
+     - ``route-e``, on parasitics from its global routes (``make check-tree``)
 
 The port budgets below count from the mean clock arrival at the block's
 port registers.
@@ -216,7 +216,8 @@ these pins.
 The sign-off feeds each rail at the block's M9 pins alone and holds the
 static drop inside the block to 3% of the supply at the workload's power,
 with 3 mW for each queue macro and 2 mW for each scoreboard macro. The
-block's own share is IR_FIGURE, and the GPU grid's drop down to the M9
+block's own share is estimated at 1.39% on VDD and 1.21% on VSS on
+``route-d``'s placement (run record Power grid and static IR drop), and the GPU grid's drop down to the M9
 pins comes on top.
 
 Scan and test
