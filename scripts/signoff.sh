@@ -2,6 +2,8 @@
 # Full build from a clean checkout to GDS, the sign-off run and the project's
 # own checks. Every step runs, and the script fails if any step failed.
 # Usage: signoff.sh BUILD THREADS
+# TRS_SIGNOFF_ARGS adds options to the sign-off run, such as --record, which
+# writes the run's figures to runs/signoff.csv.
 set -uo pipefail
 build=${1:-build}
 threads=${2:-8}
@@ -20,7 +22,7 @@ step flow make --no-print-directory finish BUILD="$build" THREADS="$threads"
 step views bash scripts/views.sh "$results" "$build/views" "$threads"
 
 # Sign-off
-step signoff signoff run signoff/trs.toml -j "$threads" --out "$build/signoff/full"
+step signoff signoff run signoff/trs.toml -j "$threads" ${TRS_SIGNOFF_ARGS:-} --out "$build/signoff/full"
 
 # Own checks
 step xcheck_final bash scripts/xcheck.sh "$results/6_final.v" "$build/gatesim/xcheck_final"

@@ -144,7 +144,7 @@ judges the block. Only `SIGNOFF PASS` from `signoff` counts as signed off.
 | `make mutants` | the same with the mutants |
 | `make model` | both protocol models under rumur, outside CI |
 | `make place`, `make cts`, `make route`, `make finish` | the flow in `build/trs`, up to placement, tree, routing and GDS |
-| `make signoff` | from a clean checkout: flow to GDS, views, the full sign-off run and the own checks; every step runs, and it fails if any failed |
+| `make signoff` | from a clean checkout: flow to GDS, views, the full sign-off run and the own checks; every step runs, and it fails if any failed; `TRS_SIGNOFF_ARGS=--record` writes the sign-off figures to runs/signoff.csv |
 | `make views` | hand-off views in `build/views`: GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC, pin order |
 | `make handoff` | the views, and the LEF, pin order and both Liberty models copied to `handoff/` |
 | `make gatesim`, `make check-clocks`, `make check-layout` | the own checks alone, on the routed results |
