@@ -167,12 +167,57 @@ route with the flow's reserves (``scripts/pictures.tcl`` on its
      - RTL of ``7a73130`` (slot clock gates), the flow of ``c12d06f``:
        reworked floorplan, grid and clock tree, scan chains gate by gate,
        margins from ``timing-gap.rst``
-     - global route; detailed routing started on 12 threads
+     - global route, built twice with the same figures (the second time
+       by ``make signoff`` from a new checkout of ``241cefb``); detailed
+       routing stopped after seven passes on 12 threads
      - +102.4 after global-route repair to a 100 ps margin
      - 0 after global-route repair
      - repaired to 15 ps margin with 6,807 buffers
      - 0 at 5% reserve on M4 to M7 (28.3% usage)
-     - not yet routed
+     - 412 after the seventh pass, 3 h 11 min
      - 51,325 synthesized, 57,882 placed, 62,564 after repair, 52.0% with
        macros and taps
-     - ``floorplan.rst``, ``hold.rst``, ``clock-tree.rst``
+     - ``floorplan.rst``, ``hold.rst``, ``clock-tree.rst``, ``route.rst``
+   * - ``grt-leaf``
+     - ``route-e``'s ``4_cts.odb``; scratch: M4 to M7 at 12%, the 13 wide
+       clock leaves at the default rule
+     - global route with its repairs
+     - +103.5 after global-route repair to a 100 ps margin
+     - 0 after global-route repair
+     - +15.0, 257 buffers at global route
+     - 0 at 12% reserve on M4 to M7
+     - not routed
+     - 67,335 cells at global route
+     - ``floorplan.rst``
+   * - ``grt-stray``
+     - ``route-e``'s ``3_place.odb``; scratch: stray clock sinks moved to
+       their nearest leaf buffer, M4 to M7 at 12%
+     - clock tree and global route with their repairs
+     - +100.6 after global-route repair to a 100 ps margin
+     - 0 after global-route repair
+     - +14.8, 6,537 buffers after the tree and 257 at global route
+     - 0 at 12% reserve on M4 to M7 (28.7% usage)
+     - not routed
+     - 67,313 cells at global route
+     - ``floorplan.rst``
+   * - ``cts2-t0`` to ``cts2-t10``, ``cts2-f2``
+     - ``route-b``'s ``3_place.odb``, scratch clock trees
+     - clock tree alone
+     - not timed
+     - not timed
+     - not repaired
+     - not routed
+     - not run
+     - insertion and skew per tree in the record
+     - ``clock-tree.rst``
+   * - ``ir-b``, ``ir-d-old``, ``ir-d-new``
+     - ``scripts/ir_estimate.tcl`` on ``route-b``'s routed database, and on
+       ``route-d``'s ``4_cts.odb`` with the old and the new grid
+     - static IR estimate
+     - not timed
+     - not timed
+     - not timed
+     - 0 (``ir-d-old``, ``ir-d-new`` global route)
+     - not run
+     - drops per rail in the record
+     - ``power-grid.rst``

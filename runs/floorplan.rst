@@ -114,3 +114,105 @@ on M4 to M7, as ``route-b`` had, the global route and its incremental
 routes have no overflow. Routing the clock's leaf nets at minimum width
 where they cross this band, or moving the mid-height M6 pair, would let the
 reserve go back to 12%, and is not yet tried.
+
+Clock leaves at the default rule (``grt-leaf``)
+-----------------------------------------------
+
+``grt-leaf`` is a scratch global route of ``route-e``'s ``4_cts.odb`` (the
+rebuild of this session, whose global route gave the same figures as the
+first) with the flow's global-route stage run by ``make do-5_1_grt`` on 3
+threads, two changes in a scratch copy of ``flow/global_route.tcl``: M4 to M7
+at 12%, and the 13 clock leaf nets that the tree had given the wide rule
+(leaves longer than 45 um) put back to the default rule. The tree's trunk
+nets kept theirs. The first global route, both incremental routes after
+repair and the route after power recovery had no overflow. Against
+``route-e``'s global route at 5%:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``route-e``, 5%, wide leaves
+     - ``grt-leaf``, 12%, leaves at the default rule
+   * - overflow after repair
+     - 0 (1 to 2 tracks at 12%, y 66.1 to 66.7 um)
+     - 0
+   * - setup WNS at SS, flow's estimate with the 100 ps margin
+     - +102.4 ps
+     - +103.5 ps
+   * - hold WNS at FF, flow's estimate; hold buffers added at global route
+     - +15.0 ps; 272
+     - +15.0 ps; 257
+   * - ``scripts/check_clocks.tcl`` at global route, SS insertion and skew
+     - 308.8 and 41.7 ps
+     - 309.4 and 38.3 ps
+   * - the same at FF
+     - 193.5 and 26.7 ps
+     - 198.5 and 27.7 ps
+
+So the wide rule on those 13 leaves is what needed the 5% reserve, and the
+tree stays inside its targets without it on the estimate. Not measured: the
+clock-pin slew at TT on those leaves, which was the reason for the rule
+(sign-off's ``clocks`` check limits it to 60 ps), and a detailed route of
+this variant. The flow is unchanged until a routed run confirms both.
+
+Stray clock sinks (``grt-stray``)
+---------------------------------
+
+The wide leaf at mid-height is ``clknet_leaf_36_clk_regs``: its buffer
+stands at x 14.7 um among the merge registers, and the tree builder hung
+one more flop on it, ``u_scoreboard.g_tag[0].ripe[3]``, 89 um to the east
+at x 100 um. That leaf's wire runs along the whole congested row, takes
+the wide rule as a leaf longer than 45 um, and gives that flop's clock pin
+the block's worst slew. A scratch script read route-e's global-route
+database with the TT libraries and the global-route estimate:
+
+::
+
+    EXP clock pins: 10602
+    EXP over 60 ps: 1
+    EXP 64.927422 {u_scoreboard.g_tag[0].ripe[3]$_SDFF_PP0_/CLK}
+    EXP 45.552967 {g_core[9].u_queue.write_word[40]$_DFF_P_/CLK}
+
+A step in ``flow/macro_clocks.tcl`` (scratch copy, ``grt-stray``) moves a
+flop that sits more than 25 um from its leaf buffer to the nearest leaf
+buffer below the same tree root (the clock net, or the clock gate's
+output) when that buffer is at most half as far. On ``route-e``'s placement
+it moved 114 flops, ``ripe[3]`` from 89.0 um to 3.8 um, and the tree then
+had 129 wide nets instead of 136. With M4 to M7 back at 12%, the stage was
+run by ``make do-cts do-5_1_grt`` on 3 threads from ``route-e``'s
+``3_place.odb``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``route-e``, 5%
+     - ``grt-stray``, 12%
+   * - overflow after repair
+     - 0 (1 to 2 tracks at 12%)
+     - 0
+   * - setup WNS at SS, flow's estimate with the 100 ps margin
+     - +102.4 ps
+     - +100.6 ps
+   * - hold WNS at FF, flow's estimate with the 15 ps margin
+     - +15.0 ps
+     - +14.8 ps
+   * - hold buffers after the tree, at global route
+     - 6,535, 272
+     - 6,537, 257
+   * - ``scripts/check_clocks.tcl`` at global route, SS insertion and skew
+     - 308.8 and 41.7 ps
+     - 310.7 and 37.5 ps
+   * - the same at FF
+     - 193.5 and 26.7 ps
+     - 195.5 and 26.2 ps
+   * - clock pins over 60 ps of slew at TT, global-route estimate; worst
+     - 1; 64.9 ps
+     - 0; 53.9 ps
+
+This keeps the wide rule where it was meant (trunks, and the port leaves
+that spread over 45 um along the core's edges), takes the reserve back to
+12% and removes the one clock pin over the slew limit on the estimate. It
+has not been routed in detail; the flow of ``route-e`` is unchanged, and
+the step goes into the flow with the next implementation run.

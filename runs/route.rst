@@ -277,6 +277,63 @@ Its synthesized and globally routed netlists pass ``scripts/xcheck.sh``
 ``scripts/scan_sim.sh`` (``SCAN PASS``, 10,403 flops captured). Its
 detailed routing has not been run.
 
+route-e's detailed route
+------------------------
+
+``route-e`` (the RTL of ``7a73130``, the flow of ``c12d06f``) was built
+twice to global route, the second time from a new checkout of ``241cefb``
+with ``build/`` empty, by ``make grt`` on 8 threads and then ``make signoff
+THREADS=12 TRS_SIGNOFF_ARGS=--record``, which went on from the global route.
+Both global routes gave the same figures: 67,348 standard cells, 0
+overflow at 5% on M4 to M7, setup WNS +102.4 ps at SS with the 100 ps
+margin, hold +15.0 ps at FF. The first build's detailed route was cut off
+in its third pass when its machine stopped. The second ran seven passes on
+12 threads (``build/signoff_logs/flow.log``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - Violations after it
+     - Time
+   * - 0
+     - 34,266
+     - 33.7 min
+   * - 1
+     - 10,043
+     - 48.5 min
+   * - 2
+     - 9,440
+     - 40.6 min
+   * - 3
+     - 1,609
+     - 28.1 min
+   * - 4
+     - 775
+     - 16.0 min
+   * - 5
+     - 585
+     - 11.2 min
+   * - 6
+     - 412
+     - 12.2 min
+
+Peak memory was 28.2 GB. After 3 h 11 min and with 412 violations left, the
+run was stopped: at about 12 minutes a pass and a quarter fewer
+violations each pass, it would have needed well over another hour before
+fill, the final stage, the views and the whole sign-off run, which did not
+fit in the session. ``route-b`` had come down faster at the same reserve
+(899, 152 and 84 after passes 3 to 5). So there is no routed database of
+``route-e``, and no sign-off run of it. Its global route, tree and
+hold-buffer figures stand in ``floorplan.rst``, ``clock-tree.rst`` and
+``hold.rst``.
+
+A third pass of 9,440 against 10,043 in the second, and passes of over 40
+minutes, point at the same thing as the global route: at 5% the router has
+too few spare tracks on M4 to M7. ``grt-stray`` (``floorplan.rst``) takes
+the one wide clock leaf that crossed the middle band off it and has no
+overflow at 12%, the reserve at which ``route-a`` routed clean.
+
 What this leaves
 ----------------
 
