@@ -275,7 +275,12 @@ flops. Each gate drives a small tree of its own, whose first buffer sits
 beside the gate. The tree builder would put the 20 macros on a tree of
 their own, which clocked them well ahead of the flops, so their clock pins
 are taken off before the tree is built. Afterwards each macro gets a
-BUFx16f at its clock pins, fed from an early net of the ungated tree.
+BUFx16f at its clock pins, fed from an early net of the ungated tree. The
+tree builder's clustering can leave a flop on a leaf buffer far from it
+(one scoreboard flop 89 um away in ``route-e``), so a flop more than 25 um
+from its leaf buffer moves to the nearest leaf buffer below the same root,
+the clock net or its clock gate, when that one is at most half as far
+(``grt-stray``: 114 flops moved, run record Floorplan rework).
 
 The gated branches end latest, since they pass a clock gate and two or
 three more levels, and the walker's spine gate is the latest of them
@@ -444,7 +449,9 @@ the middle band. Its global route needed the router's reserve cut to 5% on
 M4 to M7 to clear overflow between the macros and the strip's east edge, and
 the worst setup paths ran through the same place (``route-b``, run record
 First routes). With the pairs at the edges the global route has no overflow
-at a 15% reserve (``fp-a``, run record Floorplan rework).
+at a 15% reserve (``fp-a``, run record Floorplan rework). With the wide
+clock wires, the one stray clock flop above needed the reserve at 5% again
+(``route-e``); with stray flops moved, M4 to M7 keep 12% (``grt-stray``).
 
 The cores' 84 pins each are grouped over their column, north for cores 0 to
 7 and south for 8 to 15, in core order from west to east, on M5 and M7. The

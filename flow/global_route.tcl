@@ -1,11 +1,14 @@
 # Routing resources
 # The platform keeps a quarter of every layer in reserve. With that, edges on
 # M4 and M6 along the west strip's east edge stay over, where the strip's
-# wires meet the backs of queue macros 0 and 8, and the incremental route
-# after repair stops on them. M4 to M7 keep 5% instead; the detailed router
-# has the real tracks.
+# wires meet the backs of queue macros 0 and 8. M2 and M3 keep 25%, M4 to M7
+# 12%, at which route-a routed clean in detail. route-e needed 5%, because
+# one stray clock flop put a wide leaf wire along a congested row, and then
+# took seven detailed-routing passes to come down to 412 violations; with
+# stray sinks moved (macro_clocks.tcl) grt-stray has no overflow at 12%
+# (run records Floorplan rework and First routes).
 set_global_routing_layer_adjustment M2-M3 0.25
-set_global_routing_layer_adjustment M4-M7 0.05
+set_global_routing_layer_adjustment M4-M7 0.12
 
 # Setup margin of the repair after global routing
 # Over route-b's 500 worst setup endpoints, all in the scoreboard, extraction

@@ -93,6 +93,82 @@ proc net_loads {net} {
   return $loads
 }
 
+# Stray sinks
+# The tree builder's clustering can leave a flop on a leaf buffer far from
+# it. In route-e, u_scoreboard.g_tag[0].ripe[3] hung on a leaf buffer 89 um
+# away, so that leaf's wire crossed the middle band at mid-height, took the
+# wide rule and the global-route reserve down to 5%, and gave that clock
+# pin 65 ps of slew at TT on the global-route estimate. A flop more than
+# 25 um from its leaf buffer moves to the nearest leaf buffer below the same
+# tree root (the clock net above, or a clock gate's output), if that one is
+# at most half as far.
+proc tree_root {net} {
+  while {1} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match clkbuf_* [$driver getName]] || [$driver findITerm A] eq "NULL"} {
+      return [$net getName]
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+
+set leaves [dict create]
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]] || [$inst findITerm Y] eq "NULL"} {
+    continue
+  }
+  set net [[$inst findITerm Y] getNet]
+  set sinks 0
+  foreach load [net_loads $net] {
+    if {[cell_output [$load getInst]] eq "" && ![[[$load getInst] getMaster] isBlock]} {
+      incr sinks
+    }
+  }
+  if {$sinks > 0} {
+    lassign [$inst getLocation] x y
+    dict lappend leaves [tree_root $net] [list $net $x $y]
+  }
+}
+set moved 0
+dict for {tree_root_name candidates} $leaves {
+  foreach candidate $candidates {
+    lassign $candidate net driver_x driver_y
+    foreach load [net_loads $net] {
+      set inst [$load getInst]
+      if {[cell_output $inst] ne "" || [[$inst getMaster] isBlock]} {
+        continue
+      }
+      lassign [$inst getLocation] x y
+      set distance [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / double($units)}]
+      if {$distance <= 25} {
+        continue
+      }
+      set best ""
+      foreach other $candidates {
+        lassign $other other_net other_x other_y
+        set other_distance [expr {(abs($x - $other_x) + abs($y - $other_y)) / double($units)}]
+        if {$best eq "" || $other_distance < $best_distance} {
+          set best $other_net
+          set best_distance $other_distance
+        }
+      }
+      if {$best_distance <= $distance / 2} {
+        $load disconnect
+        $load connect $best
+        incr moved
+        utl::report [format "Stray sink %s: %.1f um from its leaf buffer on %s, %.1f um on %s" \
+          [$inst getName] $distance [$net getName] $best_distance [$best getName]]
+      }
+    }
+  }
+}
+utl::report "Moved $moved stray sinks"
+
 # Latest sink arrival below each tree pin
 # Fills ::latest (input pin of a buffer, gate or sink, to ps) and ::sink_times,
 # and returns the latest arrival below the net. A dummy load of the tree

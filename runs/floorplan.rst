@@ -214,5 +214,6 @@ run by ``make do-cts do-5_1_grt`` on 3 threads from ``route-e``'s
 This keeps the wide rule where it was meant (trunks, and the port leaves
 that spread over 45 um along the core's edges), takes the reserve back to
 12% and removes the one clock pin over the slew limit on the estimate. It
-has not been routed in detail; the flow of ``route-e`` is unchanged, and
-the step goes into the flow with the next implementation run.
+has not been routed in detail. The step and the 12% reserve are in the
+flow since this record was written, for the next implementation run;
+``route-e`` was built without them.
