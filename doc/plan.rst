@@ -300,7 +300,12 @@ insertion delay).
 Hold is repaired after the tree with the SDC read again against it. The
 macro inputs need 50 ps of hold at every corner, and the HB delay cells,
 which the platform's list of unused cells bars with every other ``xp`` cell,
-are freed for that repair.
+are freed for that repair. Functional paths are repaired to 15 ps of margin,
+the loss measured from the estimate to extraction. Scan shift paths, links
+of a few um from one flop to the next, are repaired to 8 ps of their own:
+at 15 ps most links within one leaf took a delay cell, and they were two
+thirds of all hold buffers (run record Hold buffers by class). The repairs
+after global routing and in the routed ECO keep the same two margins.
 
 Scan
 ----

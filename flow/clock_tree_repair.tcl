@@ -18,6 +18,18 @@ repair_design_with_test_mode
 # delay cell gives a hold fix at a fraction of a buffer chain's area, and the
 # macros' 50 ps hold times need several on each input.
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+# Hold margins by class
+# HOLD_SLACK_MARGIN covers the functional paths' loss from the estimate to
+# extraction (run record Global-route estimate against extraction). Scan
+# shift paths, into the scan flops' SI pins, are links of a few um, and at
+# that margin most links within one leaf took a buffer (run record Hold
+# buffers by class). They are repaired first, every path to
+# TRS_SHIFT_HOLD_MARGIN, then held out of the repair at the full margin, and
+# the exception is taken off again.
+set scan_inputs [get_pins -hierarchical */SI]
+repair_timing -hold -hold_margin $::env(TRS_SHIFT_HOLD_MARGIN) -max_buffer_percent 40 -verbose
+set_false_path -hold -to $scan_inputs
 repair_timing_helper -max_buffer_percent 40
+unset_path_exceptions -hold -to $scan_inputs
 detailed_placement
 check_placement -verbose

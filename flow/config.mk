@@ -131,9 +131,15 @@ export TRS_TEST_MODE_TCL     := $(call trs_stage,flow/test_mode.tcl)
 # on average and 14.1 ps at the 90th percentile (runs/timing-gap.rst), so
 # hold is repaired with 15 ps of margin (ps).
 export HOLD_SLACK_MARGIN      = 15
+# Scan shift paths get a margin of their own (clock_tree_repair.tcl): 8 ps,
+# route-b's mean loss of 6.4 ps from the estimate to extraction over its 500
+# worst hold endpoints and a little more.
+export TRS_SHIFT_HOLD_MARGIN  = 8
 
 # Global routing
-export PRE_GLOBAL_ROUTE_TCL := $(call trs_stage,flow/global_route.tcl)
+export TRS_GLOBAL_ROUTE_TCL  := $(call trs_stage,flow/global_route.tcl)
+export PRE_GLOBAL_ROUTE_TCL  := $(call trs_stage,flow/pre_global_route.tcl)
+export POST_GLOBAL_ROUTE_TCL := $(call trs_stage,flow/post_global_route.tcl)
 export GLOBAL_ROUTE_ARGS     = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
 
 # Detailed routing
@@ -158,7 +164,6 @@ ifeq ($(TRS_ECO),1)
   export PRE_FILLCELL_TCL         := $(call trs_stage,flow/eco.tcl)
   export TRS_ECO_EXTRACT_TCL      := $(call trs_stage,flow/eco_extract.tcl)
   export TRS_HOLD_MARGIN           = $(HOLD_SLACK_MARGIN)
-  export TRS_GLOBAL_ROUTE_TCL     := $(PRE_GLOBAL_ROUTE_TCL)
   export TRS_ECO_ROUTE_ITERATIONS  = 20
 endif
 
@@ -175,6 +180,7 @@ $(TRS_STAGE_RESULTS)/2_2_floorplan_macro.odb: $(TRS_LAYOUT_TCL)
 $(TRS_STAGE_RESULTS)/3_3_place_gp.odb: $(POST_GLOBAL_PLACE_TCL) $(TRS_SCAN_STITCH_TCL)
 $(TRS_STAGE_RESULTS)/3_5_place_dp.odb: $(PRE_DETAIL_PLACE_TCL)
 $(TRS_STAGE_RESULTS)/4_1_cts.odb: $(PRE_CTS_TCL) $(POST_CTS_TCL) $(TRS_MACRO_CLOCKS_TCL) $(TRS_TEST_MODE_TCL)
+$(TRS_STAGE_RESULTS)/5_1_grt.odb: $(TRS_GLOBAL_ROUTE_TCL) $(POST_GLOBAL_ROUTE_TCL)
 ifeq ($(TRS_ECO),1)
 $(TRS_STAGE_RESULTS)/5_3_fillcell.odb: $(PRE_FILLCELL_TCL) $(TRS_ECO_EXTRACT_TCL) $(TRS_GLOBAL_ROUTE_TCL) $(TRS_TEST_MODE_TCL)
 endif

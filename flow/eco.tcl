@@ -63,7 +63,13 @@ repair_design_with_test_mode
 
 # Hold and setup
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+# Scan shift paths to their own margin, the rest to the full one, as after
+# the tree (clock_tree_repair.tcl)
+set scan_inputs [get_pins -hierarchical */SI]
+repair_timing -hold -hold_margin $::env(TRS_SHIFT_HOLD_MARGIN) -max_buffer_percent 5
+set_false_path -hold -to $scan_inputs
 repair_timing -hold -hold_margin $::env(TRS_HOLD_MARGIN) -max_buffer_percent 5
+unset_path_exceptions -hold -to $scan_inputs
 repair_timing -setup -max_passes 50
 
 # Legalize only what the ECO added or resized

@@ -221,3 +221,15 @@ route with the flow's reserves (``scripts/pictures.tcl`` on its
      - not run
      - drops per rail in the record
      - ``power-grid.rst``
+   * - ``grt-hold``, ``grt-hold8``
+     - ``route-e``'s ``3_place.odb``, the flow of ``grt-stray`` with scan
+       shift paths repaired to 5 ps and 8 ps of hold margin, functional
+       paths to 15 ps
+     - clock tree and global route with their repairs
+     - +100.5 and +90.1 after global-route repair to a 100 ps margin
+     - 0 after global-route repair
+     - +15.0 with SI held out; 3,229 and 3,319 buffers
+     - 0 at 12% reserve on M4 to M7 (28.6% usage)
+     - not routed
+     - 63,734 and 63,813 cells at global route
+     - ``hold.rst``

@@ -236,3 +236,77 @@ at 10 ps: 4,290 of the 4,582 buffers sit on such links. The margin was set
 for the worst functional endpoints, and a shift path, which sign-off times
 at 100 MHz, needs none of it. A hold margin that applies to functional
 paths alone is the next step for this class.
+
+Scan shift paths at a margin of their own (``grt-hold``, ``grt-hold8``)
+-----------------------------------------------------------------------
+
+The hold repair after the tree now runs twice. The first pass repairs
+every path to a small margin for the scan shift paths
+(``TRS_SHIFT_HOLD_MARGIN``). The second holds the scan flops' SI inputs out
+by a temporary ``set_false_path -hold`` and repairs the rest to the full
+15 ps, and the exception is then taken off. The repair after global
+routing does the same (``flow/pre_global_route.tcl``,
+``flow/post_global_route.tcl``), and so does the routed ECO. The exception
+lives only inside those repairs; no SDC that the flow writes or that
+sign-off reads has it.
+
+Both runs start from ``route-e``'s ``3_place.odb`` with the flow of
+``grt-stray`` (stray clock sinks moved, 12% reserve) and run the tree and
+global-route stages (``make do-cts do-5_1_grt``, 12 threads). ``grt-hold``
+used 5 ps for the shift paths, ``grt-hold8`` 8 ps, which is ``route-b``'s
+mean loss of 6.4 ps from the estimate to extraction over its 500 worst hold
+endpoints and a little more (run record Global-route estimate against
+extraction). Hold at FF was read on each global-route database with the
+flow's libraries, ``func.sdc`` (``scan_en`` held at 0; the SI checks stay,
+since the SDFH hold arc without a condition stays) and ``shift.sdc``, on
+the global-route estimate (a scratch script; OpenSTA leaves the registers
+behind a clock gate whose SE is held at 1 untimed in shift mode, so the
+func run is the one that times every SI pin):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``grt-stray``, 15 ps for all
+     - ``grt-hold``, 5 ps for shift
+     - ``grt-hold8``, 8 ps for shift
+   * - hold buffers after the tree (first pass, second pass)
+     - 6,537
+     - 3,110 (1,823, 1,287)
+     - 3,199 (2,106, 1,093)
+   * - hold buffers at global route (full margin, shift margin)
+     - 257
+     - 119 (102, 17)
+     - 120 (93, 27)
+   * - standard cells at global route
+     - 67,313
+     - 63,734
+     - 63,813
+   * - overflow at 12% on M4 to M7
+     - 0
+     - 0
+     - 0
+   * - setup WNS at SS, flow's estimate with the 100 ps margin
+     - +100.6 ps
+     - +100.5 ps
+     - +90.1 ps
+   * - hold WNS at FF in the flow's report (SI held out)
+     - +14.8 ps
+     - +15.0 ps
+     - +15.0 ps
+   * - hold WNS at FF, ``func.sdc``, every SI pin timed
+     - not read
+     - +2.1 ps (``u_reset_apb.first_stage``, SI)
+     - +4.5 ps (``u_scoreboard.g_tag[0].stored_mask[24]``, SI)
+   * - hold WNS at FF, ``shift.sdc`` (2,175 SI pins timed)
+     - not read
+     - +5.5 ps
+     - +8.1 ps
+
+``route-e`` itself, read the same way, has +15.0 ps in func and +15.1 ps in
+shift. So the scan class falls from about 4,600 buffers to about 1,500,
+and the block loses about 3,500 cells, 5% of its standard cells. The
+flow keeps 8 ps. Still open: whether the shift paths keep their slack once
+extracted (sign-off times them in ``shift`` mode, registers behind the clock
+gates included), and the 10 ps lower setup slack of ``grt-hold8`` at global
+route, which was not read path by path. Neither run was routed in detail.

@@ -1,0 +1,9 @@
+# Before global routing
+# Layers, reserves and the setup margin, which the routed ECO shares
+source $::env(TRS_GLOBAL_ROUTE_TCL)
+
+# Hold margins by class, as after the tree (clock_tree_repair.tcl): the
+# repair after global routing holds the scan shift paths out, and
+# post_global_route.tcl repairs them to their own margin.
+set ::trs_scan_inputs [get_pins -hierarchical */SI]
+set_false_path -hold -to $::trs_scan_inputs

@@ -35,7 +35,10 @@ passes with 412 violations left (`runs/route.rst`), so it has no routed
 database and no sign-off run yet. A scratch run, `grt-stray`, found the
 cause of the 5% reserve, one clock flop hung on a leaf buffer 89 um away,
 and has no overflow at 12% once such flops move to their nearest leaf
-(`runs/floorplan.rst`); that step is not yet in a routed run.
+(`runs/floorplan.rst`). The flow now also repairs scan shift paths to a
+hold margin of their own, 8 ps against 15 ps for functional paths, which
+halves the hold buffers at global route (`grt-hold8`: 3,319 against
+6,807, `runs/hold.rst`). Neither change is in a routed run yet.
 
 RTL freeze is at `a9449af`. The outline is fixed since then (die 219.456 x
 137.160 um, core 217.296 x 135.000 um, see the plan's Floorplan section), and
