@@ -221,10 +221,11 @@ route with the flow's reserves (``scripts/pictures.tcl`` on its
      - not run
      - drops per rail in the record
      - ``power-grid.rst``
-   * - ``grt-hold``, ``grt-hold8``
+   * - ``grt-hold``, ``grt-hold8`` (``grt-hold8b``)
      - ``route-e``'s ``3_place.odb``, the flow of ``grt-stray`` with scan
        shift paths repaired to 5 ps and 8 ps of hold margin, functional
-       paths to 15 ps
+       paths to 15 ps (``grt-hold8b``: the passes after the tree in the
+       other order, 3,403 buffers, 63,891 cells, in ``hold.rst`` alone)
      - clock tree and global route with their repairs
      - +100.5 and +90.1 after global-route repair to a 100 ps margin
      - 0 after global-route repair

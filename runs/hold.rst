@@ -304,9 +304,33 @@ func run is the one that times every SI pin):
      - +8.1 ps
 
 ``route-e`` itself, read the same way, has +15.0 ps in func and +15.1 ps in
-shift. So the scan class falls from about 4,600 buffers to about 1,500,
-and the block loses about 3,500 cells, 5% of its standard cells. The
-flow keeps 8 ps. Still open: whether the shift paths keep their slack once
-extracted (sign-off times them in ``shift`` mode, registers behind the clock
-gates included), and the 10 ps lower setup slack of ``grt-hold8`` at global
-route, which was not read path by path. Neither run was routed in detail.
+shift. ``scripts/hold_classes.tcl`` on ``grt-hold8``'s ``5_1_grt.odb``:
+
+::
+
+    class           buffers  share  endpoints  buffers/end  skew mean   skew p90  distance mean
+    scan shift          383  11.5%        383         1.00       26.4       32.3         3.6 um
+    functional          272   8.2%        272         1.00       25.5       28.2         4.5 um
+    input port          423  12.7%        359         1.18       25.6       32.9              -
+    macro input        2241  67.5%       1248         1.80       22.2       27.0        15.6 um
+
+The scan class falls from 4,582 buffers to 383. The macro inputs rose from
+1,509 to 2,241 buffers on the same 1,248 endpoints, 1.80 a pin against
+1.21. A third scratch run, ``grt-hold8b``, ran the two passes after the
+tree the other way round (functional paths first with the SI pins held
+out, then the SI pins alone, as the global-route stage does): 3,252 buffers
+after the tree, 3,403 in all, 2,255 of them on macro inputs, and +7.8 ps
+of hold at FF in func with every SI pin timed. So the order of the passes
+is not what raised the macro class, and the flow keeps the order of
+``grt-hold8``, which needed fewer buffers. Why the macro class rose was not
+found; one reading, not checked, is that a buffer on a register output that
+feeds both a queue macro's data pin and the next flop's SI pin counted as
+scan before and counts as macro now. The 10 ps lower setup slack of ``grt-hold8`` in the flow's report is not
+on a path that sign-off times at 800 MHz: the flow's SDC leaves ``scan_en``
+free, so it also times shift paths at the functional clock. With
+``func.sdc`` as sign-off reads it (``scan_en`` held at 0), the same scratch
+script read setup at SS on the global-route estimate as +104.1 ps for
+``grt-hold8`` and +100.7 ps for ``grt-stray``. Still open: whether the shift
+paths keep their hold slack once extracted (sign-off times them in
+``shift`` mode, registers behind the clock gates included). Neither run was
+routed in detail.
