@@ -126,16 +126,32 @@ foreach chain $chains {
 set chains $ordered
 
 # Port buffers
-# The ports get their own buffers, placed on the flop that they serve, since
-# the port buffering of global placement is already done.
-proc add_port_buffer {name input output near} {
+# The ports get their own buffers, since the port buffering of global
+# placement is already done. A scan_in buffer sits on the chain's first flop.
+# A scan_out buffer sits at its pin: the hand-off's timing model counts the
+# wire between an output's driver and its pin only as a load on the driver,
+# and route-b's models of scan_out[21] to [23], whose buffers stood 100 to
+# 165 um from their pins on the chains' last flops, were up to 11.5 ps early
+# at FF. The long wire then lies inside the block, ahead of the buffer.
+proc add_port_buffer {name input output x y} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
   set buffer [odb::dbInst_create $block $master $name]
   [$buffer findITerm A] connect $input
   [$buffer findITerm Y] connect $output
-  $buffer setLocation {*}[$near getLocation]
+  $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
+}
+
+# Location in the core nearest a port's first pin shape
+proc pin_site {bterm master} {
+  set core [[ord::get_db_block] getCoreArea]
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
+  list $x $y
 }
 
 # Stitching
@@ -152,7 +168,7 @@ foreach chain $chains {
 
   set in_net [$in_port getNet]
   set chain_in [odb::dbNet_create $block "scan_chain_${index}_in"]
-  add_port_buffer "scan_in_buffer_$index" $in_net $chain_in [lindex $chain 0]
+  add_port_buffer "scan_in_buffer_$index" $in_net $chain_in {*}[[lindex $chain 0] getLocation]
 
   set previous $chain_in
   foreach flop $chain {
@@ -169,7 +185,8 @@ foreach chain $chains {
       odb::dbInst_destroy [$iterm getInst]
     }
   }
-  add_port_buffer "scan_out_buffer_$index" $previous $out_net [lindex $chain end]
+  set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+  add_port_buffer "scan_out_buffer_$index" $previous $out_net {*}[pin_site $out_port $master]
 
   set clock [expr {$index < $core_chains ? "clk" : "pclk"}]
   puts $report [format "%d %s %d %s %s" $index $clock [llength $chain] \
