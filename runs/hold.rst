@@ -323,9 +323,18 @@ after the tree, 3,403 in all, 2,255 of them on macro inputs, and +7.8 ps
 of hold at FF in func with every SI pin timed. So the order of the passes
 is not what raised the macro class, and the flow keeps the order of
 ``grt-hold8``, which needed fewer buffers. Why the macro class rose was not
-found; one reading, not checked, is that a buffer on a register output that
-feeds both a queue macro's data pin and the next flop's SI pin counted as
-scan before and counts as macro now. The 10 ps lower setup slack of ``grt-hold8`` in the flow's report is not
+found. One reading was that a buffer on a register output that feeds both
+a queue macro's data pin and the next flop's SI pin counted as scan before
+and counts as macro now. A scratch script that follows each hold buffer
+through the hold buffers behind it to the pins at the chain's end does not
+bear that out. On ``grt-stray``'s ``5_1_grt.odb`` (15 ps for every path)
+905 buffers end on macro pins alone, 3,892 on SI pins alone, 956 on SI and
+other pins and 1,041 on other pins (6,794 in all); on ``grt-hold8``'s, 229
+end on macro pins, 357 on SI pins, 66 on SI and other pins and 2,667 on
+other pins (3,319), and no buffer ends on both a macro pin and an SI pin in
+either. So ``grt-hold8`` buffers the macro paths further upstream, ahead of
+logic or of other buffers, rather than at the macro pins; the script does
+not say why the repair chose that. The 10 ps lower setup slack of ``grt-hold8`` in the flow's report is not
 on a path that sign-off times at 800 MHz: the flow's SDC leaves ``scan_en``
 free, so it also times shift paths at the functional clock. With
 ``func.sdc`` as sign-off reads it (``scan_en`` held at 0), the same scratch
