@@ -324,8 +324,13 @@ starts. The chains are stitched by location after global placement. The
 449 flops). Each chain runs east along the lower half of its band and back
 west along the upper half, so both its ends lie near the scan pins on the
 west edge. Chain 23 holds the 85 ``pclk`` flops. SDFH has only an inverting
-output, so every stage inverts. Each scan port has a buffer of its own at
-the flop that it serves.
+output, so every stage inverts. Each scan port has a buffer of its own:
+a ``scan_in`` buffer at the chain's first flop, a ``scan_out`` buffer at its
+pin. The ``scan_out`` pins sit together at the south end of the west edge,
+and a chain's last flop can lie up to 130 um further north. Had the buffer
+stood at that flop, the wire to the pin would be outside every path of the
+hand-off's timing model and would count there only as a load on the buffer
+(see the integration notes, Timing models).
 
 The flow leaves ``scan_en`` free, so the shift paths get hold repair
 together with the functional paths, and holds ``test_mode`` low. The

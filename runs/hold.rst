@@ -343,3 +343,67 @@ script read setup at SS on the global-route estimate as +104.1 ps for
 paths keep their hold slack once extracted (sign-off times them in
 ``shift`` mode, registers behind the clock gates included). Neither run was
 routed in detail.
+
+route-f at global route
+-----------------------
+
+``route-f`` is the flow of ``d097367`` (``grt-hold8``'s flow with each
+``scan_out`` buffer at its pin) built by ``make signoff`` from a clean
+checkout (``route.rst`` has the run). Its global route has 3,329 hold
+buffers: 2,154 and 946 after the tree, 197 and 32 at global route.
+``scripts/hold_classes.tcl`` on its ``5_1_grt.odb``:
+
+::
+
+    5_1_grt.odb: 3329 hold buffers among 59144 standard cells (5.6%)
+
+    class           buffers  share  endpoints  buffers/end  skew mean   skew p90  distance mean
+    scan shift          383  11.5%        382         1.00       25.5       32.6         3.5 um
+    functional          441  13.2%        407         1.08       27.6       33.2         5.4 um
+    input port          380  11.4%        317         1.20       21.5       26.7              -
+    macro input        2125  63.8%       1252         1.70       20.2       27.3        15.7 um
+
+    Macro inputs: 1252 endpoints, launch flops' early clock 141.7 to 157.9 ps (mean 148.7),
+    macro clock late 162.9 to 173.6 ps (mean 168.9), hold time 50.0 to 50.0 ps
+    Macro input buffers by macro and pin
+      fakeregfile_128x64 wdata_in                1757
+      fakeregfile_128x64 waddr_in                 182
+      fakeregfile_128x64 raddr_in                 181
+      fakeregfile_128x64 wen_in                     5
+
+So the macro class is now two thirds of the hold buffers, all of them on
+the queue macros, and most on their write data. Each queue macro input
+needs some 85 ps from its launching flop's clock at FF: the macro's 50 ps
+hold time, the 20 ps by which its clock comes after the launching flop's,
+and the 15 ps margin. The scoreboard macros need none.
+
+A scratch script timed the queue macros' pins on the same database
+(``func.sdc``, global-route estimate, worst of each set):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Paths
+     - Setup at SS
+     - Hold at SS
+     - Setup at FF
+     - Hold at FF
+   * - into the queue macros (1,280 endpoints)
+     - +566.4 ps
+     - +76.6 ps
+     - +847.4 ps
+     - +15.1 ps
+   * - from the queue macros' read data (1,024 endpoints)
+     - +906.4 ps
+     - +144.1 ps
+     - +935.1 ps
+     - +156.3 ps
+
+Both sides of the queue macros have hundreds of picoseconds of setup slack,
+and their read paths have some 150 ps of hold slack. A queue macro clock
+that comes earlier than its registers' would move hold slack from the read
+side to the write side, where it is needed, at a cost of setup that these
+paths can bear. The limit is the skew target: at SS the flops' clocks span
+257.5 to 291.5 ps on the same estimate (``make check-tree``), so the macro
+clocks could come at most some 45 ps before the earliest flop. That would
+take about half the delay off each write input, but has not been tried.
