@@ -407,3 +407,53 @@ paths can bear. The limit is the skew target: at SS the flops' clocks span
 257.5 to 291.5 ps on the same estimate (``make check-tree``), so the macro
 clocks could come at most some 45 ps before the earliest flop. That would
 take about half the delay off each write input, but has not been tried.
+
+Queue macro clocks ahead of their registers (``grt-lead40``)
+------------------------------------------------------------
+
+A scratch run, ``grt-lead40``, ran the tree and global-route stages
+(``make do-cts do-5_1_grt``, one thread) from ``route-f``'s ``3_place.odb``
+with a change to ``flow/macro_clocks.tcl`` that is not committed: the
+balancing brought each queue macro's clock driver to 40 ps before the
+latest sink instead of up to it, and left the scoreboard macros as they
+were. Figures on its ``5_1_grt.odb``, against ``route-f``'s:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``route-f``
+     - ``grt-lead40``
+   * - hold buffers (after the tree, at global route)
+     - 3,329 (3,100, 229)
+     - 2,888 (2,674, 214)
+   * - macro input class, buffers per endpoint
+     - 2,125, 1.70
+     - 1,642, 1.34
+   * - write data buffers
+     - 1,757
+     - 1,360
+   * - standard cells at global route
+     - 63,896
+     - 63,422
+   * - clk insertion and skew at SS, all sinks (``check_clocks.tcl``)
+     - 291.5 ps, 34.0 ps
+     - 292.2 ps, 70.3 ps
+   * - macro clock pins at SS, earliest to latest
+     - 262.6 to 279.7 ps
+     - 221.9 to 282.2 ps
+   * - clk insertion and skew at FF, all sinks
+     - 184.1 ps, 22.0 ps
+     - 185.0 ps, 43.1 ps
+   * - overflow at 12%, setup WNS at SS, hold WNS at FF (flow's report)
+     - 0, +103.2 ps, +10.1 ps
+     - 0, +100.4 ps, +15.0 ps
+
+The lead took 441 hold buffers away, 13% of them, but doubled the skew at
+both corners, to 70.3 ps at SS against the target of 80 ps, on an estimate
+that ``route-b``'s routed tree exceeded. Not every queue macro came
+earlier: the balancing only adds delay, so a macro driver whose feeding net
+already arrives late stays late (latest macro pin 282.2 ps). The change is
+not taken into the flow. A macro driver fed from an earlier tree net,
+chosen for the lead, would give the same saving more evenly; neither that
+nor a smaller lead has been tried.
