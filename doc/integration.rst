@@ -111,7 +111,10 @@ models are 7 to 11.5 ps early. The ``scan_out`` pins sit together at the
 south end of the west edge, while their ``BUFx2`` drivers stay beside the
 last flop of each chain, up to 130 um further north. The table counts such
 a wire as a lumped load on the driver, without the delay along it. Every
-other output is within the tolerance.
+other output is within the tolerance. Since ``d097367`` the flow puts each
+``scan_out`` buffer at its pin, so that the long wire lies ahead of the
+buffer, inside the block's own paths; the models of a routed database of
+that flow have not been built yet.
 
 Clocks
 ------

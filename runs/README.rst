@@ -234,3 +234,29 @@ route with the flow's reserves (``scripts/pictures.tcl`` on its
      - not routed
      - 63,734 and 63,813 cells at global route
      - ``hold.rst``
+   * - ``route-f``
+     - RTL of ``7a73130``, the flow of ``d097367`` (stray clock sinks moved,
+       12% reserve, hold by class, ``scan_out`` buffers at their pins),
+       ``make signoff`` from a clean checkout
+     - routed database (``5_2_route.odb``); fill and the final stage
+       went on
+     - +103.2 after global-route repair to a 100 ps margin
+     - 0 after global-route repair
+     - +10.1 with every SI pin timed; 3,329 buffers
+     - 0 at 12% reserve on M4 to M7 (28.6% usage)
+     - 6 after 30 passes, 4 h 34 min, all ``Rect Only`` on two wide clock
+       wires
+     - 51,325 synthesized, 57,883 placed, 63,896 at global route, 50.9%
+       with macros and taps
+     - ``route.rst``, ``hold.rst``
+   * - ``grt-lead40``
+     - ``route-f``'s ``3_place.odb``; scratch: queue macro clocks 40 ps
+       ahead of the latest sink
+     - clock tree and global route with their repairs, one thread
+     - +100.4 after global-route repair to a 100 ps margin
+     - 0 after global-route repair
+     - +15.0; 2,888 buffers
+     - 0 at 12% reserve on M4 to M7 (28.6% usage)
+     - not routed
+     - 63,422 cells at global route
+     - ``hold.rst``

@@ -334,6 +334,107 @@ too few spare tracks on M4 to M7. ``grt-stray`` (``floorplan.rst``) takes
 the one wide clock leaf that crossed the middle band off it and has no
 overflow at 12%, the reserve at which ``route-a`` routed clean.
 
+route-f
+-------
+
+``route-f`` is the RTL of ``7a73130`` with the flow of ``d097367``:
+``route-e``'s flow with the stray clock sinks moved to their nearest leaf
+(``b55b93b``), M4 to M7 back at a 12% reserve, hold repaired by class with
+8 ps for the scan shift paths (``45daca5``), and each ``scan_out`` buffer
+at its pin (``d097367``). It was started from a clean checkout of
+``67fbe87`` with ``build/`` empty: ``make place`` on 8 threads, so that the
+placement repeats ``route-e``'s, then the tree and global route on 12
+threads as in ``grt-hold8``, then ``make signoff THREADS=14
+TRS_SIGNOFF_ARGS=--record``, which went on from the global route.
+``d097367`` was committed during synthesis, before the stage that reads
+its file; later commits change only ``runs/`` and ``doc/``.
+
+Its placement repeated ``route-e``'s flop by flop (57,883 placed cells
+against 57,882, the one more from the long ``scan_out`` wires). At global
+route (``logs/asap7/trs/base/5_1_grt.json``, ``5_1_grt.log``): 63,896
+standard cells, 0 overflow at 12% on M4 to M7 (28.6% usage), setup WNS
++103.2 ps at SS with the 100 ps margin, hold +10.1 ps at FF with every SI
+pin timed, 3,329 hold buffers (``hold.rst``). ``make check-tree`` on its
+``5_1_grt.odb`` (one thread): insertion 291.5 ps and skew 34.0 ps at SS,
+184.1 ps and 22.0 ps at FF, both passing.
+
+The detailed route on 14 threads ran to the flow's bound of 30 passes in
+4 h 34 min (``logs/asap7/trs/base/5_2_route.log``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - Violations after it
+     - Time
+   * - 0
+     - 32,068
+     - 38.5 min
+   * - 1
+     - 8,316
+     - 55.1 min
+   * - 2
+     - 7,584
+     - 44.3 min
+   * - 3
+     - 865
+     - 27.5 min
+   * - 4
+     - 173
+     - 9.8 min
+   * - 5
+     - 85
+     - 5.0 min
+   * - 6
+     - 70
+     - 28.5 min
+   * - 7
+     - 68
+     - 13.8 min
+   * - 8
+     - 68
+     - 11.7 min
+   * - 9
+     - 8
+     - 30.5 min
+   * - 10 to 30 (18 passes; the router skipped 22, 28 and 29)
+     - 7, then 6 from the 12th
+     - 8.7 min in all
+
+Peak memory was 31.4 GB. The first three passes took 2 h 18 min, as in
+``route-e``. The count then fell faster than in ``route-e`` (865 after the
+fourth pass against 1,609), held near 70 for three passes of 12 to 28
+minutes, in which about two of the 14 threads were busy on the worst tiles,
+and fell to 8 in the first pass on stubborn tiles. The last 18 passes took
+under 9 minutes together and left 6 violations, all ``Rect Only`` at two
+spots (``5_route_drc.rpt``): ``pclk`` beside its pin on M6 at the west
+edge (0.26, 70.78), and the root below tag 2's ``capture_clk`` gate on M4
+at (19.25, 25.10), both wide clock wires.
+
+The routed database ``5_2_route.odb`` was written, and ``make signoff``
+went on with fill and the final stage.
+
+The router's report after its sixth pass (``5_route_drc.rpt-5.rpt``, 85
+violations) shows where they stick. 50 of the 85 lie in one 20 um square,
+x 40 to 60 um and y 60 to 80 um, in the scoreboard's slot logic: 16 metal
+spacing, 14 shorts, 15 end-of-line, 2 cut shorts and 3 ``Rect Only``,
+among signal nets and the wide roots of two slot gates
+(``clknet_0_u_scoreboard.g_slot[20].mask_clk`` and ``[21]``, named in 14
+of them), with the supply straps in 5. Across the die, 24 of the 85 are
+``Rect Only`` at eight spots, one on each of eight wide clock wires: the
+roots below the gates of slots 8 and 20, of tag 2's ``capture_clk``, of
+the walker's ``scene_clk`` and of core 9's ``back_clk``,
+``clknet_4_0_0_clk_regs``, ``clknet_leaf_17_clk`` (all on M4) and ``pclk``
+by its pin (M6). Every routing layer of the kit carries ``RECTONLY``, and
+a 0.12 um wire that meets a via or a narrower wire can leave a shape that
+is not a rectangle. The wide clock wires, which brought the tree's
+insertion delay down (``clock-tree.rst``), are in over half of those 85,
+and they are all of the last 6. The slot logic's square cost the three
+slow passes and cleared in the end. Taking the wide rule off ``pclk``'s
+port net, and off M4 or off the gated roots, is the next change to judge;
+it has not been tried. On the routed database the two nets could instead
+be routed again at the default rule by the routed ECO stage.
+
 What this leaves
 ----------------
 

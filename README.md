@@ -19,40 +19,42 @@ setup and hold slack, the slew of the unbuffered `test_mode` net, clock
 slew at 17 of 10,403 clock pins, and static IR drop. Every miss is listed
 with its figure in `signoff/pending`, and the runs are recorded in `runs/`.
 
-`route-e` carries the fixes for each of those classes: a reworked
+`route-e` carried the fixes for each of those classes: a reworked
 floorplan with the scoreboard pairs at the west strip's north and south
 edges, slot clock gates that open on the merge registers, timing margins
 at global route set from `route-b`'s measured gap, `test_mode` buffered
 after the tree, a clock tree with wide trunk wires, scan chains stitched
 clock gate by clock gate, and a power grid with supply pins every 10.8 um
-on M8 and M9. At global route it has no overflow (at a 5% reserve on M4 to
-M7), +102.4 ps of setup slack at SS against a 100 ps margin, +15.0 ps of
-hold at FF, no slew or capacitance violation, 308.8 ps of insertion delay
-and 41.7 ps of skew at SS, and its grid has an estimated static drop on
-VDD of 1.39% at the worst macro and 2.19% at the worst cell (run
-`ir-d-new`, on `route-d`'s placement). These are estimates. Its detailed route was stopped after seven
-passes with 412 violations left (`runs/route.rst`), so it has no routed
-database and no sign-off run yet. A scratch run, `grt-stray`, found the
-cause of the 5% reserve, one clock flop hung on a leaf buffer 89 um away,
-and has no overflow at 12% once such flops move to their nearest leaf
-(`runs/floorplan.rst`). The flow now also repairs scan shift paths to a
-hold margin of their own, 8 ps against 15 ps for functional paths, which
-halves the hold buffers at global route (`grt-hold8`: 3,319 against
-6,807, `runs/hold.rst`). Neither change is in a routed run yet.
+on M8 and M9 (estimated static drop on VDD 1.39% at the worst macro and
+2.19% at the worst cell, run `ir-d-new`). Its detailed route was stopped
+after seven passes with 412 violations. `route-f` is the current flow on
+the same RTL: stray clock flops moved to their nearest leaf buffer, the
+global-route reserve back at 12% on M4 to M7, scan shift paths repaired to
+a hold margin of 8 ps and functional paths to 15 ps, and each `scan_out`
+buffer at its pin. Started by `make signoff` from a clean checkout, at
+global route it has no overflow, +103.2 ps of setup slack at SS against
+the 100 ps margin, +10.1 ps of hold at FF, 3,329 hold buffers against
+6,807 in `route-e`, and 291.5 ps of insertion delay and 34.0 ps of skew at
+SS (184.1 and 22.0 ps at FF). These are estimates. Its detailed route ran
+to the flow's bound of 30 passes in 4 h 34 min on 14 threads and left 6
+violations, all `Rect Only` at two spots on wide clock wires (`pclk` by its
+pin, and the root below tag 2's capture gate) (`runs/route.rst`).
 
 RTL freeze is at `a9449af`. The outline is fixed since then (die 219.456 x
 137.160 um, core 217.296 x 135.000 um, see the plan's Floorplan section), and
 the pin order (`handoff/trs_pins.txt`) and the block abstract
 (`handoff/trs.lef`) for the GPU top level are committed, and so are the
 Liberty models at SS and FF, all written from `route-b`'s routed database
-(`handoff/trs_slow.lib`, `handoff/trs_fast.lib`). `route-e`'s grid moves
+(`handoff/trs_slow.lib`, `handoff/trs_fast.lib`). The new grid moves
 the supply pins, so the committed abstract and models are `route-b`'s until
-a routed `route-e` replaces them; the signal pins stay as delivered. The
+a routed database of the current flow replaces them; the signal pins stay as delivered. The
 sign-off compares each with the one rebuilt from the routed database.
 `make check-model` finds every setup and hold arc of `route-b`'s models
 equal to the block's own timing, and every clock-to-output arc within its
 tolerance but those of `scan_out[21]` to `scan_out[23]` at FF, which are up
-to 11.5 ps early (see the integration notes, Timing models). Two RTL
+to 11.5 ps early (see the integration notes, Timing models). The flow now
+puts each `scan_out` buffer at its pin, so that the long wire lies inside
+the block's paths; that has not been checked on a routed database. Two RTL
 changes have been made since the freeze, each for a failing check. The
 four-state reset simulation found X in three descriptor bits from the
 walker's unreset position registers, which are now cleared in reset
@@ -69,14 +71,14 @@ on it unchanged (27 of 30, 15 of 20).
 
 Measured on `route-b` (the RTL freeze, the flow of `fdc6394` to global
 route, then detailed routing and fill), in its whole sign-off run
-`signoff-b-full` unless another run is named. Figures of `route-e` are
+`signoff-b-full` unless another run is named. Figures of `route-f` are
 the flow's estimates at global route, not sign-off's. Each run is recorded
 in `runs/`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core clock | 800 MHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | **setup WNS -91.9 ps** (12 of 22,455 endpoints), extracted; `route-e` +102.4 ps against a 100 ps margin at global route | `signoff-b-full`, `route-e` |
-| hold | met at FF, 10 ps uncertainty | **-5.9 ps** (45 endpoints), extracted; `route-e` +15.0 ps against a 15 ps margin at global route | `signoff-b-full`, `route-e` |
+| core clock | 800 MHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | **setup WNS -91.9 ps** (12 of 22,455 endpoints), extracted; `route-f` +103.2 ps against a 100 ps margin at global route | `signoff-b-full`, `route-f` |
+| hold | met at FF, 10 ps uncertainty | **-5.9 ps** (45 endpoints), extracted; `route-f` +10.1 ps at global route, against 15 ps of margin on functional paths and 8 ps on scan shift paths | `signoff-b-full`, `route-f` |
 | walk of a 3840x2160 frame | at most 4,100 cycles | 4,092 | `signoff-b-full` |
 | queue access | at most 7 cycles | 6 at every port, own queue and farthest queue | `signoff-b-full` |
 | completions | two a cycle | 2.00 a cycle over 14 open words | bench run `drift` |
@@ -85,8 +87,8 @@ in `runs/`.
 | outline | 1.6 to 1 from 48% | 219.456 x 137.160 um die, 48.0% placed, 52.2% routed | `route-b` |
 | pins | cores 0-7 north, 8-15 south, in order; the rest west | floorplan check passes | `route-b` |
 | Vt mix | SLVT at most 32% of cells | 10.4% | `route-b` |
-| insertion delay | at most 350 ps to every flop and SRAM clock pin | **404.1 ps** at SS, 275.1 ps at FF, routed; `route-e` 308.8 ps at SS and 193.5 ps at FF on global-route parasitics | `route-b`, `route-e` |
-| skew | within 80 ps | **125.6 ps** at SS, **84.6 ps** at FF, routed; `route-e` 41.7 and 26.7 ps on global-route parasitics | `route-b`, `route-e` |
+| insertion delay | at most 350 ps to every flop and SRAM clock pin | **404.1 ps** at SS, 275.1 ps at FF, routed; `route-f` 291.5 ps at SS and 184.1 ps at FF on global-route parasitics | `route-b`, `route-f` |
+| skew | within 80 ps | **125.6 ps** at SS, **84.6 ps** at FF, routed; `route-f` 34.0 and 22.0 ps on global-route parasitics | `route-b`, `route-f` |
 | layers | signals on M1 to M7 | routed on M1 to M7 | `route-b` |
 | static IR drop | within 3% per rail | **6.97%** on VDD, **5.92%** on VSS; `route-e`'s grid estimated at 1.39% and 1.21% at the worst macro, 2.19% and 1.85% at the worst cell, on `route-d`'s placement | `signoff-b-full`, `ir-d-new` |
 | power | | 147.2 mW, sign-off's estimate | `signoff-b-full` |
