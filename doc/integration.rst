@@ -82,8 +82,8 @@ uncertainty, and 2% is less than half the 5% derate that the top level
 applies. The check also fails on an arc that only one side has, and on any
 Liberty line or timing group that it cannot read.
 
-On ``route-b`` (``make check-model`` on its routed results, about 3 minutes
-a corner):
+On ``route-f`` (``make check-model`` on its routed results, beside its
+sign-off run ``signoff-f-full``):
 
 .. list-table::
    :header-rows: 1
@@ -102,19 +102,17 @@ a corner):
      - 0.0 ps
    * - clock to output
      - 2296
-     - -9.7 ps (``scan_out[22]``)
-     - -11.5 ps (``scan_out[22]``)
+     - -5.7 ps (``dispatch_valid[8]``)
+     - -7.3 ps (``dispatch_valid[8]``)
 
-A negative difference means the model is early. The check passes at SS and
-fails at FF on six arcs of ``scan_out[21]`` to ``scan_out[23]``, whose
-models are 7 to 11.5 ps early. The ``scan_out`` pins sit together at the
-south end of the west edge, while their ``BUFx2`` drivers stay beside the
-last flop of each chain, up to 130 um further north. The table counts such
-a wire as a lumped load on the driver, without the delay along it. Every
-other output is within the tolerance. Since ``d097367`` the flow puts each
-``scan_out`` buffer at its pin, so that the long wire lies ahead of the
-buffer, inside the block's own paths; the models of a routed database of
-that flow have not been built yet.
+A negative difference means the model is early. The check passes at both
+corners. On ``route-b`` it failed at FF on six arcs of ``scan_out[21]`` to
+``scan_out[23]``, up to 11.5 ps early, because their ``BUFx2`` drivers
+stood beside the last flop of each chain, up to 130 um north of the pins,
+and the table counts such a wire as a lumped load on the driver, without
+the delay along it. Since ``d097367`` the flow puts each ``scan_out``
+buffer at its pin, so that the long wire lies ahead of the buffer, inside
+the block's own paths.
 
 Clocks
 ------
@@ -147,13 +145,13 @@ block's own arrival:
      - Skew
      - Run
    * - SS
-     - 308.8 ps
-     - 41.7 ps
-     - ``route-e``, on parasitics from its global routes (``make check-tree``)
+     - 334.0 ps
+     - 50.4 ps
+     - ``route-f``, routed and extracted (``scripts/check_clocks.tcl``)
    * - FF
-     - 193.5 ps
-     - 26.7 ps
-     - ``route-e``, on parasitics from its global routes (``make check-tree``)
+     - 235.8 ps
+     - 41.3 ps
+     - ``route-f``, routed and extracted (``scripts/check_clocks.tcl``)
 
 The port budgets below count from the mean clock arrival at the block's
 port registers.
@@ -219,9 +217,11 @@ these pins.
 The sign-off feeds each rail at the block's M9 pins alone and holds the
 static drop inside the block to 3% of the supply at the workload's power,
 with 3 mW for each queue macro and 2 mW for each scoreboard macro. The
-block's own share is estimated at 1.39% on VDD and 1.21% on VSS on
-``route-d``'s placement (run record Power grid and static IR drop), and the GPU grid's drop down to the M9
-pins comes on top.
+block's own share is 1.41% on VDD and 1.22% on VSS on ``route-f``
+(``signoff-f-full``), and the GPU grid's drop down to the M9 pins comes on
+top. ``route-f``'s abstract has 33 VDD and 34 VSS shapes on M8 and M9,
+where ``route-b``'s, delivered before, had 17 and 18 on the older grid; its
+signal pins are unchanged.
 
 Scan and test
 -------------

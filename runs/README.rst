@@ -6,7 +6,7 @@ Each row is one run of the flow. Figures are from the flow's own reports
 at the slow corner, with ideal clocks before the clock tree, unless the
 record says otherwise. Cells
 are standard cells without taps. ``runs/routed.png`` and ``runs/clock.png``
-show ``route-b``'s routed database and its clock nets (``make
+show ``route-f``'s routed database and its clock nets (``make
 pictures-routed``). ``runs/placed.png`` and ``runs/congestion.png`` show
 ``route-e`` at global route, its cells and the congestion map of a global
 route with the flow's reserves (``scripts/pictures.tcl`` on its
@@ -238,17 +238,17 @@ route with the flow's reserves (``scripts/pictures.tcl`` on its
      - RTL of ``7a73130``, the flow of ``d097367`` (stray clock sinks moved,
        12% reserve, hold by class, ``scan_out`` buffers at their pins),
        ``make signoff`` from a clean checkout
-     - routed database (``5_2_route.odb``); fill and the final stage
-       went on
-     - +103.2 after global-route repair to a 100 ps margin
-     - 0 after global-route repair
-     - +10.1 with every SI pin timed; 3,329 buffers
+     - routed database and GDS, whole sign-off run ``signoff-f-full``
+     - +54.3 extracted (+103.2 at global route with the 100 ps margin)
+     - 0 extracted
+     - -19.1 extracted at FF, 128 scan shift endpoints (+10.1 at global
+       route with every SI pin timed); 3,329 buffers
      - 0 at 12% reserve on M4 to M7 (28.6% usage)
      - 6 after 30 passes, 4 h 34 min, all ``Rect Only`` on two wide clock
        wires
      - 51,325 synthesized, 57,883 placed, 63,896 at global route, 50.9%
        with macros and taps
-     - ``route.rst``, ``hold.rst``
+     - ``route.rst``, ``hold.rst``, ``signoff.rst``
    * - ``grt-lead40``
      - ``route-f``'s ``3_place.odb``; scratch: queue macro clocks 40 ps
        ahead of the latest sink

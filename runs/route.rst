@@ -411,8 +411,11 @@ spots (``5_route_drc.rpt``): ``pclk`` beside its pin on M6 at the west
 edge (0.26, 70.78), and the root below tag 2's ``capture_clk`` gate on M4
 at (19.25, 25.10), both wide clock wires.
 
-The routed database ``5_2_route.odb`` was written, and ``make signoff``
-went on with fill and the final stage.
+``make signoff`` then went on with fill, the final stage, the views and the
+whole sign-off run, ``signoff-f-full`` (``signoff.rst``). The whole flow
+step took 4 h 48 min (17,251 s). The flow's final report
+(``6_report.json``) read setup +54.3 ps, hold -17.7 ps and 11 slew
+violations on the extracted wires, and the sign-off found the same classes.
 
 The router's report after its sixth pass (``5_route_drc.rpt-5.rpt``, 85
 violations) shows where they stick. 50 of the 85 lie in one 20 um square,

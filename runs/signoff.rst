@@ -1,3 +1,100 @@
+Sign-off on route-f
+===================
+
+``signoff-f-full`` is the whole sign-off run on ``route-f``'s routed
+database, GDS and netlists (the RTL of ``7a73130``, the flow of
+``d097367``, see ``route.rst``). ``make signoff THREADS=14
+TRS_SIGNOFF_ARGS=--record`` ran it from the same checkout as the flow:
+
+::
+
+    signoff run signoff/trs.toml -j 14 --record --out build/signoff/full
+
+It wrote ``runs/signoff.csv``. It read the pending list committed before
+it, in which the rows ``trs:ir`` and ``trs:clocks`` still described
+``route-b``; those are removed, and rows for ``routing`` and ``drc`` are
+added, in the commit of this record.
+
+::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   frozen       the configuration freezes nothing
+    FAIL  rebuilt      1 of 4 items passed, 2 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 56 s
+    PASS  size         2 of 2 items passed, 60 s
+    PASS  structure    7 of 7 items passed, 72 s
+    PASS  grid         7 of 7 items passed, 89 s
+    PASS  design       14 of 14 items passed, 96 s
+    PASS  crossings    8 of 8 items passed, 156 s
+    PASS  equiv        6 of 6 items passed, 192 s
+    PASS  bench        16 of 16 items passed, 261 s
+    PASS  macros       11 of 11 items passed, 261 s
+    OPEN  electrical   11 of 13 items passed, 272 s
+    PASS  parasitics   3 of 3 items passed, 275 s
+    PASS  corners      11 of 11 items passed, 280 s
+    OPEN  slack        30 of 36 items passed, 281 s
+    PASS  coverage     3 of 3 items passed, 284 s
+    PASS  lvs          7 of 7 items passed, 430 s
+    PASS  power        4 of 4 items passed, 996 s
+    PASS  exceptions   3 of 3 items passed, 1005 s
+    FAIL  clocks       16 of 17 items passed, 1006 s
+    PASS  constrained  19 of 19 items passed, 1006 s
+    PASS  sdc          21 of 21 items passed, 1009 s
+    PASS  gatesim      24 of 24 items passed, 1034 s
+    FAIL  drc          3 of 5 items passed, 1040 s
+    PASS  rtl          6 of 6 items passed, 1097 s
+    FAIL  ir           2 of 3 items passed, 1152 s
+    PASS  mutants      2 of 2 items passed, 1168 s
+    FAIL  routing      5 of 7 items passed, 1500 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        4 of 4 items passed, 0 s
+    N/A   faults       5 faults are planted only at a release; no [[fault]] is listed for this run
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    SIGNOFF FAIL trs (not signed off): 22 passed; failed: routing, ir, drc, clocks, rebuilt; open: slack, electrical; not applicable: frozen, antenna, levels, faults, record
+
+The open and failed items:
+
+::
+
+    fail hold/func/FF: -0.019074 ns (at least 0), g_core[10].u_queue.head[2]$_SDFF_PP0_/QN
+         to g_core[9].u_queue.write_word[51]$_DFF_P_/SI; 128 of 22446 endpoints miss, by 0.7244 ns in all
+    fail hold/func/TT: -0.013256 ns, the same path; 22 endpoints miss
+    fail hold/func/SS: -0.011551 ns, scan_in[17] to u_scoreboard.g_tag[0].stored_mask[24]$_DFF_P_/SI; 4 miss
+         (and the shift mode alike)
+    fail slew/func/SS: 11 pins over; worst u_scoreboard.g_slot[28].stored_mask[4]$_DFF_P_/SI 0.3655 ns
+         (at most 0.32), _70036_/B1 0.3569 ns (and the shift mode alike)
+    fail rules/Rect_Only/M4: 3, clknet_0_u_scoreboard.g_tag[2].capture_clk at 19.256 25.116 um
+    fail rules/Rect_Only/M6: 3, pclk at 0.336 70.800 um
+    fail rule/M4.AUX.3: 2 of 'M4 may not bend' at (19.24, 25.10)
+    fail rule/M4.W.3: 2 of 'M4 vertical width may not be an even integer multiple of its minimum width'
+         at (19.25, 25.15)
+    fail pending/*: nothing fails under the pending row trs:ir: remove the row
+    fail pending/*: nothing fails under the pending row trs:clocks: remove the row
+    fail handoff/trs.lef: differs from build/views/trs.lef (and both Liberty models)
+
+Setup is met in both modes at every corner, worst +54.3 ps at SS in func
+(``u_scoreboard.merge_word[1]`` to the slot registers of slot 27), against
++103.2 ps with the 100 ps margin on the flow's global-route estimate. Every
+hold miss ends on an SI pin: the scan shift links, which the flow repaired
+to 8 ps on the estimate, lost more than that once extracted, the worst on
+links between the ``clk_regs`` and ``clk`` trees. Static IR drop is 1.41%
+on VDD and 1.22% on VSS (``ir-d-new`` estimated 1.39% and 1.21%). The
+clock slew at TT and the port registers' spread pass. The routing and DRC
+misses are the detailed router's last violations (``route.rst``).
+
+After the run, ``make handoff`` copied ``route-f``'s LEF and Liberty models
+to ``handoff/`` (the pin order was unchanged), and ``signoff run
+signoff/trs.toml --only lock,design,rebuilt`` passed on them. The own
+checks ran on the same routed results, beside the sign-off run, with the
+commands of ``make signoff``: ``scripts/xcheck.sh`` on the routed and
+synthesized netlists (``XCHECK PASS``), ``scripts/scan_sim.sh``
+(``SCAN PASS``, 10,403 flops captured), ``scripts/check_clocks.tcl`` at SS
+(334.0 ps, 50.4 ps) and FF (235.8 ps, 41.3 ps), ``scripts/check_floorplan.tcl``
+(50.9% utilization, 59,144 standard cells, SLVT 10.1%, 24 chains) and
+``make check-model`` (every arc within its tolerance at both corners,
+worst clock-to-output 7.3 ps early at FF on ``dispatch_valid[8]``).
+
 Sign-off on route-b
 ===================
 

@@ -9,52 +9,51 @@ of four single-port SRAMs, and returns each scene's parameter buffer on the
 ring tail in order. It is one flat block, `trs`, in ASAP7 at 800 MHz, with
 APB registers on a 100 MHz clock.
 
-![Routed layout of route-b](runs/routed.png)
+![Routed layout of route-f](runs/routed.png)
 
-The block is **not signed off**. `route-b`, the first complete
-implementation, was taken from the frozen RTL to a routed database and GDS
-by the flow's stages, and the sign-off has run on it in full, in both
-modes, `func` and `shift` (`runs/signoff.rst`). Four checks are open there:
-setup and hold slack, the slew of the unbuffered `test_mode` net, clock
-slew at 17 of 10,403 clock pins, and static IR drop. Every miss is listed
+The block is **not signed off**. `route-f`, the current flow on the RTL of
+`7a73130`, was built by `make signoff` from a clean checkout with `build/`
+empty, and the sign-off ran on it in full with `--record`
+(`signoff-f-full`, `runs/signoff.rst`). Setup is met at every corner
+(+54.3 ps at SS), the static IR drop is 1.41% on VDD and 1.22% on VSS, the
+clock checks pass, and so do the project's own checks: clock insertion and
+skew on the routed and extracted database (334.0 ps and 50.4 ps at SS),
+the four-state reset simulation on the routed and synthesized netlists,
+the scan simulation, the layout check and the timing models. What stays
+open is hold on 128 scan shift links at FF (-19.1 ps worst), 11 pins over
+the slew limit at SS (365.5 ps worst against 320 ps), and two DRC markers
+of each of two M4 rules on one wide clock wire, which the detailed router
+left after its 30 passes. The routed ECO stage, which repairs hold and slew
+on extracted parasitics, was not run on `route-f`. Every miss is listed
 with its figure in `signoff/pending`, and the runs are recorded in `runs/`.
 
-`route-e` carried the fixes for each of those classes: a reworked
+`route-f` carries the fixes for `route-b`'s classes of miss: a reworked
 floorplan with the scoreboard pairs at the west strip's north and south
 edges, slot clock gates that open on the merge registers, timing margins
 at global route set from `route-b`'s measured gap, `test_mode` buffered
-after the tree, a clock tree with wide trunk wires, scan chains stitched
-clock gate by clock gate, and a power grid with supply pins every 10.8 um
-on M8 and M9 (estimated static drop on VDD 1.39% at the worst macro and
-2.19% at the worst cell, run `ir-d-new`). Its detailed route was stopped
-after seven passes with 412 violations. `route-f` is the current flow on
-the same RTL: stray clock flops moved to their nearest leaf buffer, the
-global-route reserve back at 12% on M4 to M7, scan shift paths repaired to
-a hold margin of 8 ps and functional paths to 15 ps, and each `scan_out`
-buffer at its pin. Started by `make signoff` from a clean checkout, at
-global route it has no overflow, +103.2 ps of setup slack at SS against
-the 100 ps margin, +10.1 ps of hold at FF, 3,329 hold buffers against
-6,807 in `route-e`, and 291.5 ps of insertion delay and 34.0 ps of skew at
-SS (184.1 and 22.0 ps at FF). These are estimates. Its detailed route ran
-to the flow's bound of 30 passes in 4 h 34 min on 14 threads and left 6
-violations, all `Rect Only` at two spots on wide clock wires (`pclk` by its
-pin, and the root below tag 2's capture gate) (`runs/route.rst`).
+after the tree, a clock tree with wide trunk wires and no stray sinks, scan
+chains stitched clock gate by clock gate and repaired to a hold margin of
+their own, a power grid with supply pins every 10.8 um on M8 and M9, and
+each `scan_out` buffer at its pin. Its detailed route ran to the flow's
+bound of 30 passes in 4 h 34 min on 14 threads and left 6 violations, all
+`Rect Only` on wide clock wires (`runs/route.rst`).
 
 RTL freeze is at `a9449af`. The outline is fixed since then (die 219.456 x
 137.160 um, core 217.296 x 135.000 um, see the plan's Floorplan section), and
 the pin order (`handoff/trs_pins.txt`) and the block abstract
 (`handoff/trs.lef`) for the GPU top level are committed, and so are the
-Liberty models at SS and FF, all written from `route-b`'s routed database
-(`handoff/trs_slow.lib`, `handoff/trs_fast.lib`). The new grid moves
-the supply pins, so the committed abstract and models are `route-b`'s until
-a routed database of the current flow replaces them; the signal pins stay as delivered. The
-sign-off compares each with the one rebuilt from the routed database.
-`make check-model` finds every setup and hold arc of `route-b`'s models
-equal to the block's own timing, and every clock-to-output arc within its
-tolerance but those of `scan_out[21]` to `scan_out[23]` at FF, which are up
-to 11.5 ps early (see the integration notes, Timing models). The flow now
-puts each `scan_out` buffer at its pin, so that the long wire lies inside
-the block's paths; that has not been checked on a routed database. Two RTL
+Liberty models at SS and FF, all written from `route-f`'s routed database
+by `make handoff` (`handoff/trs_slow.lib`, `handoff/trs_fast.lib`). Against
+`route-b`'s, which were delivered before, the signal pins are unchanged and
+only the supply pins moved, with the new grid (33 VDD and 34 VSS shapes on
+M8 and M9 against 17 and 18). The sign-off compares each with the one
+rebuilt from the routed database; `signoff-f-full` ran before they were
+copied and so failed `rebuilt` against `route-b`'s. `make check-model`
+finds every setup and hold arc of `route-f`'s models equal to the block's
+own timing, and every clock-to-output arc within its tolerance at both
+corners (worst 7.3 ps early at FF on `dispatch_valid[8]`, within 2%), now
+that each `scan_out` buffer sits at its pin (see the integration notes,
+Timing models). Two RTL
 changes have been made since the freeze, each for a failing check. The
 four-state reset simulation found X in three descriptor bits from the
 walker's unreset position registers, which are now cleared in reset
@@ -69,32 +68,32 @@ on it unchanged (27 of 30, 15 of 20).
 
 ## Targets
 
-Measured on `route-b` (the RTL freeze, the flow of `fdc6394` to global
-route, then detailed routing and fill), in its whole sign-off run
-`signoff-b-full` unless another run is named. Figures of `route-f` are
-the flow's estimates at global route, not sign-off's. Each run is recorded
-in `runs/`.
+Measured on `route-f` (the RTL of `7a73130`, the flow of `d097367`), in its
+whole sign-off run `signoff-f-full` unless another run is named. Each run
+is recorded in `runs/`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core clock | 800 MHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | **setup WNS -91.9 ps** (12 of 22,455 endpoints), extracted; `route-f` +103.2 ps against a 100 ps margin at global route | `signoff-b-full`, `route-f` |
-| hold | met at FF, 10 ps uncertainty | **-5.9 ps** (45 endpoints), extracted; `route-f` +10.1 ps at global route, against 15 ps of margin on functional paths and 8 ps on scan shift paths | `signoff-b-full`, `route-f` |
-| walk of a 3840x2160 frame | at most 4,100 cycles | 4,092 | `signoff-b-full` |
-| queue access | at most 7 cycles | 6 at every port, own queue and farthest queue | `signoff-b-full` |
+| core clock | 800 MHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | setup WNS +54.3 ps at SS, extracted | `signoff-f-full` |
+| hold | met at FF, 10 ps uncertainty | **-19.1 ps** at FF (128 scan shift links, SI pins alone), -13.3 ps at TT, -11.6 ps at SS, extracted | `signoff-f-full` |
+| walk of a 3840x2160 frame | at most 4,100 cycles | 4,092 | `signoff-f-full` |
+| queue access | at most 7 cycles | 6 at every port, own queue and farthest queue | `signoff-f-full` |
 | completions | two a cycle | 2.00 a cycle over 14 open words | bench run `drift` |
-| cells | about 48,000 placed | 53,030 placed, 63,019 routed (51,399 synthesized) | `route-b` |
+| cells | about 48,000 placed | 57,883 placed, 59,144 routed without fill, decap and taps (51,325 synthesized) | `route-f` |
 | steal window | 4 to 16, nearest 48,000 cells | 4 | `synth-w8`, `synth-w4` |
-| outline | 1.6 to 1 from 48% | 219.456 x 137.160 um die, 48.0% placed, 52.2% routed | `route-b` |
-| pins | cores 0-7 north, 8-15 south, in order; the rest west | floorplan check passes | `route-b` |
-| Vt mix | SLVT at most 32% of cells | 10.4% | `route-b` |
-| insertion delay | at most 350 ps to every flop and SRAM clock pin | **404.1 ps** at SS, 275.1 ps at FF, routed; `route-f` 291.5 ps at SS and 184.1 ps at FF on global-route parasitics | `route-b`, `route-f` |
-| skew | within 80 ps | **125.6 ps** at SS, **84.6 ps** at FF, routed; `route-f` 34.0 and 22.0 ps on global-route parasitics | `route-b`, `route-f` |
-| layers | signals on M1 to M7 | routed on M1 to M7 | `route-b` |
-| static IR drop | within 3% per rail | **6.97%** on VDD, **5.92%** on VSS; `route-e`'s grid estimated at 1.39% and 1.21% at the worst macro, 2.19% and 1.85% at the worst cell, on `route-d`'s placement | `signoff-b-full`, `ir-d-new` |
-| power | | 147.2 mW, sign-off's estimate | `signoff-b-full` |
-| coverage | 90% of lines and branches | 100% and 100% | `signoff-b-full` |
-| mutants | 85% of 30, 70% of 20 in control | 90% and 75% | `signoff-b-full` |
-| sign-off | SIGNOFF PASS | **SIGNOFF OPEN**, four checks open | `signoff-b-full` |
+| outline | 1.6 to 1 from 48% | 219.456 x 137.160 um die, 48.0% placed, 50.9% routed | `route-f` |
+| pins | cores 0-7 north, 8-15 south, in order; the rest west | floorplan check passes | `route-f` |
+| Vt mix | SLVT at most 32% of cells | 10.1% | `route-f` |
+| insertion delay | at most 350 ps to every flop and SRAM clock pin | 334.0 ps at SS, 235.8 ps at FF, routed and extracted | `route-f` (`scripts/check_clocks.tcl`) |
+| skew | within 80 ps | 50.4 ps at SS, 41.3 ps at FF, routed and extracted | `route-f` (`scripts/check_clocks.tcl`) |
+| layers | signals on M1 to M7 | routed on M1 to M7 | `route-f` |
+| static IR drop | within 3% per rail | 1.41% on VDD, 1.22% on VSS | `signoff-f-full` |
+| electrical | no slew, capacitance or fanout violation | **11 pins over the slew limit** at SS (365.5 ps against 320 ps) | `signoff-f-full` |
+| DRC and routing | no class of error beyond a stock block's | **2 markers each of M4.AUX.3 and M4.W.3** on one wide clock wire; **6 Rect Only** in the routing check on that wire and on `pclk` | `signoff-f-full` |
+| power | | 150.1 mW, sign-off's estimate | `signoff-f-full` |
+| coverage | 90% of lines and branches | passes | `signoff-f-full` |
+| mutants | 85% of 30, 70% of 20 in control | 90% and 75% (27 of 30, 15 of 20) | `signoff-f-full` |
+| sign-off | SIGNOFF PASS | **SIGNOFF FAIL**: routing, drc open on the same wire, slack and electrical open; ir, clocks and rebuilt failed only on rows and views since brought up to date | `signoff-f-full` |
 
 The design is one flat level, so the sign-off's timing is already flat and
 no separate flat timing run is needed.
@@ -102,26 +101,32 @@ no separate flat timing run is needed.
 ## Sign-off
 
 `signoff` is the installed sign-off command, and only its `SIGNOFF PASS`
-counts. Its whole run on `route-b` (`signoff-b-full`, `runs/signoff.rst`,
-figures in `runs/signoff.csv`):
+counts. Its whole run on `route-f` (`signoff-f-full`, `runs/signoff.rst`,
+figures in `runs/signoff.csv`), which `make signoff` ran with `--record`:
 
 | Checks | Result |
 |---|---|
-| lock, rebuilt, placement, size, structure, grid, design, crossings, equiv, macros, bench, coverage, parasitics, corners, lvs, power, routing, drc (on 62 of 308 windows), exceptions, constrained, sdc, rtl, mutants, gatesim, goals | pass (25) |
-| slack, electrical, clocks, ir | open, each with its row in `signoff/pending`: setup -91.9 ps and hold -5.9 ps, 283 pins over the slew limit (the `test_mode` net), clock slew 124.1 ps at 17 pins, IR drop 6.97% |
-| antenna, frozen, levels, faults, record | not applicable (the kit has no antenna rules, nothing is frozen, there is no lower level, no fault is listed, the run wrote the record) |
+| lock, placement, size, structure, grid, design, crossings, equiv, macros, bench, parasitics, corners, coverage, lvs, power, exceptions, constrained, sdc, gatesim, rtl, mutants, goals | pass (22) |
+| slack, electrical | open, each with its row in `signoff/pending`: hold -19.1 ps at FF on 128 scan shift links; 11 pins over the slew limit |
+| routing, drc | fail, now with rows in `signoff/pending`: 6 `Rect Only` on two wide clock wires, and 2 markers each of M4.AUX.3 and M4.W.3 on one of them |
+| ir, clocks | fail only on the pending rows `trs:ir` and `trs:clocks` of `route-b`, which nothing failed under; the rows are removed |
+| rebuilt | fail against `route-b`'s hand-off views; `make handoff` then copied `route-f`'s, and `signoff run --only lock,design,rebuilt` passes on them |
+| antenna, frozen, levels, faults, record | not applicable (the kit has no antenna rules, nothing is frozen, there is no lower level, the faults are planted only at a release, the run wrote the record) |
 
 The project's own checks cover what the sign-off does not measure, and
 `make signoff` runs them after it:
 
-| Check | Script | Result on `route-b` |
+| Check | Script | Result on `route-f` |
 |---|---|---|
 | scan shift and capture through all 24 chains | `scripts/scan_sim.sh` | pass on the routed netlist |
-| four-state reset, no control output unknown | `scripts/xcheck.sh` | control outputs pass; **fails** on X in three descriptor bits of its sanity scene on the routed netlist (fixed in the RTL at `de7c6d1`, see `signoff/pending`, row `xcheck`) |
-| clock insertion and skew at SS and FF | `scripts/check_clocks.tcl` | **fails** (above) |
+| four-state reset, no control output unknown | `scripts/xcheck.sh` | pass on the routed and the synthesized netlists |
+| clock insertion and skew at SS and FF | `scripts/check_clocks.tcl` | pass: 334.0 ps and 50.4 ps at SS, 235.8 ps and 41.3 ps at FF |
 | Vt mix, cell count, macro count, utilization, pin sides and order, layers, scan chains | `scripts/check_floorplan.tcl` | pass |
+| Liberty models against the block's port timing | `scripts/check_model.tcl` | pass at SS and FF |
 
-Each own check was seen to fail on a planted fault (the verification
+The own checks were run on `route-f`'s routed results beside the sign-off
+run, with the same commands as `make signoff`, which ran them again after
+it. Each own check was seen to fail on a planted fault (the verification
 document lists them for the simulations, `runs/signoff.rst` the others).
 The port-register spread of the design review's finding R13 is the
 sign-off's own `clocks` check, so no script of ours repeats it.
@@ -131,7 +136,8 @@ TRS_ECO=1`), which repairs the extracted timing and routes again only the
 nets that it changed. On a copy of `route-b` its repairs and the router's
 first pass ran, but the run was stopped in the second pass, so there are no
 routed figures after the ECO yet, and the stage is off by default
-(`runs/route.rst`).
+(`runs/route.rst`). It is the stage meant for `route-f`'s hold and slew
+misses.
 
 ## Layout of the repository
 
