@@ -125,8 +125,11 @@ The project's own checks cover what the sign-off does not measure, and
 | Liberty models against the block's port timing | `scripts/check_model.tcl` | pass at SS and FF |
 
 The own checks were run on `route-f`'s routed results beside the sign-off
-run, with the same commands as `make signoff`, which ran them again after
-it. Each own check was seen to fail on a planted fault (the verification
+run, with the same commands as `make signoff`. `make signoff` ran them
+again after the sign-off run; the session ended while it did, after
+`xcheck_final`, `xcheck_synth`, `scan_sim` and `clocks_slow` had passed
+again and before `clocks_fast`, `layout` and `model`, so its own summary
+line was not written. Each own check was seen to fail on a planted fault (the verification
 document lists them for the simulations, `runs/signoff.rst` the others).
 The port-register spread of the design review's finding R13 is the
 sign-off's own `clocks` check, so no script of ours repeats it.
