@@ -62,30 +62,48 @@ source $::env(TRS_TEST_MODE_TCL)
 repair_design_with_test_mode
 
 # Hold and setup
+# Sign-off extracts with the same rules as eco_extract: route-f's SPEF from
+# the flow's final report and sign-off's at each corner were the same line
+# for line but the date, so the ECO times hold as sign-off does at SS and
+# FF. Its margin (ps) covers what it cannot see: the new routes of the nets
+# that it changes, which it estimates from placement, and the typical
+# corner, which it does not load (each of route-f's hold misses at TT was
+# smaller than at FF or SS). Scan shift and functional paths get the same
+# margin here, since the estimate's loss that set their margins before
+# detailed routing is gone.
+set eco_hold_margin 5
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
-# Scan shift paths to their own margin, the rest to the full one, as after
-# the tree (clock_tree_repair.tcl)
-set scan_inputs [get_pins -hierarchical */SI]
-repair_timing -hold -hold_margin $::env(TRS_SHIFT_HOLD_MARGIN) -max_buffer_percent 5
-set_false_path -hold -to $scan_inputs
-repair_timing -hold -hold_margin $::env(TRS_HOLD_MARGIN) -max_buffer_percent 5
-unset_path_exceptions -hold -to $scan_inputs
+repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 5
 repair_timing -setup -max_passes 50
 
-# Legalize only what the ECO added or resized
+# Legalize only what the ECO added or resized. Each of those keeps a site
+# free on either side, so that it abuts no unchanged cell and leaves the
+# rows of abutting cells, by which the router chooses pin access, as they
+# were. This was tried against the router's stop with DRT-1231 on route-f
+# (below) and did not prevent it: the same pin stopped the router with and
+# without it.
 set added 0
 set resized 0
+set padded {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $cells_before $name]} {
     incr added
+    lappend padded $inst
   } elseif {[lindex [dict get $cells_before $name] 1] ne [[$inst getMaster] getName]} {
     incr resized
+    lappend padded $inst
   } elseif {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
   }
 }
+foreach inst $padded {
+  dpl::set_padding_inst $inst 1 1
+}
 detailed_placement
+foreach inst $padded {
+  dpl::set_padding_inst $inst 0 0
+}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
     $inst setPlacementStatus PLACED
@@ -113,6 +131,42 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# Nets that the detailed router left in violation are routed again, and at
+# the default rule: route-f's last six violations were Rect Only shapes of
+# the wide clock rule, on M4 below a gated tree's root and on M6 by the pclk
+# pin, which thirty passes did not clear.
+set drc_report $::env(REPORTS_DIR)/5_route_drc.rpt
+if {![file readable $drc_report]} {
+  utl::error FLW 931 "The ECO needs the detailed router's report $drc_report"
+}
+set fh [open $drc_report]
+set drc_nets [dict create]
+foreach line [split [read $fh] \n] {
+  # Names keep the report's escapes, as the database does, so the line is
+  # split on blanks and never read as a Tcl list.
+  if {[regexp {^\s*srcs:(.*)$} $line -> srcs]} {
+    foreach src [split [string trim $srcs] " "] {
+      if {[regexp {^net:(.+)$} $src -> name]} {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+          utl::error FLW 932 "The router's report names net $name, which the database does not hold"
+        }
+        dict set drc_nets $name $net
+      }
+    }
+  }
+}
+close $fh
+set default_rule 0
+dict for {name net} $drc_nets {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr default_rule
+  }
+  dict set dirty $name $net
+}
+utl::report "ECO: [dict size $drc_nets] nets in the router's violations, $default_rule of them taken to the default rule"
+
 set removed [expr {[dict size $cells_before] + $added - [llength [$block getInsts]]}]
 utl::report "ECO: $added cells added, $resized resized, $removed removed, [dict size $dirty] nets to route again"
 
@@ -151,8 +205,40 @@ foreach net [$block getNets] {
 
 # Nets that keep their wires are not routed again in the first pass, but
 # the later passes rip up any net in a violation.
-detailed_route -output_drc $::env(REPORTS_DIR)/5_3_eco_drc.rpt -verbose 1 \
-  -droute_end_iter $::env(TRS_ECO_ROUTE_ITERATIONS)
+# Should the router stop on a pin without an access point (DRT-1231), the
+# net of that pin loses its wires and the route starts again, at most
+# twice. The pin is read from the stage's log, where the router names it.
+# On route-f the first try stopped at the end of its first pass, in two
+# runs of the stage, on the scan enable pin of a flop that the ECO had not
+# touched (u_complete.g_port[13].stored_first[1], net scan_enable_group_84);
+# the second try, with that net's wires destroyed, went on.
+set stage_log $::env(LOG_DIR)/5_3_fillcell.tmp.log
+for {set attempt 1} {1} {incr attempt} {
+  if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_3_eco_drc.rpt -verbose 1 \
+    -droute_end_iter $::env(TRS_ECO_ROUTE_ITERATIONS)} route_error]} {
+    break
+  }
+  if {$attempt > 2 || ![string match *DRT-1231* $route_error] || ![file readable $stage_log]} {
+    error $route_error
+  }
+  set fh [open $stage_log]
+  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $fh]]
+  close $fh
+  if {![llength $pins]} {
+    error "$route_error, and $stage_log does not name the pin"
+  }
+  set pin [lindex $pins end]
+  set iterm [$block findITerm $pin]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    error "$route_error on pin $pin, which has no net in the database"
+  }
+  set net [$iterm getNet]
+  utl::warn FLW 933 "ECO: pin $pin has no access point; net [$net getName] loses its wires and the route starts again"
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  dict unset wires_before [$net getName]
+}
 if {![design_is_routed]} {
   utl::error FLW 930 "The ECO left unrouted nets"
 }

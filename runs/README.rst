@@ -241,14 +241,30 @@ route with the flow's reserves (``scripts/pictures.tcl`` on its
      - routed database and GDS, whole sign-off run ``signoff-f-full``
      - +54.3 extracted (+103.2 at global route with the 100 ps margin)
      - 0 extracted
-     - -19.1 extracted at FF, 128 scan shift endpoints (+10.1 at global
-       route with every SI pin timed); 3,329 buffers
+     - -19.1 extracted at FF, 128 endpoints (54 SI, 44 D, 30 queue-macro
+       inputs; +10.1 at global route with every SI pin timed); 3,329
+       buffers
      - 0 at 12% reserve on M4 to M7 (28.6% usage)
      - 6 after 30 passes, 4 h 34 min, all ``Rect Only`` on two wide clock
        wires
      - 51,325 synthesized, 57,883 placed, 63,896 at global route, 50.9%
        with macros and taps
      - ``route.rst``, ``hold.rst``, ``signoff.rst``
+   * - ``eco-f``
+     - ``route-f``'s ``5_2_route.odb``, the routed ECO of ``flow/eco.tcl``
+       (5 ps hold margin on extracted wires, the router's violation nets
+       at the default rule, a retry on ``DRT-1231``), ``make finish
+       TRS_ECO=1`` on 14 threads, run twice
+     - ECO repairs and three tries of the detailed route, none finished
+     - +54.3 on the stage's extraction before, no setup repair needed
+     - 0 before
+     - +5.1 on the resizer's estimate (-19.1 at FF on the stage's
+       extraction before, the same as sign-off's)
+     - not reported by the incremental route of the 402 changed nets
+     - 3,158 after the first pass and 2,425 after the second in the second
+       try, about 40 min a pass; stopped by ``DRT-1231`` twice
+     - 204 cells added and 1 resized, not routed to the end
+     - ``route.rst``
    * - ``grt-lead40``
      - ``route-f``'s ``3_place.odb``; scratch: queue macro clocks 40 ps
        ahead of the latest sink

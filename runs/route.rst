@@ -438,6 +438,95 @@ port net, and off M4 or off the gated roots, is the next change to judge;
 it has not been tried. On the routed database the two nets could instead
 be routed again at the default rule by the routed ECO stage.
 
+Routed ECO on route-f
+---------------------
+
+``route-f`` as routed (``signoff-f-full``) missed hold at FF by 19.1 ps on
+128 endpoints, and earlier records here and in ``signoff.rst`` called them
+all scan shift links. A scratch timing run on ``route-f``'s
+``6_final.odb`` with sign-off's FF parasitics, sign-off's libraries and
+``constraints/func.sdc`` lists the 128 as 54 SI pins, 44 D pins (the
+walker's ``enq_data`` among them) and 30 address and enable inputs of the
+queue macros; the same run in ``shift.sdc`` gives the same list. At TT
+each of the 22 misses is smaller than at FF; at SS one of the 4 is larger
+(``scan_in[17]`` to ``u_scoreboard.g_tag[0].stored_mask[24]``, -11.6 ps
+against -10.7 ps at FF). Sign-off's SPEF at each corner is the flow's own
+extraction (``6_final.spef``) line for line, but for the date: both run
+OpenRCX with the platform's rules. The routed ECO therefore sees what
+sign-off sees at SS and FF, and its hold margin was set to 5 ps for every
+path (``flow/eco.tcl``), against the 15 and 8 ps that cover the
+global-route estimate's loss before detailed routing.
+
+Two further changes went into the stage: the nets that the detailed
+router's report (``5_route_drc.rpt``) names are routed again, at the
+default rule, which takes ``route-f``'s two wide clock nets with ``Rect
+Only`` shapes off the wide rule; and a stop of the router with
+``DRT-1231`` (a pin without an access point) destroys that pin's net's
+wires and starts the route again, at most twice.
+
+``eco-f`` is ``make finish TRS_ECO=1 THREADS=14`` on ``route-f``'s
+``5_2_route.odb``, run twice. Both runs made the same repairs:
+
+::
+
+    ECO figures 5_2_route.odb: setup SS 54.3 ps (TNS 0.0), hold FF -19.1 ps (TNS -701.1), slew 11 pins, capacitance 0 pins
+    [INFO RSZ-0034] Found 2 slew violations.
+    [INFO RSZ-0038] Inserted 2 buffers in 2 nets.
+    [INFO RSZ-0046] Found 223 endpoints with hold violations.
+        final |       1 |      75 |            0 |    +0.1% |   5.090 |   0.000 | g_core[8].u_port.back_data[21]$_DFF_P_/D
+    [INFO RSZ-0032] Inserted 75 hold buffers.
+    [INFO RSZ-0098] No setup violations found
+    ECO: 2 nets in the router's violations, 2 of them taken to the default rule
+    ECO: 204 cells added, 1 resized, 0 removed, 402 nets to route again
+
+The stage's own timing before the repairs equals ``signoff-f-full``'s
+(setup +54.3 ps, hold -19.1 ps, 11 slew pins). The hold repair ended at
++5.1 ps on its estimate with 202 new cells (the 204 added less
+``repair_design``'s 2 buffers; the resizer counts 75 insertions), the
+legalizer moved only the new and resized cells (205, at most 10.7 um), and
+402 nets lost their wires, against ``eco-b``'s 1,026.
+
+The first run stopped at the end of the router's first pass, 49 minutes
+into the stage, with ``DRT-1231`` on
+``u_complete.g_port[13].stored_first[1]``'s scan enable pin, a flop that
+the ECO had not touched, on ``scan_enable_group_84`` (34 pins). Pin access
+had found access points for every pin (``#stdCellPinNoAp = 0``). The
+second run, with the retry and with one free site beside each new cell,
+stopped at the same pin, and its second try, with that net's wires
+destroyed, went on:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Try of the second run
+     - Router's pass
+     - Violations
+     - Time on 14 threads
+   * - first
+     - 0
+     - 1,440 at 90%, then ``DRT-1231`` on
+       ``u_complete.g_port[13].stored_first[1]`` SE
+     - 39 min to 90%
+   * - second (``scan_enable_group_84`` without wires)
+     - 0
+     - 3,158
+     - 42.1 min
+   * -
+     - 1
+     - 2,425
+     - 41.4 min
+   * -
+     - 2
+     - 2,425 at 20%, then ``DRT-1231`` on
+       ``u_steal.g_single[7].g_used.best_occupancy[4]`` SI (net ``_02063_``)
+     - 4.2 min to 20%
+   * - third (``_02063_`` without wires as well)
+     - 0
+     - ECO_THIRD
+     - ECO_THIRD_TIME
+
+ECO_OUTCOME
+
 What this leaves
 ----------------
 

@@ -75,10 +75,14 @@ The open and failed items:
 
 Setup is met in both modes at every corner, worst +54.3 ps at SS in func
 (``u_scoreboard.merge_word[1]`` to the slot registers of slot 27), against
-+103.2 ps with the 100 ps margin on the flow's global-route estimate. Every
-hold miss ends on an SI pin: the scan shift links, which the flow repaired
-to 8 ps on the estimate, lost more than that once extracted, the worst on
-links between the ``clk_regs`` and ``clk`` trees. Static IR drop is 1.41%
++103.2 ps with the 100 ps margin on the flow's global-route estimate. The
+hold misses were first read here as scan shift links alone; the full list
+(``route.rst``, Routed ECO on route-f) has 54 SI pins, 44 D pins and 30
+address and enable inputs of the queue macros among the 128 at FF. The
+worst are links between the ``clk_regs`` and ``clk`` trees, where the
+capturing flop's clock arrives some 45 ps after the launching one's, and
+the estimate's margins (8 ps for scan shift, 15 ps for the rest) did not
+cover them once extracted. Static IR drop is 1.41%
 on VDD and 1.22% on VSS (``ir-d-new`` estimated 1.39% and 1.21%). The
 clock slew at TT and the port registers' spread pass. The routing and DRC
 misses are the detailed router's last violations (``route.rst``).

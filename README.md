@@ -20,12 +20,21 @@ clock checks pass, and so do the project's own checks: clock insertion and
 skew on the routed and extracted database (334.0 ps and 50.4 ps at SS),
 the four-state reset simulation on the routed and synthesized netlists,
 the scan simulation, the layout check and the timing models. What stays
-open is hold on 128 scan shift links at FF (-19.1 ps worst), 11 pins over
-the slew limit at SS (365.5 ps worst against 320 ps), and two DRC markers
-of each of two M4 rules on one wide clock wire, which the detailed router
-left after its 30 passes. The routed ECO stage, which repairs hold and slew
-on extracted parasitics, was not run on `route-f`. Every miss is listed
-with its figure in `signoff/pending`, and the runs are recorded in `runs/`.
+open is hold at FF on 128 endpoints (-19.1 ps worst; 54 scan shift links,
+44 functional D pins and 30 queue-macro address and enable inputs), 11
+pins over the slew limit at SS (365.5 ps worst against 320 ps), and two
+DRC markers of each of two M4 rules on one wide clock wire, which the
+detailed router left after its 30 passes. The routed ECO stage
+(`eco-f`, `runs/route.rst`) repaired all of these on `route-f`'s routed
+database on the extracted wires, which equal sign-off's: 204 new cells,
+hold +5.1 ps on its estimate, and the two wide clock nets taken to the
+default rule. Its detailed route of the 402 changed nets did not finish:
+each of its passes took about 40 minutes on 14 threads, the router stopped
+twice on a pin without an access point (`DRT-1231`) on nets that the ECO
+had not touched, and the session ended in the third try, so there are no
+figures after the ECO and it is not in `make signoff`. Every miss is
+listed with its figure in `signoff/pending`, and the runs are recorded in
+`runs/`.
 
 `route-f` carries the fixes for `route-b`'s classes of miss: a reworked
 floorplan with the scoreboard pairs at the west strip's north and south
@@ -75,7 +84,7 @@ is recorded in `runs/`.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | core clock | 800 MHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | setup WNS +54.3 ps at SS, extracted | `signoff-f-full` |
-| hold | met at FF, 10 ps uncertainty | **-19.1 ps** at FF (128 scan shift links, SI pins alone), -13.3 ps at TT, -11.6 ps at SS, extracted | `signoff-f-full` |
+| hold | met at FF, 10 ps uncertainty | **-19.1 ps** at FF (128 endpoints: 54 SI, 44 D, 30 queue-macro inputs), -13.3 ps at TT, -11.6 ps at SS, extracted | `signoff-f-full` |
 | walk of a 3840x2160 frame | at most 4,100 cycles | 4,092 | `signoff-f-full` |
 | queue access | at most 7 cycles | 6 at every port, own queue and farthest queue | `signoff-f-full` |
 | completions | two a cycle | 2.00 a cycle over 14 open words | bench run `drift` |
@@ -107,7 +116,7 @@ figures in `runs/signoff.csv`), which `make signoff` ran with `--record`:
 | Checks | Result |
 |---|---|
 | lock, placement, size, structure, grid, design, crossings, equiv, macros, bench, parasitics, corners, coverage, lvs, power, exceptions, constrained, sdc, gatesim, rtl, mutants, goals | pass (22) |
-| slack, electrical | open, each with its row in `signoff/pending`: hold -19.1 ps at FF on 128 scan shift links; 11 pins over the slew limit |
+| slack, electrical | open, each with its row in `signoff/pending`: hold -19.1 ps at FF on 128 endpoints; 11 pins over the slew limit |
 | routing, drc | fail, now with rows in `signoff/pending`: 6 `Rect Only` on two wide clock wires, and 2 markers each of M4.AUX.3 and M4.W.3 on one of them |
 | ir, clocks | fail only on the pending rows `trs:ir` and `trs:clocks` of `route-b`, which nothing failed under; the rows are removed |
 | rebuilt | fail against `route-b`'s hand-off views; `make handoff` then copied `route-f`'s, and `signoff run --only lock,design,rebuilt` passes on them |
@@ -135,12 +144,13 @@ The port-register spread of the design review's finding R13 is the
 sign-off's own `clocks` check, so no script of ours repeats it.
 
 The flow has a routed ECO stage before fill (`flow/eco.tcl`, `make finish
-TRS_ECO=1`), which repairs the extracted timing and routes again only the
-nets that it changed. On a copy of `route-b` its repairs and the router's
-first pass ran, but the run was stopped in the second pass, so there are no
-routed figures after the ECO yet, and the stage is off by default
-(`runs/route.rst`). It is the stage meant for `route-f`'s hold and slew
-misses.
+TRS_ECO=1`), which repairs the extracted timing, takes the nets of the
+router's last violations to the default rule, and routes again only the
+nets that it changed. On `route-b` (`eco-b`) and on `route-f` (`eco-f`)
+its repairs ran and its detailed route did not finish: on `route-f` the
+router's passes took about 40 minutes each and it stopped twice with
+`DRT-1231` (`runs/route.rst`). There are no routed figures after the ECO
+yet, and the stage stays off by default and out of `make signoff`.
 
 ## Layout of the repository
 
