@@ -304,8 +304,9 @@ are freed for that repair. Functional paths are repaired to 15 ps of margin,
 the loss measured from the estimate to extraction. Scan shift paths, links
 of a few um from one flop to the next, are repaired to 8 ps of their own:
 at 15 ps most links within one leaf took a delay cell, and they were two
-thirds of all hold buffers (run record Hold buffers by class). The repairs
-after global routing and in the routed ECO keep the same two margins.
+thirds of all hold buffers (run record Hold buffers by class). The repair
+after global routing keeps the same two margins. The routed ECO, which
+times the extracted wires as sign-off does, repairs every path to 5 ps.
 
 Scan
 ----
@@ -352,14 +353,20 @@ Setup and hold are repaired on estimated wires up to global routing, and
 the extracted wires of a routed run differ from them by tens of
 picoseconds. The flow can therefore make one ECO on the routed database,
 before the fill cells are placed (``make finish TRS_ECO=1``). It is off by
-default until it has been run to the end on a routed block, since its
-router's first pass walks the whole die however few nets changed. It extracts the wires, times both corners
-on them and repairs what it finds, first the electrical limits (with the
-``test_mode`` net, as above), then hold with the flow's 15 ps margin, then
-setup. Cells that the repair adds or resizes are legalized while every
-other cell is locked. Only the nets whose pins changed or whose cells moved
-lose their wires. The global router routes those nets again, and the
-detailed router routes them among the wires that stay.
+default until it has been run to the end on a routed block: on ``route-f``
+each pass of its detailed route took about 40 minutes, and the router
+stopped twice on pins without access points (run record First routes,
+Routed ECO on route-f). It extracts the wires, times both corners on them
+and repairs what it finds, first the electrical limits (with the
+``test_mode`` net, as above), then hold with a margin of 5 ps, since its
+extraction is sign-off's, then setup. Cells that the repair adds or
+resizes are legalized a site apart from their neighbours while every other
+cell is locked. Only the nets whose pins changed or whose cells moved lose
+their wires, and the nets in the detailed router's last violations, which
+are also taken to the default rule. The global router routes those nets
+again, and the detailed router routes them among the wires that stay.
+When the router stops on a pin without an access point, the pin's net
+loses its wires too and the route starts again, at most twice.
 
 The stage depends on three habits of the tools, which the run record First
 routes (Routed ECO) gives in full. The extractor rewrites every wire of its

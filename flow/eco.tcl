@@ -210,8 +210,11 @@ foreach net [$block getNets] {
 # twice. The pin is read from the stage's log, where the router names it.
 # On route-f the first try stopped at the end of its first pass, in two
 # runs of the stage, on the scan enable pin of a flop that the ECO had not
-# touched (u_complete.g_port[13].stored_first[1], net scan_enable_group_84);
-# the second try, with that net's wires destroyed, went on.
+# touched (u_complete.g_port[13].stored_first[1], net scan_enable_group_84).
+# The second try, with that net's wires destroyed, ran two passes and
+# stopped in its third on the SI pin of another untouched flop (net
+# _02063_), and the third try did not end within the session
+# (runs/route.rst, Routed ECO on route-f).
 set stage_log $::env(LOG_DIR)/5_3_fillcell.tmp.log
 for {set attempt 1} {1} {incr attempt} {
   if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_3_eco_drc.rpt -verbose 1 \

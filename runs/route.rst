@@ -483,7 +483,7 @@ The stage's own timing before the repairs equals ``signoff-f-full``'s
 (setup +54.3 ps, hold -19.1 ps, 11 slew pins). The hold repair ended at
 +5.1 ps on its estimate with 202 new cells (the 204 added less
 ``repair_design``'s 2 buffers; the resizer counts 75 insertions), the
-legalizer moved only the new and resized cells (205, at most 10.7 um), and
+legalizer moved only the new and resized cells (205, at most 10.8 um), and
 402 nets lost their wires, against ``eco-b``'s 1,026.
 
 The first run stopped at the end of the router's first pass, 49 minutes
@@ -522,10 +522,55 @@ destroyed, went on:
      - 4.2 min to 20%
    * - third (``_02063_`` without wires as well)
      - 0
-     - ECO_THIRD
-     - ECO_THIRD_TIME
+     - 3,540 at 60% of the first pass, still running when the session ended
+     - 29.4 min to 60%
 
-ECO_OUTCOME
+The third try was still in its first pass when the session's time for
+runs ran out, and ends with the session, so there is no routed database
+after the ECO and no sign-off run on it. ``route-f``'s own database and
+``signoff-f-full`` stand.
+
+What the two runs show:
+
+* The repairs are small and right on the extracted wires: the stage's
+  figures before the ECO equal sign-off's, and 204 cells bring hold to
+  +5.1 ps at the stage's corners without a setup miss.
+* The detailed route of an ECO is the cost. Every pass of the router
+  walked the whole die, at about 40 minutes on 14 threads, however few of
+  its nets had changed, and the count fell only from 3,158 to 2,425 in a
+  pass. On the platform's ``gcd`` (a scratch script with the stage's
+  steps, not committed, one thread) 11 hold cells left 10 violations
+  after the first pass and 0 after the fourth; on this block each new
+  cell left about 15, for reasons not yet found.
+* Destroying also the wires of every unchanged net that crosses a new cell
+  on M1 or M2, so that the router would route them around it, made that
+  first pass worse on ``gcd`` (58 violations against 10, 17 more nets), so
+  it was not put into the stage.
+* ``DRT-1231`` struck twice on pins of flops that the ECO had not touched,
+  with pin access reporting no pin without an access point
+  (``#stdCellPinNoAp = 0``) and with the new cells a site apart from
+  their neighbours. ``pin_access`` alone on ``route-f``'s
+  ``5_2_route.odb`` (a scratch run, two threads), once with its wires and
+  once with every signal wire destroyed, gave both pins a preferred access
+  point and left no signal pin without one. So the pins' geometry and the
+  wires around them are not the cause; the stop comes from how the router
+  treats a routed net that it rips up in an ECO, which has not been found.
+  The retry handles one such pin at the cost of a whole first pass.
+
+The lasting fix is upstream of the ECO, so that the detailed route ends
+with nothing left for it. The worst hold misses run from flops on the
+``clk_regs`` tree to gated branches of the ``clk`` tree, whose clocks
+arrive some 45 ps apart at FF, and they lost at least 27 ps (SI pins, 8 ps
+margin) and 32 ps (D pins, 15 ps margin) from the global-route estimate to
+extraction; how much of that loss lies in the clock paths and how much in
+the data paths has not been measured. Hold repair at global route needs a
+margin that covers it on such links, the two slow SI nets need
+``repair_design`` before detailed routing, and the wide clock rule should
+come off ``pclk``'s port net and the M4 root. That
+needs a full flow run, about 5 h 30 min to the routed database on this
+machine. ``TRS_HOLD_MARGIN`` in ``flow/config.mk`` is no longer read by
+the stage and goes with the next change to that file, which reruns the
+whole flow.
 
 What this leaves
 ----------------
