@@ -558,15 +558,46 @@ What the two runs show:
   The retry handles one such pin at the cost of a whole first pass.
 
 The lasting fix is upstream of the ECO, so that the detailed route ends
-with nothing left for it. The worst hold misses run from flops on the
-``clk_regs`` tree to gated branches of the ``clk`` tree, whose clocks
-arrive some 45 ps apart at FF, and they lost at least 27 ps (SI pins, 8 ps
-margin) and 32 ps (D pins, 15 ps margin) from the global-route estimate to
-extraction; how much of that loss lies in the clock paths and how much in
-the data paths has not been measured. Hold repair at global route needs a
-margin that covers it on such links, the two slow SI nets need
-``repair_design`` before detailed routing, and the wide clock rule should
-come off ``pclk``'s port net and the M4 root. That
+with nothing left for it, and the cause of the worst hold misses is now
+measured. Two scratch timing runs at FF in ``func.sdc`` timed the three
+worst links, once on ``route-f``'s ``5_1_grt.odb`` with the global-route
+estimate and once on its ``6_final.odb`` with the flow's extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Hold at FF
+     - Estimate
+     - Extracted
+   * - ``g_core[10].u_queue.head[2]`` to ``g_core[9]...write_word[51]`` SI
+     - +10.2 ps
+     - -19.1 ps
+   * - ``u_walker.bin_address[22]`` to ``u_walker.enq_data[54]`` D
+     - +17.6 ps
+     - -17.2 ps
+   * - ``g_core[0].u_port.in_flight[1]`` to ``u_xbar.g_port[3].word[7]`` SI
+     - +10.2 ps
+     - -15.6 ps
+
+On the first, the data path is the same in both (39.2 and 38.5 ps from
+the clock pin to SI), and the whole loss is in the capturing clock: it
+reaches the flop at 168.9 ps on the estimate and at 225.6 ps extracted,
+while the launching flop on the ``clk_regs`` tree moves from 152.0 to
+180.2 ps. 37.8 ps of the difference lies in one stage, ``clkbuf_0_clk``,
+the ``clk`` tree's first buffer: it sits at x 101.8 um, some 100 um east of
+the root buffer ``clkbuf_root_clk`` at the west edge, on the wide-rule net
+``clknet_root_clk``. Its input slew at FF is 29.3 ps on the estimate and
+130.1 ps extracted, and its stage, wire and cell, takes 23.1 ps against
+60.9 ps. The ``clk_regs`` tree leaves the same root net through
+``delaybuf_41_clk``, 24 um from the root, whose stage grows only from
+15.5 to 26.4 ps, so the two trees move some 27 ps apart at their first
+stage, and every link from ``clk_regs`` to ``clk`` loses hold by about
+that much. The root net wants a buffer on its way east, or
+its global-route estimate must carry the wire's real resistance, before
+the tree is balanced; a larger hold margin would only spread delay cells
+over every such link. Besides, the two slow SI nets need ``repair_design``
+before detailed routing, and the wide clock rule should come off
+``pclk``'s port net and the M4 root. That
 needs a full flow run, about 5 h 30 min to the routed database on this
 machine. ``TRS_HOLD_MARGIN`` in ``flow/config.mk`` is no longer read by
 the stage and goes with the next change to that file, which reruns the

@@ -32,7 +32,14 @@ default rule. Its detailed route of the 402 changed nets did not finish:
 each of its passes took about 40 minutes on 14 threads, the router stopped
 twice on a pin without an access point (`DRT-1231`) on nets that the ECO
 had not touched, and the session ended in the third try, so there are no
-figures after the ECO and it is not in `make signoff`. Every miss is
+figures after the ECO and it is not in `make signoff`. The worst hold
+misses have a single cause, now measured: the `clk` tree's first buffer
+sits 100 um from the clock root on one wide wire, and its stage at FF
+takes 37.8 ps more extracted than on the global-route estimate that the
+tree was balanced on, against 10.9 ps more for the `clk_regs` tree's tap
+near the root, so links from the `clk_regs` tree to the `clk` tree lose
+some 27 ps of hold. Buffering that root wire, or estimating it
+right, before the tree is balanced is the fix for the next run. Every miss is
 listed with its figure in `signoff/pending`, and the runs are recorded in
 `runs/`.
 
