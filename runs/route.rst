@@ -522,11 +522,15 @@ destroyed, went on:
      - 4.2 min to 20%
    * - third (``_02063_`` without wires as well)
      - 0
-     - 3,540 at 60% of the first pass, still running when the session ended
-     - 29.4 min to 60%
+     - 4,155
+     - 41.8 min
+   * -
+     - 1
+     - still running when the session ended
+     -
 
-The third try was still in its first pass when the session's time for
-runs ran out, and ends with the session, so there is no routed database
+The third try was in its second pass when the session's time for runs
+ran out, and ends with the session, so there is no routed database
 after the ECO and no sign-off run on it. ``route-f``'s own database and
 ``signoff-f-full`` stand.
 
@@ -538,7 +542,8 @@ What the two runs show:
 * The detailed route of an ECO is the cost. Every pass of the router
   walked the whole die, at about 40 minutes on 14 threads, however few of
   its nets had changed, and the count fell only from 3,158 to 2,425 in a
-  pass. On the platform's ``gcd`` (a scratch script with the stage's
+  pass; the third try's first pass, with one more net without wires,
+  ended at 4,155. On the platform's ``gcd`` (a scratch script with the stage's
   steps, not committed, one thread) 11 hold cells left 10 violations
   after the first pass and 0 after the fourth; on this block each new
   cell left about 15, for reasons not yet found.
