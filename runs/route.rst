@@ -597,9 +597,12 @@ the root buffer ``clkbuf_root_clk`` at the west edge, on the wide-rule net
 ``delaybuf_41_clk``, 24 um from the root, whose stage grows only from
 15.5 to 26.4 ps, so the two trees move some 27 ps apart at their first
 stage, and every link from ``clk_regs`` to ``clk`` loses hold by about
-that much. The root net wants a buffer on its way east, or
-its global-route estimate must carry the wire's real resistance, before
-the tree is balanced; a larger hold margin would only spread delay cells
+that much. The routed root net runs 86 of its 127 um on M4 with 100
+vias, and its extracted resistance sums to 4,113 ohm (``6_final.spef``),
+where the tree was built on 8 ohm/um (``flow/clock_tree.tcl``), some
+1,000 ohm for the 100 um to ``clkbuf_0_clk``. The root net wants a buffer
+on its way east, or a layer and an estimate that match its extraction,
+before the tree is balanced; a larger hold margin would only spread delay cells
 over every such link. Besides, the two slow SI nets need ``repair_design``
 before detailed routing, and the wide clock rule should come off
 ``pclk``'s port net and the M4 root. That
