@@ -355,7 +355,7 @@ picoseconds. The flow can therefore make one ECO on the routed database,
 before the fill cells are placed (``make finish TRS_ECO=1``). It is off by
 default until it has been run to the end on a routed block: on ``route-f``
 each pass of its detailed route took about 40 minutes, and the router
-stopped twice on pins without access points (run record First routes,
+stopped three times on pins without access points (run record First routes,
 Routed ECO on route-f). It extracts the wires, times both corners on them
 and repairs what it finds, first the electrical limits (with the
 ``test_mode`` net, as above), then hold with a margin of 5 ps, since its

@@ -213,8 +213,8 @@ foreach net [$block getNets] {
 # touched (u_complete.g_port[13].stored_first[1], net scan_enable_group_84).
 # The second try, with that net's wires destroyed, ran two passes and
 # stopped in its third on the SI pin of another untouched flop (net
-# _02063_), and the third try did not end within the session
-# (runs/route.rst, Routed ECO on route-f).
+# _02063_), and the third try stopped in its third pass on the D pin of a
+# third (runs/route.rst, Routed ECO on route-f).
 set stage_log $::env(LOG_DIR)/5_3_fillcell.tmp.log
 for {set attempt 1} {1} {incr attempt} {
   if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_3_eco_drc.rpt -verbose 1 \

@@ -262,8 +262,10 @@ route with the flow's reserves (``scripts/pictures.tcl`` on its
        extraction before, the same as sign-off's)
      - not reported by the incremental route of the 402 changed nets
      - 3,158 after the first pass and 2,425 after the second in the second
-       try, 4,155 after the first pass of the third, about 40 min a pass;
-       stopped by ``DRT-1231`` twice, the third try ended with the session
+       try, 4,155 and 3,405 after the first two passes of the third, about
+       40 min a pass;
+       ``DRT-1231`` stopped each of the three tries, the stage ended with
+       an error after 3 h 58 min
      - 204 cells added and 1 resized, not routed to the end
      - ``route.rst``
    * - ``grt-lead40``

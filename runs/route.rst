@@ -526,12 +526,16 @@ destroyed, went on:
      - 41.8 min
    * -
      - 1
-     - still running when the session ended
-     -
+     - 3,405
+     - 34.7 min
+   * -
+     - 2
+     - 3,394 at 30%, then ``DRT-1231`` on ``u_xbar.g_port[1].word[63]`` D
+     - 3.2 min to 30%
 
-The third try was in its second pass when the session's time for runs
-ran out, and ends with the session, so there is no routed database
-after the ECO and no sign-off run on it. ``route-f``'s own database and
+The third try stopped in its third pass on a third untouched pin, and
+with no retry left the stage ended with an error after 3 h 58 min, so
+there is no routed database after the ECO and no sign-off run on it. ``route-f``'s own database and
 ``signoff-f-full`` stand.
 
 What the two runs show:
@@ -543,7 +547,7 @@ What the two runs show:
   walked the whole die, at about 40 minutes on 14 threads, however few of
   its nets had changed, and the count fell only from 3,158 to 2,425 in a
   pass; the third try's first pass, with one more net without wires,
-  ended at 4,155. On the platform's ``gcd`` (a scratch script with the stage's
+  ended at 4,155, and its second at 3,405. On the platform's ``gcd`` (a scratch script with the stage's
   steps, not committed, one thread) 11 hold cells left 10 violations
   after the first pass and 0 after the fourth; on this block each new
   cell left about 15, for reasons not yet found.
@@ -551,7 +555,8 @@ What the two runs show:
   on M1 or M2, so that the router would route them around it, made that
   first pass worse on ``gcd`` (58 violations against 10, 17 more nets), so
   it was not put into the stage.
-* ``DRT-1231`` struck twice on pins of flops that the ECO had not touched,
+* ``DRT-1231`` struck three times, on pins of three flops that the ECO had
+  not touched (SE, SI and D),
   with pin access reporting no pin without an access point
   (``#stdCellPinNoAp = 0``) and with the new cells a site apart from
   their neighbours. ``pin_access`` alone on ``route-f``'s
@@ -560,7 +565,8 @@ What the two runs show:
   point and left no signal pin without one. So the pins' geometry and the
   wires around them are not the cause; the stop comes from how the router
   treats a routed net that it rips up in an ECO, which has not been found.
-  The retry handles one such pin at the cost of a whole first pass.
+  Each retry handles one such pin at the cost of starting the route
+  again, and a new pin came up in each try.
 
 The lasting fix is upstream of the ECO, so that the detailed route ends
 with nothing left for it, and the cause of the worst hold misses is now

@@ -29,9 +29,9 @@ detailed router left after its 30 passes. The routed ECO stage
 database on the extracted wires, which equal sign-off's: 204 new cells,
 hold +5.1 ps on its estimate, and the two wide clock nets taken to the
 default rule. Its detailed route of the 402 changed nets did not finish:
-each of its passes took about 40 minutes on 14 threads, the router stopped
-twice on a pin without an access point (`DRT-1231`) on nets that the ECO
-had not touched, and the session ended in the third try, so there are no
+each of its passes took about 40 minutes on 14 threads, and the router
+stopped in each of its three tries on a pin without an access point
+(`DRT-1231`) on nets that the ECO had not touched, so there are no
 figures after the ECO and it is not in `make signoff`. The worst hold
 misses have a single cause, now measured: the `clk` tree's first buffer
 sits 100 um from the clock root on one wide wire, and its stage at FF
@@ -155,7 +155,7 @@ TRS_ECO=1`), which repairs the extracted timing, takes the nets of the
 router's last violations to the default rule, and routes again only the
 nets that it changed. On `route-b` (`eco-b`) and on `route-f` (`eco-f`)
 its repairs ran and its detailed route did not finish: on `route-f` the
-router's passes took about 40 minutes each and it stopped twice with
+router's passes took about 40 minutes each and it stopped three times with
 `DRT-1231` (`runs/route.rst`). There are no routed figures after the ECO
 yet, and the stage stays off by default and out of `make signoff`.
 
