@@ -1,10 +1,9 @@
 # Clock tree setup
 
 # Clock wire estimate
-# The platform estimates clock wires at 51 ohm/um. The tree nets are routed
-# wide on M4 and above (macro_clocks.tcl), and came out near 8 ohm/um at
-# global route, so the tree builder sizes its branches and delay buffers on
-# the same estimate that the balancing after it uses.
+# The tree builder sizes its branches and delay buffers on the same
+# estimate that the balancing after it uses (macro_clocks.tcl gives the
+# reason for it).
 set_wire_rc -clock -resistance 0.008 -capacitance 0.18
 
 # Macro clock pins

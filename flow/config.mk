@@ -153,17 +153,17 @@ export DETAILED_ROUTE_END_ITERATION = 30
 # Routed ECO
 # After detailed routing, and before fill, the ECO times the extracted wires
 # and repairs them, and only the nets that it changed are routed again. The
-# fill stage erases the earlier stages' variables, so the ECO gets the hold
-# margin and the global-route layer settings under names of its own. Each
-# of the router's first passes walks the whole die however few nets changed
-# (40 minutes and 26.5 GB for the first one on route-b, on 4 threads), so
+# fill stage erases the earlier stages' variables, so the ECO gets the
+# global-route layer settings under names of its own, and keeps one hold
+# margin of its own (flow/eco.tcl). Each of the router's first passes walks
+# the whole die however few nets changed (40 minutes and 26.5 GB for the
+# first one on route-b, on 4 threads), so
 # the ECO's passes are bounded, and the stage runs only with TRS_ECO=1 until
 # it has been run to the end on a routed block.
 export TRS_ECO ?= 0
 ifeq ($(TRS_ECO),1)
   export PRE_FILLCELL_TCL         := $(call trs_stage,flow/eco.tcl)
   export TRS_ECO_EXTRACT_TCL      := $(call trs_stage,flow/eco_extract.tcl)
-  export TRS_HOLD_MARGIN           = $(HOLD_SLACK_MARGIN)
   export TRS_ECO_ROUTE_ITERATIONS  = 20
 endif
 

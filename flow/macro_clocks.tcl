@@ -1,12 +1,21 @@
-# Clock tree finishing: root buffer, gated roots, macro drivers, balance, wide wires
+# Clock tree finishing: root buffer and repeaters, gated roots, macro drivers, balance, spaced wires
 
 # Clock wire estimate
-# The tree nets are routed wide (see the end of this file), at about
-# 4 ohm/um on M4 and M5. With the vias and detours of global routing they
-# came out near 8 ohm/um, so from here on, through timing repair, the tree
-# is estimated with that. The platform's clock estimate (51 ohm/um)
-# overrates long wires. Balanced on it, route-d's tree ended 36 ps later at
-# global route than its latest unpadded branch.
+# The tree is balanced on 8 ohm/um, what its wide wires came out at on the
+# global-route estimate in route-d. The kit's extraction rules hold one
+# width a layer, the minimum, so every tree wire extracts at a narrow
+# wire's resistance, wide or not (route-f's root net, 127 um with 100 vias,
+# came out at 4,113 ohm; run record Routed ECO on route-f). The tree is
+# therefore routed at the default width (see the end of this file). The
+# estimate stays, since its error is much the same on every branch: on it,
+# route-f's routed tree met the insertion and skew targets (334.0 ps and
+# 50.4 ps at SS), and a tree built and balanced on the kit's M5 value has
+# not been routed. What the estimate cannot carry is one long wire, whose
+# delay grows with the square of its length: the root's repeaters below
+# take it.
+# The platform's own clock estimate (51 ohm/um) overrates long wires:
+# balanced on it, route-d's tree ended 36 ps later at global route than
+# its latest unpadded branch.
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -resistance 0.008 -capacitance 0.18
 
@@ -92,6 +101,80 @@ proc net_loads {net} {
   }
   return $loads
 }
+
+# Root repeaters
+# The tree builder puts its first buffer near the middle of the die. In
+# route-f it stood 100 um east of the root buffer on one wire, whose stage
+# took 60.9 ps at FF on the extracted wires against 23.1 ps on the
+# global-route estimate that the tree had been balanced on, so links from
+# the clk_regs tree's tap near the root into the clk tree lost up to 35 ps
+# of hold (run record Routed ECO on route-f). Each load of the root net
+# more than 30 um from the root buffer is now reached through a chain of
+# the root buffer's cell, evenly spaced at most 25 um apart along an L
+# from the root (across, then up or down), so that no stage of the root
+# drives a long wire. A repeater that would land on a macro or within 3 um
+# of one moves on along the way.
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+
+proc near_macro {x y boxes margin} {
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x >= $x0 - $margin && $x <= $x1 + $margin && $y >= $y0 - $margin && $y <= $y1 + $margin} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Point at distance d along the L from (x0, y0) to (x1, y1), across first
+proc along_l {x0 y0 x1 y1 d} {
+  set dx [expr {abs($x1 - $x0)}]
+  if {$d <= $dx} {
+    return [list [expr {$x0 + ($x1 >= $x0 ? $d : -$d)}] $y0]
+  }
+  set rest [expr {$d - $dx}]
+  return [list $x1 [expr {$y0 + ($y1 >= $y0 ? $rest : -$rest)}]]
+}
+
+set repeaters 0
+lassign [$root getLocation] root_x root_y
+foreach load [net_loads $root_net] {
+  lassign [$load getAvgXY] found x y
+  set length [expr {abs($x - $root_x) + abs($y - $root_y)}]
+  if {$length <= 30 * $units} {
+    continue
+  }
+  set count [expr {int(ceil($length / (25.0 * $units))) - 1}]
+  set source $root_net
+  for {set i 1} {$i <= $count} {incr i} {
+    set distance [expr {$length * $i / ($count + 1)}]
+    lassign [along_l $root_x $root_y $x $y $distance] px py
+    while {[near_macro $px $py $macro_boxes [expr {3 * $units}]] && $distance < $length} {
+      set distance [expr {$distance + $units}]
+      lassign [along_l $root_x $root_y $x $y $distance] px py
+    }
+    set buffer [odb::dbInst_create $block $buffer_master "clkbuf_root_repeat_$repeaters"]
+    set net [odb::dbNet_create $block "clknet_root_repeat_$repeaters"]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $source
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation [expr {int($px)}] [expr {int($py)}]
+    $buffer setPlacementStatus PLACED
+    set source $net
+    incr repeaters
+  }
+  $load disconnect
+  $load connect $source
+  utl::report [format "Root load %s/%s %.1f um from the root buffer: %d repeaters" \
+    [[$load getInst] getName] [[$load getMTerm] getName] [expr {$length / $units}] $count]
+}
+utl::report "Added $repeaters root repeaters"
 
 # Stray sinks
 # The tree builder's clustering can leave a flop on a leaf buffer far from
@@ -356,18 +439,17 @@ for {set pass 0} {$pass < 3} {incr pass} {
   }
 }
 
-# Wide tree wires
+# Spaced tree wires
 # Every tree net longer than 20 um, and every leaf net longer than 45 um, is
-# routed at the next width that the kit allows above the minimum (0.12 um on
-# M4 and M5, 0.16 um on M6 and M7), with the wide-metal spacing. That is a
-# fifth of the resistance. On route-d's placement the root net alone came
-# out 22 ps faster at global route, and the leaves of the walker's spine
-# flops, which spread over 60 um, kept their clock-pin slew under 50 ps at
-# TT.
-create_ndr -name clock_wide \
-  -width {M4 0.12 M5 0.12 M6 0.16 M7 0.16} \
-  -spacing {M4 0.072 M5 0.072 M6 0.072 M7 0.072}
-set wide 0
+# routed at the default width with twice the kit's spacing on M4 to M7,
+# which takes coupling off the longest clock wires. route-f routed these
+# nets 0.12 um and 0.16 um wide: extraction read them at the minimum width's
+# resistance all the same (see the clock wire estimate above), and its last
+# six detailed-routing violations were all Rect Only on such wide wires, at
+# vias and joins with narrower wires (run record route-f).
+create_ndr -name clock_spaced \
+  -spacing {M4 0.048 M5 0.048 M6 0.064 M7 0.064}
+set spaced 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} {
     continue
@@ -381,8 +463,8 @@ foreach net [$block getNets] {
   set box [$net getTermBBox]
   set length [expr {double([$box dx] + [$box dy]) / $units}]
   if {$length > ($tree ? 20 : 45)} {
-    assign_ndr -ndr clock_wide -net [$net getName]
-    incr wide
+    assign_ndr -ndr clock_spaced -net [$net getName]
+    incr spaced
   }
 }
-utl::report "Wide wires on $wide clock nets"
+utl::report "Spaced wires on $spaced clock nets"

@@ -7,3 +7,10 @@ source $::env(TRS_GLOBAL_ROUTE_TCL)
 # post_global_route.tcl repairs them to their own margin.
 set ::trs_scan_inputs [get_pins -hierarchical */SI]
 set_false_path -hold -to $::trs_scan_inputs
+
+# Slew margin of the repair after global routing
+# route-f kept 11 pins over the 320 ps slew limit at SS after extraction
+# (365.5 ps worst), on two nets into scan inputs, which this stage's
+# estimate had left under the limit (run record Routed ECO on route-f). The
+# repair here aims 20% under the limit.
+set ::env(SLEW_MARGIN) 20
