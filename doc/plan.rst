@@ -262,13 +262,22 @@ constraints' BUFx2, to every flop clock pin and to both clock pins of every
 macro. It is the late arrival of the rising edge at the slow corner, with
 propagated clocks and the 5% late derate on cells and wires, so the root
 buffer, the clock gates and the port's own driver are all in it. Skew is
-the spread of the same arrivals. We judge the tree at global route, on
-parasitics from the global routes, because the placement estimate knows
-nothing of the wide clock wires and reads about 55 ps late. Sign-off then
-judges it on extracted wires.
+the spread of the same arrivals. The figure that counts is the routed
+one, on extracted wires (``scripts/check_clocks.tcl`` on the routed
+database, and sign-off's clocks check). Before routing, the tree is judged
+on parasitics from the global routes (``make check-tree``), with care:
+that estimate gives the tree wires the platform's per-layer capacitance,
+which has a typical neighbour's coupling in it, and on ``route-g``'s
+narrow, double-spaced tree wires it read the insertion at SS 467.3 ps (run
+record route-g).
 
 ``clk`` enters at mid-height on the west edge, and a BUFx16f right at the
-pin takes the wire east. From there the tree builder makes two H-trees of
+pin takes the wire east, through repeaters of the same cell at most 25 um
+apart, to the tree builder's first buffer in the middle of the core. In
+``route-f`` that 100 um was one wire, whose stage took 60.9 ps at FF
+extracted against 23.1 ps estimated, and the links from the ``clk_regs``
+tree, which leaves the root near the pin, into the ``clk`` tree lost that
+difference in hold (run record Routed ECO on route-f). From there the tree builder makes two H-trees of
 SLVT BUFx12f from the middle of the core, one to the 199 clock gates
 (clustered four to a buffer within 20 um) and one to the 2,329 ungated
 flops. Each gate drives a small tree of its own, whose first buffer sits
@@ -288,10 +297,16 @@ because its 109 flops spread over 140 by 57 um. Every other branch is
 padded to meet them. Chains of BUFx4f (about 18 ps each) go at the highest
 buffer or gate input below which every sink ends early, until each ends
 within 26 ps of the latest. Tree nets longer than 20 um and leaf nets
-longer than 45 um are routed 0.12 um wide on M4 and M5 and 0.16 um on M6
-and M7, the next widths that the kit allows, for a fifth of the resistance.
-The tree builder and the padding both estimate clock wires at 8 ohm/um and
-0.18 fF/um, which is what those wires came to at global route. On
+longer than 45 um are routed at the default width with twice the kit's
+spacing on M4 to M7. Up to ``route-f`` they were routed 0.12 um wide on M4
+and M5 and 0.16 um on M6 and M7, for a fifth of the resistance; but the
+kit's extraction rules hold one width a layer, so extraction, and with it
+sign-off, reads a wide wire at the default width's resistance (probe in
+run record route-g), and the wide wires gave ``route-f`` its only routing
+and DRC misses. The tree builder and the padding both estimate clock
+wires at 8 ohm/um and 0.18 fF/um, which is what the wide wires came to at
+global route; ``route-f``'s tree, balanced on it, met the insertion and
+skew targets after extraction. On
 ``route-d``'s placement this tree gave 297.5 ps of insertion and 33.8 ps of
 skew at SS at global route, against 353.7 and 45.5 ps for the tree before
 it, and no clock pin over 60 ps of slew at TT (run record Clock tree
@@ -469,6 +484,9 @@ First routes). With the pairs at the edges the global route has no overflow
 at a 15% reserve (``fp-a``, run record Floorplan rework). With the wide
 clock wires, the one stray clock flop above needed the reserve at 5% again
 (``route-e``); with stray flops moved, M4 to M7 keep 12% (``grt-stray``).
+Since ``route-g``, M2 keeps 45% and M3 35% (25% before), which moves a
+fifth of M2's demand to M4 to M7, away from the cells' pin access, with no
+overflow (run record route-g).
 
 The cores' 84 pins each are grouped over their column, north for cores 0 to
 7 and south for 8 to 15, in core order from west to east, on M5 and M7. The
@@ -546,7 +564,8 @@ Budgets
        a register stage of its own
    * - insertion delay and skew
      - at most 350 ps and 80 ps
-     - a root buffer at the mid-height west pin, then an H-tree of SLVT
+     - a root buffer at the mid-height west pin and repeaters to the
+       middle of the core, then an H-tree of SLVT
        BUFx12f over the whole core, with the gated branches balanced against
        the free registers and each macro on its own buffer at leaf depth
        (Clock tree); the farthest sink is about 217 um east and 67 um off

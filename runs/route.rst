@@ -617,6 +617,117 @@ machine. ``TRS_HOLD_MARGIN`` in ``flow/config.mk`` is no longer read by
 the stage and goes with the next change to that file, which reruns the
 whole flow.
 
+route-g
+-------
+
+``route-g`` is the RTL of ``7a73130`` with the flow of ``d6dd9c2``, which
+takes the causes of ``route-f``'s misses upstream (section above):
+
+* Root repeaters (``flow/macro_clocks.tcl``): each load of the clock root
+  net more than 30 um from the root buffer is reached through evenly
+  spaced copies of the root buffer's cell, at most 25 um apart. On
+  ``route-g`` that put 4 repeaters on the 100 um to ``clkbuf_0_clk``.
+* Clock tree nets at the default width with double spacing on M4 to M7
+  (``clock_spaced``), in place of 0.12 and 0.16 um wide wires. A scratch
+  probe, ``scripts/wire_rc_probe.tcl`` on ``route-g``'s
+  ``2_1_floorplan.odb``, drew 100 um wires and extracted them with the
+  flow's rules: the wide wire extracts at the default width's resistance
+  (the rules hold one width a layer), so the wide rule bought nothing at
+  sign-off, while it gave ``route-f`` its only routing and DRC misses.
+
+  ::
+
+      layer  width      ohm/um   fF/um (ground only)
+      M4     default     18.04  0.0671
+      M4     wide        18.06  0.0671
+      M5     default     19.00  0.0671
+      M5     wide        19.02  0.0672
+      M6     default     11.88  0.0953
+      M6     wide        11.90  0.0954
+      M7     default     12.51  0.0835
+      M7     wide        12.53  0.0836
+
+* Global-route reserve 45% on M2 and 35% on M3 (25% before), M4 to M7
+  unchanged at 12% (``flow/global_route.tcl``), to take demand off the
+  pin-access layers, where ``route-f``'s first three detailed-routing
+  passes spent 2 h 18 min, while M7 was 3% used. Judged by a global route
+  alone on ``route-g``'s ``4_cts.odb`` (scratch, one thread, no repair):
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Reserve M2 / M3
+       - Extra passes to no overflow
+       - M2 demand
+       - M3 demand
+       - M4 to M7 demand
+       - Wire
+     * - 25% / 25% (``route-f``'s)
+       - 3
+       - 235,555
+       - 373,452
+       - 556,285
+       - 784,522 um
+     * - 45% / 35%
+       - 9
+       - 184,427
+       - 338,549
+       - 668,004
+       - 806,265 um
+     * - 55% / 45%
+       - over 11, stopped
+       - not reached
+       - not reached
+       - not reached
+       - not reached
+
+* ``repair_design`` at global route with a 20% slew margin
+  (``flow/pre_global_route.tcl``), for ``route-f``'s 11 slew misses.
+* ``TRS_HOLD_MARGIN`` removed from ``flow/config.mk``.
+
+A trial of the tree built and balanced on the kit's M5 wire values
+(``set_wire_rc -clock -layer M5``, 19.3 ohm/um) was stopped after its
+balancing, which read the latest sink at 447.9 ps on the placement
+estimate against 412.2 ps on the flow's 8 ohm/um; since ``route-f``'s
+tree, balanced on 8 ohm/um, met the insertion and skew targets after
+extraction, the flow keeps that estimate, and the M5 tree was not routed.
+
+``route-g`` was started from a clean checkout with ``build/`` empty:
+``make place`` on 8 threads (57,883 placed cells, as ``route-f``), the
+tree (``make cts``) and the global route on 12 threads, then ``make
+signoff THREADS=14 TRS_SIGNOFF_ARGS=--record``, which went on from the
+global route. The tree stage ran twice with the same result (``4_1_cts.odb``
+sha1 ``0f51eda8``), the second after a comment change in
+``flow/macro_clocks.tcl``.
+
+At global route (``5_1_grt.json``, ``5_1_grt.log``): 65,210 standard
+cells, no overflow (31.4% usage), setup +100.9 ps at SS with the 100 ps
+margin, hold +13.7 ps, 60 buffers from the slew margin on 33 nets, 840
+hold buffers in this stage (753 after the tree). ``make check-tree``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - clk insertion
+     - clk skew
+     - Result
+   * - SS
+     - 467.3 ps
+     - 47.8 ps
+     - FAIL (insertion over 350 ps)
+   * - FF
+     - 309.0 ps
+     - 59.0 ps
+     - pass
+
+The insertion at SS on this estimate is not the tree's: the global-route
+estimate charges the now narrow tree wires the platform's correlated
+0.189 fF/um on M4, with coupling in it, where extraction reads a lone
+wire at 0.067 fF/um and adds the coupling that the spacing keeps small.
+``route-f``'s wide tree read 291.5 ps here and 334.0 ps extracted. The
+routed figure decides (below).
+
 What this leaves
 ----------------
 
