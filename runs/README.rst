@@ -6,7 +6,7 @@ Each row is one run of the flow. Figures are from the flow's own reports
 at the slow corner, with ideal clocks before the clock tree, unless the
 record says otherwise. Cells
 are standard cells without taps. ``runs/routed.png`` and ``runs/clock.png``
-show ``route-f``'s routed database and its clock nets (``make
+show ``route-g``'s routed database and its clock nets (``make
 pictures-routed``). ``runs/placed.png`` and ``runs/congestion.png`` show
 ``route-e`` at global route, its cells and the congestion map of a global
 route with the flow's reserves (``scripts/pictures.tcl`` on its

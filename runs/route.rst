@@ -726,7 +726,29 @@ estimate charges the now narrow tree wires the platform's correlated
 0.189 fF/um on M4, with coupling in it, where extraction reads a lone
 wire at 0.067 fF/um and adds the coupling that the spacing keeps small.
 ``route-f``'s wide tree read 291.5 ps here and 334.0 ps extracted. The
-routed figure decides (below).
+routed figure decides (below): it was 436.4 ps.
+
+The detailed route on 14 threads (``5_2_route.log``) ended clean after 6
+passes in 2 h 44 min, peak 28.2 GB: 24,452, 4,422, 3,673, 102, 6 and 0
+violations after passes 0 to 5 (``route-f``: 32,068 after its first pass,
+6 left after 30). ``make signoff`` went on with fill, the final report,
+the views, the whole sign-off run with ``--record`` and the own checks
+(flow step 10,616 s). Sign-off (``signoff-g-full``, 1,172 s): SIGNOFF
+FAIL, failed only on ``rebuilt`` (the committed hand-off views were
+``route-f``'s; ``route-g``'s are now committed) and on the pending rows
+``trs:slack``, ``trs:electrical``, ``trs:drc`` and ``trs:routing``, under
+which nothing failed (removed). Setup +59.5 ps, hold +1.4 ps, no
+electrical, DRC or routing violation, clocks and ir passing. Own checks:
+xcheck on both netlists, scan simulation, layout and timing models pass;
+``scripts/check_clocks.tcl`` passes at FF (289.0 ps, skew 50.2 ps) and
+fails at SS: clk insertion delay 436.4 ps against 350 ps (skew 51.9 ps),
+latest sink ``g_core[8].u_port.back_data[53]``, where ``route-f`` read
+334.0 ps. The global-route estimate's 467.3 ps was therefore not mere
+pessimism, as first read above. The cause is not yet measured; the
+changes to the tree since ``route-f`` are the four root repeaters and the
+tree wires at the default width with double spacing. A second sign-off
+run with the new views and without the four rows (``signoff-g-full2``,
+``--record``) was started at the end of the session.
 
 What this leaves
 ----------------

@@ -9,39 +9,26 @@ of four single-port SRAMs, and returns each scene's parameter buffer on the
 ring tail in order. It is one flat block, `trs`, in ASAP7 at 800 MHz, with
 APB registers on a 100 MHz clock.
 
-![Routed layout of route-f](runs/routed.png)
+![Routed layout of route-g](runs/routed.png)
 
-The block is **not signed off**. `route-f`, the current flow on the RTL of
-`7a73130`, was built by `make signoff` from a clean checkout with `build/`
-empty, and the sign-off ran on it in full with `--record`
-(`signoff-f-full`, `runs/signoff.rst`). Setup is met at every corner
-(+54.3 ps at SS), the static IR drop is 1.41% on VDD and 1.22% on VSS, the
-clock checks pass, and so do the project's own checks: clock insertion and
-skew on the routed and extracted database (334.0 ps and 50.4 ps at SS),
-the four-state reset simulation on the routed and synthesized netlists,
-the scan simulation, the layout check and the timing models. What stays
-open is hold at FF on 128 endpoints (-19.1 ps worst; 54 scan shift links,
-44 functional D pins and 30 queue-macro address and enable inputs), 11
-pins over the slew limit at SS (365.5 ps worst against 320 ps), and two
-DRC markers of each of two M4 rules on one wide clock wire, which the
-detailed router left after its 30 passes. The routed ECO stage
-(`eco-f`, `runs/route.rst`) repaired all of these on `route-f`'s routed
-database on the extracted wires, which equal sign-off's: 204 new cells,
-hold +5.1 ps on its estimate, and the two wide clock nets taken to the
-default rule. Its detailed route of the 402 changed nets did not finish:
-each of its passes took about 40 minutes on 14 threads, and the router
-stopped in each of its three tries on a pin without an access point
-(`DRT-1231`) on nets that the ECO had not touched, so there are no
-figures after the ECO and it is not in `make signoff`. The worst hold
-misses have a single cause, now measured: the `clk` tree's first buffer
-sits 100 um from the clock root on one wide wire, and its stage at FF
-takes 37.8 ps more extracted than on the global-route estimate that the
-tree was balanced on, against 10.9 ps more for the `clk_regs` tree's tap
-near the root, so links from the `clk_regs` tree to the `clk` tree lose
-some 27 ps of hold. Buffering that root wire, or estimating it
-right, before the tree is balanced is the fix for the next run. Every miss is
-listed with its figure in `signoff/pending`, and the runs are recorded in
-`runs/`.
+The block is **not signed off**. `route-g` (RTL of `7a73130`, flow of
+`d6dd9c2`) was built by `make signoff THREADS=14 TRS_SIGNOFF_ARGS=--record`
+from a clean checkout with `build/` empty. Its detailed route ended clean
+after 6 passes in 2 h 45 min (route-f: 6 violations after 30 passes in
+4 h 34 min). Its whole sign-off run (`signoff-g-full`, `runs/signoff.csv`)
+met setup (+59.5 ps) and hold (+1.4 ps) at every corner, with no
+electrical, DRC or routing violation and sign-off's clocks check passing;
+it failed only on the four pending rows of `route-f`'s misses, which no
+longer fail and are removed, and on the committed hand-off views, which are
+now `route-g`'s. A second sign-off run with these (`signoff-g-full2`) was
+started; its verdict is in `runs/route.rst` if it finished in the session.
+What stays open: the project's own clock check fails at SS, **clk insertion
+delay 436.4 ps against 350 ps** (skew 51.9 ps passes; FF 289.0 ps and
+50.2 ps pass), where `route-f` read 334.0 ps. The cause has not been
+measured: the four root repeaters, and the tree wires now routed at the
+default width, are the changes in the clock tree since `route-f`.
+`route-g`'s figures are in `runs/route.rst` (section route-g); the table
+of targets below still shows `route-f`'s figures where it names it.
 
 `route-f` carries the fixes for `route-b`'s classes of miss: a reworked
 floorplan with the scoreboard pairs at the west strip's north and south
