@@ -746,9 +746,9 @@ latest sink ``g_core[8].u_port.back_data[53]``, where ``route-f`` read
 334.0 ps. The global-route estimate's 467.3 ps was therefore not mere
 pessimism, as first read above. The cause is not yet measured; the
 changes to the tree since ``route-f`` are the four root repeaters and the
-tree wires at the default width with double spacing. A second sign-off
-run with the new views and without the four rows (``signoff-g-full2``,
-``--record``) was started at the end of the session.
+tree wires at the default width with double spacing. A second sign-off run with the new views and without the four rows
+(``signoff-g-full2``, ``--record``, same database) gave SIGNOFF PASS:
+29 passed; frozen, antenna, levels, faults and record not applicable.
 
 What this leaves
 ----------------

@@ -20,8 +20,7 @@ met setup (+59.5 ps) and hold (+1.4 ps) at every corner, with no
 electrical, DRC or routing violation and sign-off's clocks check passing;
 it failed only on the four pending rows of `route-f`'s misses, which no
 longer fail and are removed, and on the committed hand-off views, which are
-now `route-g`'s. A second sign-off run with these (`signoff-g-full2`) was
-started; its verdict is in `runs/route.rst` if it finished in the session.
+now `route-g`'s. The second sign-off run with these (`signoff-g-full2`, `signoff run signoff/trs.toml -j 14 --record`, same checkout and database) gave **SIGNOFF PASS**: 29 passed; frozen, antenna, levels, faults and record not applicable. The release run (`--release`) has not been made.
 What stays open: the project's own clock check fails at SS, **clk insertion
 delay 436.4 ps against 350 ps** (skew 51.9 ps passes; FF 289.0 ps and
 50.2 ps pass), where `route-f` read 334.0 ps. The cause has not been
