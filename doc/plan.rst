@@ -272,12 +272,16 @@ narrow, double-spaced tree wires it read the insertion at SS 467.3 ps (run
 record route-g).
 
 ``clk`` enters at mid-height on the west edge, and a BUFx16f right at the
-pin takes the wire east, through repeaters of the same cell at most 25 um
-apart, to the tree builder's first buffer in the middle of the core. In
-``route-f`` that 100 um was one wire, whose stage took 60.9 ps at FF
-extracted against 23.1 ps estimated, and the links from the ``clk_regs``
-tree, which leaves the root near the pin, into the ``clk`` tree lost that
-difference in hold (run record Routed ECO on route-f). From there the tree builder makes two H-trees of
+pin drives one wire east to the tree builder's first buffer in the middle
+of the core. The tree builder starts the ``clk_regs`` tree's delay chain
+near the pin, and that chain is moved beside the first buffer, so that
+both trees hang on the far end of the one wire. In ``route-f`` the
+``clk_regs`` tree left the root near the pin, the wire's stage took
+60.9 ps at FF extracted against 23.1 ps estimated, and the links from the
+``clk_regs`` tree into the ``clk`` tree lost that difference in hold (run
+record Routed ECO on route-f). Repeaters on the wire (``route-g``) cured
+that but added 17 ps a stage at SS to every sink (run record route-h).
+From there the tree builder makes two H-trees of
 SLVT BUFx12f from the middle of the core, one to the 199 clock gates
 (clustered four to a buffer within 20 um) and one to the 2,329 ungated
 flops. Each gate drives a small tree of its own, whose first buffer sits
@@ -564,7 +568,7 @@ Budgets
        a register stage of its own
    * - insertion delay and skew
      - at most 350 ps and 80 ps
-     - a root buffer at the mid-height west pin and repeaters to the
+     - a root buffer at the mid-height west pin and one wire to the
        middle of the core, then an H-tree of SLVT
        BUFx12f over the whole core, with the gated branches balanced against
        the free registers and each macro on its own buffer at leaf depth

@@ -102,79 +102,47 @@ proc net_loads {net} {
   return $loads
 }
 
-# Root repeaters
-# The tree builder puts its first buffer near the middle of the die. In
-# route-f it stood 100 um east of the root buffer on one wire, whose stage
-# took 60.9 ps at FF on the extracted wires against 23.1 ps on the
-# global-route estimate that the tree had been balanced on, so links from
-# the clk_regs tree's tap near the root into the clk tree lost up to 35 ps
-# of hold (run record Routed ECO on route-f). Each load of the root net
-# more than 30 um from the root buffer is now reached through a chain of
-# the root buffer's cell, evenly spaced at most 25 um apart along an L
-# from the root (across, then up or down), so that no stage of the root
-# drives a long wire. A repeater that would land on a macro or within 3 um
-# of one moves on along the way.
-set macro_boxes {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    set box [$inst getBBox]
-    lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  }
-}
-
-proc near_macro {x y boxes margin} {
-  foreach box $boxes {
-    lassign $box x0 y0 x1 y1
-    if {$x >= $x0 - $margin && $x <= $x1 + $margin && $y >= $y0 - $margin && $y <= $y1 + $margin} {
-      return 1
-    }
-  }
-  return 0
-}
-
-# Point at distance d along the L from (x0, y0) to (x1, y1), across first
-proc along_l {x0 y0 x1 y1 d} {
-  set dx [expr {abs($x1 - $x0)}]
-  if {$d <= $dx} {
-    return [list [expr {$x0 + ($x1 >= $x0 ? $d : -$d)}] $y0]
-  }
-  set rest [expr {$d - $dx}]
-  return [list $x1 [expr {$y0 + ($y1 >= $y0 ? $rest : -$rest)}]]
-}
-
-set repeaters 0
+# Root tap
+# The tree builder puts the clk tree's first buffer near the middle of the
+# die, some 100 um east of the root buffer, and starts the register tree's
+# delay chain near the root. In route-f the long wire to the first buffer
+# extracted at 60.9 ps at FF against 23.1 ps on the estimate that the tree
+# was balanced on, so links from the register tree into the clk tree lost up
+# to 35 ps of hold (run record Routed ECO on route-f). Repeaters on that
+# wire (route-g) took 17 ps a stage at SS and pushed every branch later. The
+# delay chain now moves beside the first buffer, so that both trees share
+# the one wire and its estimate error.
+set root_loads [net_loads $root_net]
+set tap ""
+set tap_length -1
 lassign [$root getLocation] root_x root_y
-foreach load [net_loads $root_net] {
+foreach load $root_loads {
   lassign [$load getAvgXY] found x y
   set length [expr {abs($x - $root_x) + abs($y - $root_y)}]
-  if {$length <= 30 * $units} {
+  if {$length > $tap_length} {
+    set tap $load
+    set tap_length $length
+  }
+}
+lassign [[$tap getInst] getLocation] tap_x tap_y
+set moved_chain 0
+foreach load $root_loads {
+  if {$load eq $tap} {
     continue
   }
-  set count [expr {int(ceil($length / (25.0 * $units))) - 1}]
-  set source $root_net
-  for {set i 1} {$i <= $count} {incr i} {
-    set distance [expr {$length * $i / ($count + 1)}]
-    lassign [along_l $root_x $root_y $x $y $distance] px py
-    while {[near_macro $px $py $macro_boxes [expr {3 * $units}]] && $distance < $length} {
-      set distance [expr {$distance + $units}]
-      lassign [along_l $root_x $root_y $x $y $distance] px py
+  set inst [$load getInst]
+  while {[string match delaybuf_* [$inst getName]]} {
+    $inst setLocation $tap_x $tap_y
+    incr moved_chain
+    set next [net_loads [[cell_output $inst] getNet]]
+    if {[llength $next] != 1} {
+      break
     }
-    set buffer [odb::dbInst_create $block $buffer_master "clkbuf_root_repeat_$repeaters"]
-    set net [odb::dbNet_create $block "clknet_root_repeat_$repeaters"]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect $source
-    [$buffer findITerm Y] connect $net
-    $buffer setLocation [expr {int($px)}] [expr {int($py)}]
-    $buffer setPlacementStatus PLACED
-    set source $net
-    incr repeaters
+    set inst [[lindex $next 0] getInst]
   }
-  $load disconnect
-  $load connect $source
-  utl::report [format "Root load %s/%s %.1f um from the root buffer: %d repeaters" \
-    [[$load getInst] getName] [[$load getMTerm] getName] [expr {$length / $units}] $count]
 }
-utl::report "Added $repeaters root repeaters"
+utl::report [format "Root tap at %s, %.1f um from the root buffer: %d delay buffers moved beside it" \
+  [[$tap getInst] getName] [expr {$tap_length / $units}] $moved_chain]
 
 # Stray sinks
 # The tree builder's clustering can leave a flop on a leaf buffer far from
@@ -302,6 +270,9 @@ set early [lindex $times [expr {[llength $times] / 10}]]
 set feeds {}
 foreach inst [$block getInsts] {
   if {![string match clkbuf_* [$inst getName]] && ![string match delaybuf_* [$inst getName]]} {
+    continue
+  }
+  if {[$inst getName] eq "clkbuf_root_clk"} {
     continue
   }
   set net [[$inst findITerm A] getNet]

@@ -279,3 +279,19 @@ route with the flow's reserves (``scripts/pictures.tcl`` on its
      - not routed
      - 63,422 cells at global route
      - ``hold.rst``
+   * - ``route-g``
+     - RTL of ``7a73130``, the flow of ``d6dd9c2`` (four root repeaters,
+       spaced clock wires at the default width, 45% and 35% reserve on M2
+       and M3, 20% slew margin at global route), ``make signoff`` from a
+       clean checkout
+     - routed database and GDS, sign-off runs ``signoff-g-full`` and
+       ``signoff-g-full2`` (SIGNOFF PASS)
+     - +59.5 extracted (+100.9 at global route with the 100 ps margin)
+     - 0 extracted
+     - +1.4 extracted (+13.7 at global route); 840 buffers at global
+       route, 753 after the tree
+     - 0 at 12% reserve on M4 to M7 (31.4% usage)
+     - 0 after 6 passes, 2 h 44 min
+     - 57,883 placed, 65,210 at global route; clk insertion 436.4 ps at
+       SS, over the 350 ps target
+     - ``route.rst``, ``signoff.rst``

@@ -750,6 +750,80 @@ tree wires at the default width with double spacing. A second sign-off run with 
 (``signoff-g-full2``, ``--record``, same database) gave SIGNOFF PASS:
 29 passed; frozen, antenna, levels, faults and record not applicable.
 
+route-h
+-------
+
+``route-g``'s insertion delay at SS (436.4 ps against route-f's 334.0 ps)
+comes from its root repeaters. ``make place`` from a clean checkout
+repeated ``route-g``'s placement, and ``make cts`` repeated its tree
+(``4_1_cts.odb`` sha1 ``0f51eda8`` again). A scratch trace of the clock
+paths on that tree (placement estimate at 8 ohm/um, SS) shows two effects:
+
+* Each of the four ``BUFx16f`` repeaters takes about 17 ps at SS (root
+  buffer output 26.5 ps, ``clkbuf_0_clk`` input 95.3 ps). The balancing
+  then brings every other branch up to the clk tree's latest sink, so the
+  repeaters' delay lands on every sink. The balancing's first measure of
+  the latest sink was 412.2 ps with the repeaters and 279.7 ps without.
+* The macro drivers are fed from the nearest early tree net, and the
+  repeaters' nets were the earliest. Three of them carried two macro
+  drivers each, on wires with a half-perimeter of 150 to 156 um.
+
+Tree variants were then built on the same placement, each in a scratch
+folder with the flow's tree and global-route stages (3 threads), and
+judged with ``scripts/check_clocks.tcl`` on the global routes
+(``route-g``: 467.3 ps there, 436.4 ps extracted):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Root of the tree
+     - Latest sink before balancing
+     - SS insertion, skew (ps)
+     - FF insertion, skew (ps)
+     - Hold buffers at global route, hold WNS
+   * - ``route-g``
+     - four repeaters
+     - 412.2 ps
+     - 467.3, 47.8
+     - 309.0, 59.0
+     - 840, +13.7 ps
+   * - ``grt-h-bare``
+     - one wire, as ``route-f``, spaced tree wires
+     - 279.7 ps
+     - 345.6, 54.9
+     - 241.3, 45.7
+     - 176, +14.5 ps
+   * - ``grt-h-rep2``
+     - two repeaters, no macro driver on the root nets
+     - 338.9 ps
+     - 394.3, 47.1
+     - 270.6, 44.4
+     - 6, +12.1 ps
+   * - ``grt-h-tap``
+     - one wire, the register tree's delay chain moved beside
+       ``clkbuf_0_clk``, no macro driver on the root net
+     - 281.0 ps
+     - 349.0, 49.5
+     - 252.4, 49.1
+     - 146, +14.2 ps
+
+On the global routes the narrow root wire is no longer underrated: in
+``grt-h-bare`` at FF the stage from the root buffer's output through the
+wire and ``clkbuf_0_clk`` takes 54.5 ps (``route-f`` extracted: 60.9 ps,
+estimated with its wide wire: 23.1 ps). The global-route repair therefore
+sees the real root delay. In ``grt-h-tap`` both trees also share that one
+wire, since the three ``delaybuf`` buffers that start the register tree
+stand beside ``clkbuf_0_clk`` and are fed from the same wire end, so the
+wire's estimate error no longer falls between them. ``grt-h-tap`` has no
+overflow (31.3% usage, 9 extra passes), setup +100.4 ps at SS with the
+100 ps margin, hold +14.2 ps and 64,343 instances.
+
+The flow takes ``grt-h-tap``'s tree (``flow/macro_clocks.tcl``). Its
+scratch build was copied into ``build/`` and ``make finish THREADS=14``
+went on from its global route as ``route-h``. The tree and global route
+ran on 3 threads there, against 8 and 12 in ``route-g``.
+
 What this leaves
 ----------------
 

@@ -1,3 +1,56 @@
+Sign-off on route-g
+===================
+
+``signoff-g-full`` and ``signoff-g-full2`` are the whole sign-off runs on
+``route-g``'s routed database, GDS and netlists (the RTL of ``7a73130``,
+the flow of ``d6dd9c2``, see ``route.rst``). ``make signoff THREADS=14
+TRS_SIGNOFF_ARGS=--record`` ran the first from the same checkout as the
+flow. It gave SIGNOFF FAIL on two causes alone. The ``rebuilt`` check found
+the committed hand-off views still ``route-f``'s, and the pending rows
+``trs:slack``, ``trs:electrical``, ``trs:drc`` and ``trs:routing`` had
+nothing left under them. ``make handoff`` then copied ``route-g``'s LEF and
+Liberty models to ``handoff/`` (pins unchanged), the four rows were
+removed, and the second run read the same database:
+
+::
+
+    signoff run signoff/trs.toml -j 14 --record --out build/signoff/full2
+
+It gave SIGNOFF PASS, with 29 checks passed and ``frozen``, ``antenna``,
+``levels``, ``faults`` and ``record`` not applicable. Its figures are in
+``runs/signoff.csv``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``signoff-g-full2``
+   * - setup slack
+     - +59.5 ps
+   * - hold slack
+     - +1.4 ps
+   * - power
+     - 150.48 mW
+   * - cell area
+     - 9,017.8 um2
+   * - wire length
+     - 684,565 um
+   * - timed endpoints
+     - 47,201
+
+No slew, capacitance, fanout, DRC or routing violation was reported, and
+the ``clocks`` and ``ir`` checks passed. The full text of both runs stayed
+in the build folder, which was not kept, so only these figures and the
+checks' verdicts are recorded here; the IR drop figures were not copied
+out.
+
+The own checks of ``make signoff`` ran on the same routed results.
+``scripts/xcheck.sh`` on both netlists, ``scripts/scan_sim.sh``,
+``scripts/check_floorplan.tcl`` and ``make check-model`` passed.
+``scripts/check_clocks.tcl`` passed at FF (289.0 ps insertion, 50.2 ps
+skew) and failed at SS, with 436.4 ps of insertion against 350 ps (skew
+51.9 ps) at ``g_core[8].u_port.back_data[53]``.
+
 Sign-off on route-f
 ===================
 
