@@ -788,6 +788,12 @@ judged with ``scripts/check_clocks.tcl`` on the global routes
      - 467.3, 47.8
      - 309.0, 59.0
      - 840, +13.7 ps
+   * - ``grt-h-rep4``
+     - four repeaters, no macro driver on the root nets
+     - 372.5 ps
+     - 454.0, 75.8
+     - 311.2, 80.8
+     - 489, +12.9 ps
    * - ``grt-h-bare``
      - one wire, as ``route-f``, spaced tree wires
      - 279.7 ps
