@@ -830,11 +830,65 @@ scratch build was copied into ``build/`` and ``make finish THREADS=14``
 went on from its global route as ``route-h``. The tree and global route
 ran on 3 threads there, against 8 and 12 in ``route-g``.
 
+The detailed route on 14 threads (``5_2_route.log``) ended clean after 5
+passes in 1 h 35 min, peak 28.3 GB:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - Violations after it
+     - Time
+   * - 0
+     - 23,765
+     - 23.2 min
+   * - 1
+     - 4,352
+     - 32.4 min
+   * - 2
+     - 3,600
+     - 23.9 min
+   * - 3
+     - 139
+     - 13.0 min
+   * - 4
+     - 0
+     - 2.5 min
+
+The whole ``make finish`` from the global route took 9,835 s. The flow's
+final report (``6_report.json``) read setup +65.2 ps and hold +0.3 ps on
+its extraction, no slew, capacitance or fanout violation, 64,484 standard
+cells and 682,190 um of wire. Its worst hold path is a scan link inside
+the ``clk`` tree, ``u_xbar.g_port[1].word[26]`` to
+``u_xbar.g_port[0].word[56]`` SI at FF. ``scripts/check_clocks.tcl`` on
+the routed database with ``6_final.spef``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - clk insertion
+     - clk skew
+     - Result
+   * - SS
+     - 323.0 ps (``route-g``: 436.4 ps)
+     - 47.3 ps
+     - pass
+   * - FF
+     - 231.2 ps (``route-g``: 289.0 ps)
+     - 45.2 ps
+     - pass
+
+The insertion delay at SS came out 26.0 ps below the global-route
+estimate (``route-g``: 30.9 ps below).
+
 What this leaves
 ----------------
 
-A reserve of 5% leaves the detailed router little room on M4 to M7 in the
-west strip. Where the router spent its time was not measured by region. A
-wider strip, or the
-scoreboard's slot logic spread east of it, would be the lasting fix, and
-needs a new floorplan.
+Since ``route-f`` the reserve on M4 to M7 is 12%, and ``route-g`` and
+``route-h`` routed clean in 6 and 5 passes. The routed ECO stage
+(``flow/eco.tcl``) has not yet finished a run (``eco-f`` above), so it
+stays off by default and out of ``make signoff``. ``route-h``'s hold
+slack on the flow's extraction is only +0.3 ps, and the scan links inside
+the ``clk`` tree are where the estimate at global route loses most of its
+15 ps margin.
