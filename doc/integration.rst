@@ -82,8 +82,8 @@ uncertainty, and 2% is less than half the 5% derate that the top level
 applies. The check also fails on an arc that only one side has, and on any
 Liberty line or timing group that it cannot read.
 
-On ``route-f`` (``make check-model`` on its routed results, beside its
-sign-off run ``signoff-f-full``):
+On ``route-h`` (``make check-model`` on its routed results, run by ``make
+signoff`` beside its sign-off run ``signoff-h-full``):
 
 .. list-table::
    :header-rows: 1
@@ -102,8 +102,8 @@ sign-off run ``signoff-f-full``):
      - 0.0 ps
    * - clock to output
      - 2296
-     - -5.7 ps (``dispatch_valid[8]``)
-     - -7.3 ps (``dispatch_valid[8]``)
+     - -4.2 ps (``dispatch_valid[15]``)
+     - -4.9 ps (``dispatch_valid[15]``)
 
 A negative difference means the model is early. The check passes at both
 corners. On ``route-b`` it failed at FF on six arcs of ``scan_out[21]`` to
@@ -145,13 +145,13 @@ block's own arrival:
      - Skew
      - Run
    * - SS
-     - 334.0 ps
-     - 50.4 ps
-     - ``route-f``, routed and extracted (``scripts/check_clocks.tcl``)
+     - 323.0 ps
+     - 47.3 ps
+     - ``route-h``, routed and extracted (``scripts/check_clocks.tcl``)
    * - FF
-     - 235.8 ps
-     - 41.3 ps
-     - ``route-f``, routed and extracted (``scripts/check_clocks.tcl``)
+     - 231.2 ps
+     - 45.2 ps
+     - ``route-h``, routed and extracted (``scripts/check_clocks.tcl``)
 
 The port budgets below count from the mean clock arrival at the block's
 port registers.
@@ -217,9 +217,9 @@ these pins.
 The sign-off feeds each rail at the block's M9 pins alone and holds the
 static drop inside the block to 3% of the supply at the workload's power,
 with 3 mW for each queue macro and 2 mW for each scoreboard macro. The
-block's own share is 1.41% on VDD and 1.22% on VSS on ``route-f``
-(``signoff-f-full``), and the GPU grid's drop down to the M9 pins comes on
-top. ``route-f``'s abstract has 33 VDD and 34 VSS shapes on M8 and M9,
+block's own share is 1.41% on VDD and 1.22% on VSS on ``route-h``
+(``signoff-h-full``), and the GPU grid's drop down to the M9 pins comes on
+top. ``route-h``'s abstract, like ``route-f``'s, has 33 VDD and 34 VSS shapes on M8 and M9,
 where ``route-b``'s, delivered before, had 17 and 18 on the older grid; its
 signal pins are unchanged.
 

@@ -267,9 +267,10 @@ one, on extracted wires (``scripts/check_clocks.tcl`` on the routed
 database, and sign-off's clocks check). Before routing, the tree is judged
 on parasitics from the global routes (``make check-tree``), with care:
 that estimate gives the tree wires the platform's per-layer capacitance,
-which has a typical neighbour's coupling in it, and on ``route-g``'s
-narrow, double-spaced tree wires it read the insertion at SS 467.3 ps (run
-record route-g).
+which has a typical neighbour's coupling in it. On the narrow,
+double-spaced tree wires it read the insertion at SS 26 to 31 ps above
+the extracted figure (``route-g`` 467.3 against 436.4 ps, ``route-h``
+349.0 against 323.0 ps; run record route-h).
 
 ``clk`` enters at mid-height on the west edge, and a BUFx16f right at the
 pin drives one wire east to the tree builder's first buffer in the middle

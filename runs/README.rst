@@ -6,7 +6,7 @@ Each row is one run of the flow. Figures are from the flow's own reports
 at the slow corner, with ideal clocks before the clock tree, unless the
 record says otherwise. Cells
 are standard cells without taps. ``runs/routed.png`` and ``runs/clock.png``
-show ``route-g``'s routed database and its clock nets (``make
+show ``route-h``'s routed database and its clock nets (``make
 pictures-routed``). ``runs/placed.png`` and ``runs/congestion.png`` show
 ``route-e`` at global route, its cells and the congestion map of a global
 route with the flow's reserves (``scripts/pictures.tcl`` on its
@@ -294,4 +294,30 @@ route with the flow's reserves (``scripts/pictures.tcl`` on its
      - 0 after 6 passes, 2 h 44 min
      - 57,883 placed, 65,210 at global route; clk insertion 436.4 ps at
        SS, over the 350 ps target
+     - ``route.rst``, ``signoff.rst``
+   * - ``grt-h-bare``, ``grt-h-rep2``, ``grt-h-rep4``, ``grt-h-tap``
+     - ``route-g``'s placement (repeated by ``make place`` on a clean
+       checkout), clock root variants of ``flow/macro_clocks.tcl`` in
+       scratch folders
+     - clock tree and global route with their repairs, 3 threads
+     - +99.5 to +100.4 after global-route repair to a 100 ps margin
+     - 0 after global-route repair
+     - +12.1 to +14.5; 6 to 489 buffers at global route
+     - 0 at 12% reserve on M4 to M7 (``grt-h-tap``: 31.3% usage)
+     - not routed
+     - SS insertion on the global routes 345.6, 394.3, 454.0 and 349.0 ps
+     - ``route.rst``
+   * - ``route-h``
+     - RTL of ``7a73130``, the flow of ``06a7a9b`` (clock root tap in
+       place of the repeaters), ``grt-h-tap``'s global route, ``make
+       finish THREADS=14``
+     - routed database and GDS, sign-off run ``signoff-h-full`` (SIGNOFF
+       PASS) and the release run ``signoff-h-release``
+     - +65.2 extracted (+100.4 at global route with the 100 ps margin)
+     - 0 extracted
+     - +4.2 extracted (+14.2 at global route); 146 buffers at global route
+     - 0 at 12% reserve on M4 to M7 (31.3% usage)
+     - 0 after 5 passes, 1 h 35 min
+     - 51,305 synthesized, 57,883 placed, 59,700 routed without fill,
+       decap and taps, 51.0%; clk insertion 323.0 ps at SS
      - ``route.rst``, ``signoff.rst``

@@ -1,3 +1,61 @@
+Sign-off on route-h
+===================
+
+``signoff-h-full`` is the sign-off run on ``route-h``'s routed database,
+GDS and netlists (the RTL of ``7a73130``, the flow of ``06a7a9b``, see
+``route.rst``), from the checkout of ``807d4c3`` after ``make handoff``:
+
+::
+
+    signoff run signoff/trs.toml -j 14 --record --out build/signoff/full
+
+It wrote ``runs/signoff.csv`` and gave SIGNOFF PASS in 1,376 s:
+
+::
+
+    PASS  lock, rebuilt, placement, size, structure, grid, design,
+          crossings, equiv, macros, bench, coverage, electrical,
+          parasitics, slack, corners, lvs, exceptions, clocks,
+          constrained, sdc, gatesim, routing, power, drc, rtl, mutants,
+          ir, goals
+    N/A   frozen, antenna, levels, faults, record
+    SIGNOFF PASS trs: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+Items from its report (``build/signoff/full/report.json``):
+
+::
+
+    setup/func/SS   0.065173 ns, u_scoreboard.merge_tag[1]$_DFFE_PP_/QN to u_scoreboard.g_slot[27].stored_mask[4]$_DFF_P_/D
+    hold/func/SS    0.017298 ns, complete_data[255] to u_complete.g_port[15].stored_second[15]$_DFF_P_/D
+    hold/func/TT    0.009804 ns, scan_in[18] to u_scoreboard.g_slot[23].stored_mask[18]$_DFF_P_/SI
+    hold/func/FF    0.004244 ns (the shift mode alike)
+    slew/func/TT    54.686 ps (at most 60), g_core[1].u_port.dispatch_data[26]$_DFF_P_/CLK; 0 of 10403 pins over
+    port_skew/func/SS/clk  0.016703 ns (at most 0.0625); 0 of 1956 port registers over
+    drop/VDD        1.4084 % (at most 3), 9.86 mV at g_core[1].u_queue.u_ram.u_macro (88.754, 119.424)
+    drop/VSS        1.219 % (at most 3), 8.53 mV at g_core[0].u_queue.u_ram.u_macro (55.264, 119.04)
+    total           150.1 mW on the run test=workload,seed=1, mode func, corner TT
+    all             90 % (at least 85), 27 of 30 caught
+    control         70 % (at least 70), 14 of 20 caught
+
+The drc check ran the deck on 62 of the die's 308 windows, and the
+routing check held nets with a non-default rule to the LEF's spacing, as
+its notes say. Six control mutants survive (in ``trs_scoreboard.sv``,
+``trs_walker.sv``, ``trs_port.sv`` and ``trs_queue.sv``), which meets the
+bar of 70% exactly.
+
+The own checks ran on the same routed results by ``make signoff
+THREADS=14`` (``build/signoff_logs``), beside a sign-off step that stopped
+at once because it was given ``--release`` and ``--record`` together:
+``scripts/xcheck.sh`` on both netlists (``XCHECK PASS``),
+``scripts/scan_sim.sh`` (``SCAN PASS``), ``scripts/check_clocks.tcl`` at
+SS (323.0 ps, 47.3 ps) and FF (231.2 ps, 45.2 ps),
+``scripts/check_floorplan.tcl`` (51.0% utilization, 59,700 standard cells,
+SLVT 10.0%, 24 chains) and ``make check-model`` (every setup and hold arc
+equal, worst clock-to-output 4.2 ps early at SS and 4.9 ps early at FF on
+``dispatch_valid[15]``).
+
+@RELEASE_RECORD@
+
 Sign-off on route-g
 ===================
 

@@ -125,7 +125,7 @@ needs = ["build/trs/results/asap7/trs/base/6_final.v", "build/trs/results/asap7/
 release = true
 
 [[fault]]
-name = "weak_clock_leaf"
+name = "weak_clock_root"
 build = "openroad -no_init -exit tests/faults/weak_clock_buffer.tcl"
 command = "make check-clocks"
 says = "clk insertion delay is"
