@@ -312,7 +312,9 @@ route with the flow's reserves (``scripts/pictures.tcl`` on its
        place of the repeaters), ``grt-h-tap``'s global route, ``make
        finish THREADS=14``
      - routed database and GDS, sign-off run ``signoff-h-full`` (SIGNOFF
-       PASS) and the release run ``signoff-h-release``
+       PASS), release runs ``signoff-h-release`` (failed on a planted
+       fault too weak for this tree) and ``signoff-h-release2`` (SIGNOFF
+       PASS)
      - +65.2 extracted (+100.4 at global route with the 100 ps margin)
      - 0 extracted
      - +4.2 extracted (+14.2 at global route); 146 buffers at global route

@@ -54,7 +54,52 @@ SLVT 10.0%, 24 chains) and ``make check-model`` (every setup and hold arc
 equal, worst clock-to-output 4.2 ps early at SS and 4.9 ps early at FF on
 ``dispatch_valid[15]``).
 
-@RELEASE_RECORD@
+Release runs
+------------
+
+The first release run, from the checkout of ``807d4c3`` with the record
+committed, read the same database:
+
+::
+
+    signoff run signoff/trs.toml -j 14 --release --out build/signoff/release
+
+    FAIL  faults       4 of 5 items passed, 624 s
+            fail weak_clock_leaf: the command exited with 0 and did not print 'clk insertion delay is'
+    SIGNOFF FAIL trs (not signed off): 30 passed; failed: faults; not applicable: frozen, antenna, levels
+
+The planted fault of ``scripts/check_clocks.tcl`` made the ``clk_regs``
+leaf buffer with the most sinks (``clkbuf_leaf_19_clk_regs``, 24 sinks) a
+BUFx2, which on ``route-h`` left the latest sink at 323.0 ps, so the check
+passed on it. The fault (``tests/faults/weak_clock_buffer.tcl``, now
+``weak_clock_root``) makes the clock root buffer and ``clkbuf_0_clk``
+BUFx2 instead. In a scratch copy of ``route-h``'s database the check then
+failed at 372.4 ps at SS (``clkbuf_0_clk`` alone gave 341.1 ps, the root
+buffer alone 356.5 ps). ``signoff-h-release2``, the same command from
+the checkout of ``12057e0``, gave SIGNOFF PASS:
+
+::
+
+    PASS  faults       5 of 5 items passed, 579 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS trs: 31 passed; not applicable: frozen, antenna, levels
+
+Each fault was caught by the message that it names:
+
+::
+
+    signals_on_m8            'flow/config.mk sets MAX_ROUTING_LAYER to M8, not M7'
+    open_reset_synchronizer  'scene_ready is unknown'
+    swapped_scan_inputs      'scan_trace: chain 3 starts at scan_in[4]'
+    weak_clock_root          'clk insertion delay is'
+    edited_model_arc         'FAIL scene_valid setup (rise)'
+
+Both release runs read a build made in this order, not a ``make signoff``
+from a fresh clone. ``make place`` ran on a clean checkout with
+``build/`` empty. The tree and global route ran in a scratch folder with
+the committed files of ``06a7a9b`` and were copied into ``build/``. Then
+came ``make finish``, ``make handoff`` and ``make signoff``, which found
+the flow up to date.
 
 Sign-off on route-g
 ===================
