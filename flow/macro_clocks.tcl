@@ -1,4 +1,4 @@
-# Clock tree finishing: root buffer and repeaters, gated roots, macro drivers, balance, spaced wires
+# Clock tree finishing: root buffer and tap, gated roots, macro drivers, balance, spaced wires
 
 # Clock wire estimate
 # The tree is balanced on 8 ohm/um, what its wide wires came out at on the
@@ -11,8 +11,8 @@
 # route-f's routed tree met the insertion and skew targets (334.0 ps and
 # 50.4 ps at SS), and a tree built and balanced on the kit's M5 value has
 # not been routed. What the estimate cannot carry is one long wire, whose
-# delay grows with the square of its length: the root's repeaters below
-# take it.
+# delay grows with the square of its length: the root tap below makes both
+# trees share the one such wire.
 # The platform's own clock estimate (51 ohm/um) overrates long wires:
 # balanced on it, route-d's tree ended 36 ps later at global route than
 # its latest unpadded branch.
@@ -109,9 +109,9 @@ proc net_loads {net} {
 # extracted at 60.9 ps at FF against 23.1 ps on the estimate that the tree
 # was balanced on, so links from the register tree into the clk tree lost up
 # to 35 ps of hold (run record Routed ECO on route-f). Repeaters on that
-# wire (route-g) took 17 ps a stage at SS and pushed every branch later. The
-# delay chain now moves beside the first buffer, so that both trees share
-# the one wire and its estimate error.
+# wire (route-g) took 17 ps a stage at SS, and every branch was balanced
+# to them. The delay chain now moves beside the first buffer, so that both
+# trees share the one wire and its estimate error.
 set root_loads [net_loads $root_net]
 set tap ""
 set tap_length -1
