@@ -15,11 +15,11 @@ The block is **signed off** on `route-h` (RTL of `7a73130`, flow of
 `06a7a9b`). Its sign-off run `signoff-h-full` (`signoff run
 signoff/trs.toml -j 14 --record`) gave **SIGNOFF PASS** with 29 checks
 passed, and every own check of `make signoff` passed on the same routed
-results. The release run ``signoff-h-release2`` (``signoff run signoff/trs.toml
--j 14 --release``, checkout of ``12057e0``, same database) gave **SIGNOFF
+results. The release run `signoff-h-release2` (`signoff run signoff/trs.toml
+-j 14 --release`, checkout of `12057e0`, same database) gave **SIGNOFF
 PASS** with 31 checks passed, the five planted faults each caught by its
 own check and every figure equal to the record. The block is released as
-1.0 from it (tag ``v1.0``).
+1.0 from it (tag `v1.0`).
 
 `route-h` was built in this order. `make place` ran on a clean checkout
 with `build/` empty. The flow's own tree and global-route stages then ran
@@ -29,8 +29,8 @@ THREADS=14` routed it to GDS. `make handoff` wrote the hand-off views, and
 `make signoff THREADS=14` found the flow up to date and ran the views, the
 own checks and the sign-off. Its own sign-off step asked for `--release`
 and `--record` together, which `signoff` refuses ("write it in a run of
-your own"), so the recording run and the release run were made
-separately from the same checkout. A `make signoff` from a fresh clone
+your own"), so the recording run (checkout of `807d4c3`) and the release
+runs were made separately on the same database. A `make signoff` from a fresh clone
 with `build/` empty has not been run on this flow.
 
 `route-h` takes out the clock root repeaters of `route-g`, whose 17 ps a
