@@ -14,9 +14,12 @@ SIGNOFF := signoff run signoff/trs.toml
 flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(abspath $(1)) NUM_CORES=$(THREADS)
 
-results = $(abspath $(1))/results/asap7/trs/base
+# VARIANT=eco points the checks at release 1.1's database
+VARIANT ?= base
+VIEWS   ?= $(BUILD)/views
+results = $(abspath $(1))/results/asap7/trs/$(VARIANT)
 
-.PHONY: bench mutants model synth floorplan place cts route finish gatesim xcheck scan-sim check-clocks check-layout check-tree check-model ir-estimate ir-grid views handoff signoff pictures pictures-routed ci
+.PHONY: eco-sources eco-synth eco eco-views pictures-eco bench mutants model synth floorplan place cts route finish gatesim xcheck scan-sim check-clocks check-layout check-tree check-model ir-estimate ir-grid views handoff signoff pictures pictures-routed ci
 
 # Function
 bench:
@@ -50,12 +53,16 @@ finish:
 # Gate-level simulations of the routed and synthesized netlists
 gatesim: xcheck scan-sim
 
+# 1.1's synthesized netlist is the patched RTL's own
+synthesized = $(if $(filter eco,$(VARIANT)),$(BUILD)/eco/synth/results/asap7/trs/base,$(call results,$(BUILD)/trs))/1_2_yosys.v
+gatesim_out = $(BUILD)/gatesim$(if $(filter eco,$(VARIANT)),_eco)
+
 xcheck:
-	bash scripts/xcheck.sh $(call results,$(BUILD)/trs)/6_final.v $(BUILD)/gatesim/xcheck_final
-	bash scripts/xcheck.sh $(call results,$(BUILD)/trs)/1_2_yosys.v $(BUILD)/gatesim/xcheck_synth
+	bash scripts/xcheck.sh $(call results,$(BUILD)/trs)/6_final.v $(gatesim_out)/xcheck_final
+	bash scripts/xcheck.sh $(synthesized) $(gatesim_out)/xcheck_synth
 
 scan-sim:
-	bash scripts/scan_sim.sh $(call results,$(BUILD)/trs)/6_final.v $(BUILD)/gatesim/scan_final
+	bash scripts/scan_sim.sh $(call results,$(BUILD)/trs)/6_final.v $(gatesim_out)/scan_final
 
 # Clock tree and layout targets on the routed database
 final = $(call results,$(BUILD)/trs)
@@ -97,7 +104,7 @@ ir-grid:
 # the pin order, in build/views. handoff/ keeps the committed copies of the
 # LEF, the pin order and both Liberty models for the GPU top level.
 views:
-	bash scripts/views.sh $(final) $(BUILD)/views $(THREADS)
+	bash scripts/views.sh $(final) $(VIEWS) $(THREADS)
 
 handoff: views
 	cp $(BUILD)/views/trs.lef handoff/trs.lef
@@ -108,13 +115,13 @@ handoff: views
 # Liberty models in build/views against the routed block, a corner a session,
 # with the library lists that the flow times with
 flow_libraries = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
-  WORK_HOME=$(abspath $(BUILD))/views/flow print-$(1)_LIB_FILES | sed -n "s/^$(1)_LIB_FILES: //p"
+  WORK_HOME=$(abspath $(VIEWS))/flow print-$(1)_LIB_FILES | sed -n "s/^$(1)_LIB_FILES: //p"
 
 check-model:
 	status=0; for corner in slow fast; do \
 	  libraries=$$($(call flow_libraries,$${corner^^})); \
 	  env -u TRS_SCAN_FREE TRS_DB=$(final)/6_final.odb TRS_SPEF=$(final)/6_final.spef TRS_SDC=constraints/func.sdc \
-	    TRS_LIBS="$$libraries" TRS_CORNER=$$corner TRS_LIBERTY=$(BUILD)/views/trs_$$corner.lib \
+	    TRS_LIBS="$$libraries" TRS_CORNER=$$corner TRS_LIBERTY=$(VIEWS)/trs_$$corner.lib \
 	    openroad -no_init -exit -threads $(THREADS) scripts/check_model.tcl || status=1; \
 	done; exit $$status
 
@@ -136,6 +143,35 @@ pictures-routed:
 	  openroad -gui -threads $(THREADS) -exit scripts/picture_routed.tcl
 	convert $(BUILD)/pictures/routed.png -resize 800x -colors 64 runs/routed.png
 	convert $(BUILD)/pictures/clock.png -resize 800x -colors 64 runs/clock.png
+
+# Release 1.1 sources: a copy of the 1.0 RTL and testbench with the ECO's
+# patches applied, in the order of their names
+eco_sources = $(BUILD)/eco/src
+
+eco-sources:
+	rm -rf $(eco_sources) && mkdir -p $(eco_sources)
+	cp -r rtl tb $(eco_sources)/
+	for patch in $$(ls eco/*.patch | sort); do patch --quiet --no-backup-if-mismatch -p1 -d $(eco_sources) < $$patch || exit 1; done
+
+# Patched RTL synthesized on its own, for the ECO's equivalence check
+eco-synth: eco-sources
+	python3 -c 'import json; print("\n".join(json.load(open("eco/design.json"))["files"]))' > $(BUILD)/eco/rtl.list
+	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	  WORK_HOME=$(abspath $(BUILD))/eco/synth RTL_LIST=$(abspath $(BUILD))/eco/rtl.list NUM_CORES=$(THREADS) synth
+
+# The ECO on 1.0's routed database, and the views of 1.1
+eco:
+	bash scripts/eco.sh $(BUILD) $(THREADS)
+
+eco-views:
+	bash scripts/views.sh $(BUILD)/trs/results/asap7/trs/eco $(BUILD)/eco/views $(THREADS)
+
+# Picture of the ECO with its new cells and rerouted nets
+pictures-eco:
+	QT_QPA_PLATFORM=offscreen TRS_DB=$(BUILD)/trs/results/asap7/trs/eco/6_final.odb \
+	  TRS_ECO_REPORT=$(BUILD)/eco/logs/eco.txt TRS_PICTURES=$(BUILD)/pictures \
+	  openroad -gui -threads $(THREADS) -exit scripts/picture_eco.tcl
+	convert $(BUILD)/pictures/eco.png -resize 800x -colors 64 runs/eco.png
 
 # Continuous integration
 ci:

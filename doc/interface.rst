@@ -257,6 +257,39 @@ descriptor committed, and so can a core that drops ready in the cycle after
 its port has asked for a steal, because steals are not withdrawn. Descriptors at one port are presented in the order in
 which they were fetched.
 
+Stealing off
+~~~~~~~~~~~~
+
+Release 1.1 adds ``CTRL.STEAL_DISABLE`` so that software can keep every core
+on its own queue, to debug a scene or to measure the walk order. While the
+bit is set, no port starts a steal. Each core then takes descriptors only
+from its own queue, a core whose own queue is empty waits with
+``dispatch_valid`` low however full the other queues are, and
+``STEAL_COUNT`` advances only for steals that started before. Everything
+else, the walk, the queues and the latency of a port's own queue, is
+unchanged.
+
+The bit changes at the ``clk`` edge that ends the cycle in which the core
+side takes the write, the same edge at which it acknowledges the access, so
+the change is in place before the write's ``pready``. A port starts a steal
+in a cycle only if the bit was clear in the cycle before. So the last steal
+that can start after a write that sets the bit starts in the first cycle
+in which the bit reads one, and no steal starts once the write has
+completed on APB.
+
+A steal that has started is never cancelled by the bit. Its read request
+reaches the victim's queue as usual, and if it is granted the descriptor
+arrives at the port five cycles after the request, is presented and taken
+once, and counts in ``STEAL_COUNT`` when it is taken. If it is refused, or
+finds the queue empty, nothing is popped and the descriptor stays in its
+queue. No descriptor is lost or dispatched twice whenever the bit is set or
+cleared.
+
+When the bit is cleared, a port may start a steal from the second cycle
+after the register changes, since the steal choice follows occupancy every
+cycle and keeps no state of its own. A core-domain reset clears the bit
+with the rest of ``CTRL``, and an APB-domain reset leaves it as it was.
+
 Access latency
 ~~~~~~~~~~~~~~
 
@@ -381,7 +414,8 @@ low) while it crosses to the core domain and back.
      - ``CTRL``
      - RW
      - 0x0
-     - bit 0 ``ENABLE``: accept scene records
+     - bit 0 ``ENABLE``: accept scene records, bit 1 ``STEAL_DISABLE``:
+       no port starts a steal (release 1.1 on, see Stealing off)
    * - 0x004
      - ``STATUS``
      - RO

@@ -398,6 +398,82 @@ detailed route. In its first pass the detailed router routes only the nets
 that have no wires, and its later passes reroute any net that a violation
 touches, within that net's guides.
 
+Release 1.1 ECO
+---------------
+
+Release 1.1 adds ``CTRL.STEAL_DISABLE`` (interface, Stealing off). Release
+1.0 was already at the GPU top level when the change came, so 1.1 is a
+functional ECO on 1.0's routed database. The 1.0 RTL, constraints and flow
+stay as they are, and ``make`` still rebuilds 1.0 bit for bit. The RTL and
+testbench changes are patches in ``eco/``, which ``make eco-sources``
+applies to a copy of the 1.0 sources.
+
+In the RTL, the bit is one more register in ``trs_regs``, written with
+``ENABLE`` and read back at bit 1 of ``CTRL``, and ``trs_steal`` clears each
+window's ``victim_valid`` while it is set. The victim registers recompute
+every cycle from the first stage, so they keep no state that the bit could
+spoil, and a steal that a port has already asked for runs through the
+queue and the crossbar as before.
+
+``eco/steal_disable.tcl`` draws that change by hand in the database. No
+tool computes a functional patch, and sign-off's equivalence check holds
+the result against the patched RTL, synthesized on its own. The cells are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Count
+     - Place
+   * - register (``SDFHx1``, scan flop)
+     - 1
+     - beside the ``CTRL.ENABLE`` flop, on its clock leaf, scan enable and
+       chain (ahead of it)
+   * - next state (``INV``, ``NAND2``, ``OA211``), the same form as
+       ``ENABLE``'s, on its write strobe and reset term
+     - 3
+     - beside the register
+   * - read-back (``INV``, ``AND5``, ``OR2``) into ``response_data[1]``
+     - 3
+     - beside the register
+   * - buffer for the run to the steal compare
+     - 1
+     - beside the register
+   * - ``AND2`` at each window's ``victim_valid`` input
+     - 7
+     - beside each victim register
+   * - total
+     - 15
+     -
+
+The register sits at the west edge with the rest of ``trs_regs``, and the
+victim registers lie 130 to 190 um east of it, at mid-height. The register
+drives only its local loads and one ``BUFx4f``, which drives the run across
+the middle band. That path has a whole cycle, 1.25 ns, against a few
+hundred picoseconds of wire and gates, and its hold is the same flop to flop
+as any other in the core clock.
+
+The ECO's own targets, which its sign-off configuration holds as goals on
+the frozen figures, follow from that list. Cells added is at most 20: the
+15 above, with room for a few hold or repeater cells if timing asks for
+them. No 1.0 cell moves or goes (0 and 0): each new cell takes sites held by
+fill, and the fill around it is placed again. Nets routed again is at most
+40: the 15 new nets and the 18 existing nets that gain or lose a pin (the
+clock leaf, the scan enable and the chain link, the write strobe, the reset
+term, the write data, the three address bits, the read decode, the
+read-back input and the seven victim inputs), 33 in all.
+
+The routing keeps every other wire. In its first pass the detailed router
+rips up and routes again every regular net of each region that it works on,
+which is why the flow's earlier routed ECO took some 40 minutes a pass on a
+few hundred changed nets and stopped on pins of nets that it had not
+changed. So the ECO script routes the changed nets globally in the
+incremental mode, and then holds every other net as special wiring, with
+its own wire detached and kept, while the detailed router routes the
+changed nets among them. Afterwards each held net gets its own wire back.
+The access points of 1.0's route are cleared first, since the router
+writes its own and stopped with a segmentation fault on the stale ones.
+
 Floorplan
 ---------
 

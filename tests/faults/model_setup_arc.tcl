@@ -2,7 +2,11 @@
 # made 20 ps later, as a hand edit of the Liberty file would
 #   tclsh tests/faults/model_setup_arc.tcl
 
+# TRS_FAULT_PATH names another build's file, such as release 1.1's
 set path build/views/trs_slow.lib
+if {[info exists ::env(TRS_FAULT_PATH)]} {
+  set path $::env(TRS_FAULT_PATH)
+}
 set in [open $path]
 set lines [split [read $in] "\n"]
 close $in

@@ -1,0 +1,44 @@
+# Picture of release 1.1's ECO, its new cells and rerouted nets highlighted
+#   TRS_DB=<ECO odb> TRS_ECO_REPORT=<eco.txt> TRS_PICTURES=<folder> openroad -gui -exit scripts/picture_eco.tcl
+
+read_db $::env(TRS_DB)
+set block [ord::get_db_block]
+set folder $::env(TRS_PICTURES)
+file mkdir $folder
+
+set die [$block getDieArea]
+set dbu [expr {double([$block getDbUnitsPerMicron])}]
+set area [list [expr {[$die xMin] / $dbu - 2}] [expr {[$die yMin] / $dbu - 2}] \
+  [expr {[$die xMax] / $dbu + 2}] [expr {[$die yMax] / $dbu + 2}]]
+
+# New cells and rerouted nets, as the ECO script listed them
+set cells {}
+set nets {}
+set report [open $::env(TRS_ECO_REPORT)]
+foreach line [split [read $report] "\n"] {
+  if {[regexp {^placed (\S+) } $line -> name]} {
+    lappend cells [$block findInst $name]
+  } elseif {[regexp {^rerouted (\S+)$} $line -> name]} {
+    lappend nets [$block findNet $name]
+  }
+}
+close $report
+if {[llength $cells] == 0 || [llength $nets] == 0} {
+  error "no new cells or rerouted nets in $::env(TRS_ECO_REPORT)"
+}
+
+gui::set_display_controls "*" visible false
+gui::set_display_controls "Layers/*" visible true
+gui::set_display_controls "Instances/*" visible true
+gui::set_display_controls "Instances/Physical/*" visible false
+gui::set_display_controls "Instances/StdCells/*" visible false
+gui::set_display_controls "Instances/Macro" visible true
+gui::set_display_controls "Shape Types/*" visible true
+gui::set_display_controls "Nets/*" visible false
+foreach cell $cells {
+  gui::highlight_inst [$cell getName] 0
+}
+foreach net $nets {
+  gui::highlight_net [$net getName] 1
+}
+save_image -area $area -width 1600 $folder/eco.png
