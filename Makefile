@@ -172,6 +172,7 @@ pictures-eco:
 	  TRS_ECO_REPORT=$(BUILD)/eco/logs/eco.txt TRS_PICTURES=$(BUILD)/pictures \
 	  openroad -gui -threads $(THREADS) -exit scripts/picture_eco.tcl
 	convert $(BUILD)/pictures/eco.png -resize 800x -colors 64 runs/eco.png
+	convert $(BUILD)/pictures/eco_west.png -resize 800x -colors 64 runs/eco_west.png
 
 # Continuous integration
 ci:

@@ -166,19 +166,29 @@ hook $merge Y $read_next
 hook $response_flop D $read_next
 
 # Victim gating
-# One buffer at the register drives the 190 um to the steal compare in the
-# middle band, so the flop sees only local loads.
-set trunk [new_net eco_steal_enable]
-set driver [add_cell BUFx4f_ASAP7_75t_L eco_steal_enable_buffer]
+# The victim registers lie 130 to 190 um east of the register. A buffer at
+# the register, one halfway and one among the victims split the run, since
+# one BUFx4f over the whole of it left 373 ps of slew at SS at the far gates.
+set run [new_net eco_steal_enable_0]
+set driver [add_cell BUFx4f_ASAP7_75t_L eco_steal_enable_buffer_0]
 hook $driver A $state_n
-hook $driver Y $trunk
+hook $driver Y $run
+set repeaters [list $driver]
+foreach stage {1 2} {
+  set next_run [new_net "eco_steal_enable_$stage"]
+  set repeater [add_cell BUFx4f_ASAP7_75t_L "eco_steal_enable_buffer_$stage"]
+  hook $repeater A $run
+  hook $repeater Y $next_run
+  lappend repeaters $repeater
+  set run $next_run
+}
 set gates {}
 set window 0
 foreach victim $victim_flops {
   set gated [new_net "eco_victim_valid_next_$window"]
   set gate [add_cell AND2x2_ASAP7_75t_L "eco_victim_valid_gate_$window"]
   hook $gate A [pin_net $victim D]
-  hook $gate B $trunk
+  hook $gate B $run
   hook $gate Y $gated
   hook $victim D $gated
   lappend gates [list $gate $victim]
@@ -201,14 +211,6 @@ set rows {}
 foreach row [$block getRows] {
   set box [$row getBBox]
   dict set rows [$box yMin] [list $row [$box xMin] [$box xMax]]
-}
-
-proc row_cells {y} {
-  set cells {}
-  foreach inst $::row_index($y) {
-    lappend cells $inst
-  }
-  return $cells
 }
 
 array set row_index {}
@@ -245,36 +247,175 @@ proc free_spans {y} {
   return $spans
 }
 
-# Nearest free place of a width to an anchor, one site clear of any cell at
-# each end, searched over the rows within reach
-proc find_place {width x y} {
+# Wires of other nets that a new cell must clear, by row: M1 under the
+# whole cell, since every cell has its pins there, and M2 under the cell's
+# own M2 shapes (the scan flop has some). The router holds these wires.
+array set m1_index {}
+array set m2_index {}
+set path [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
+set paths [odb::dbWirePathItr]
+
+proc index_shape {name x_min y_min x_max y_max} {
+  set row_y [expr {$y_min - ($y_min % $::row_height)}]
+  for {} {$row_y < $y_max} {incr row_y $::row_height} {
+    lappend ::${name}_index($row_y) [list $x_min $y_min $x_max $y_max]
+  }
+}
+
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {[$net isSpecial] || $wire eq "NULL"} {
+    continue
+  }
+  $paths begin $wire
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      set box [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        set bottom [[$via getBottomLayer] getName]
+        if {$bottom eq "M1"} {
+          index_shape m1 {*}$box
+          index_shape m2 {*}$box
+        } elseif {$bottom eq "M2"} {
+          index_shape m2 {*}$box
+        }
+      } else {
+        set layer [[$shape getTechLayer] getName]
+        if {$layer eq "M1"} {
+          index_shape m1 {*}$box
+        } elseif {$layer eq "M2"} {
+          index_shape m2 {*}$box
+        }
+      }
+    }
+  }
+}
+
+# M2 shapes of a master, pins and obstructions, in its own frame
+proc master_m2 {master} {
+  set boxes {}
+  set shapes [$master getObstructions]
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      lappend shapes {*}[$mpin getGeometry]
+    }
+  }
+  foreach box $shapes {
+    if {[[$box getTechLayer] getName] eq "M2"} {
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  return $boxes
+}
+
+# Nearest place of a cell to an anchor that takes only fill, keeps a site
+# clear of any cell at each end and clears those wires, over the rows
+# within 20 um and 40 um either side
+set reach 40000
+
+proc snap_up {value} {
+  expr {($value + $::site_width - 1) / $::site_width * $::site_width}
+}
+
+proc near_shapes {index row_y x} {
+  upvar #0 $index shapes
+  set near {}
+  if {[info exists shapes($row_y)]} {
+    foreach shape $shapes($row_y) {
+      if {[lindex $shape 2] > $x - $::reach && [lindex $shape 0] < $x + $::reach} {
+        lappend near $shape
+      }
+    }
+  }
+  return $near
+}
+
+proc place_allowed {place width boxes orient height row_y m1 m2} {
+  set gap $::site_width
+  foreach shape $m1 {
+    lassign $shape low bottom high top
+    if {$place < $high + $gap && $place + $width > $low - $gap} {
+      return 0
+    }
+  }
+  foreach box $boxes {
+    lassign $box x_min y_min x_max y_max
+    if {$orient ne "R0"} {
+      lassign [list [expr {$height - $y_max}] [expr {$height - $y_min}]] y_min y_max
+    }
+    set x_min [expr {$place + $x_min}]
+    set x_max [expr {$place + $x_max}]
+    set y_min [expr {$row_y + $y_min}]
+    set y_max [expr {$row_y + $y_max}]
+    foreach shape $m2 {
+      lassign $shape low bottom high top
+      if {$x_min < $high + $gap && $x_max > $low - $gap && $y_min < $top + $gap && $y_max > $bottom - $gap} {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+
+proc find_place {master x y} {
+  set width [$master getWidth]
+  set height [$master getHeight]
+  set boxes [master_m2 $master]
   set best ""
   set best_cost 1e18
-  set margin $::site_width
+  set by_distance {}
   dict for {row_y entry} $::rows {
-    set dy [expr {abs($row_y - $y)}]
-    if {$dy > 20000} {
-      continue
+    lappend by_distance [list [expr {abs($row_y - $y)}] $row_y]
+  }
+  foreach pair [lsort -integer -index 0 $by_distance] {
+    lassign $pair dy row_y
+    if {$dy > 20000 || $dy >= $best_cost} {
+      break
+    }
+    lassign [dict get $::rows $row_y] row row_min
+    set orient [$row getOrient]
+    set m1 [near_shapes ::m1_index $row_y $x]
+    set m2 {}
+    if {[llength $boxes] > 0} {
+      set m2 [near_shapes ::m2_index $row_y $x]
     }
     foreach span [free_spans $row_y] {
       lassign $span low high
-      set low [expr {$low + $margin}]
-      set high [expr {$high - $margin - $width}]
+      set low [expr {$row_min + [snap_up [expr {$low + $::site_width - $row_min}]]}]
+      set high [expr {$high - $::site_width - $width}]
       if {$high < $low} {
         continue
       }
-      set place [expr {min(max($x, $low), $high)}]
-      set place [expr {$place - ($place % $::site_width)}]
-      if {$place < $low} {
-        set place [expr {$place + $::site_width}]
+      set candidates [list [expr {min(max($x, $low), $high)}]]
+      foreach shape [concat $m1 $m2] {
+        lappend candidates [expr {[lindex $shape 2] + $::site_width}] \
+          [expr {[lindex $shape 0] - $::site_width - $width}]
       }
-      if {$place > $high} {
-        continue
+      set options {}
+      foreach place $candidates {
+        set place [expr {$row_min + ($place - $row_min) / $::site_width * $::site_width}]
+        foreach option [list $place [expr {$place + $::site_width}]] {
+          if {$option >= $low && $option <= $high} {
+            lappend options [list [expr {abs($option - $x) + $dy}] $option]
+          }
+        }
       }
-      set cost [expr {abs($place - $x) + $dy}]
-      if {$cost < $best_cost} {
-        set best_cost $cost
-        set best [list $place $row_y]
+      foreach option [lsort -integer -index 0 -unique $options] {
+        lassign $option cost place
+        if {$cost >= $best_cost} {
+          break
+        }
+        if {[place_allowed $place $width $boxes $orient $height $row_y $m1 $m2]} {
+          set best_cost $cost
+          set best [list $place $row_y]
+          break
+        }
       }
     }
   }
@@ -286,7 +427,7 @@ proc find_place {width x y} {
 
 proc place_cell {cell x y} {
   set width [[$cell getMaster] getWidth]
-  lassign [find_place $width $x $y] place row_y
+  lassign [find_place [$cell getMaster] $x $y] place row_y
   set row [lindex [dict get $::rows $row_y] 0]
 
   # Fill under the new cell goes; the rest of the span is filled again later.
@@ -319,7 +460,7 @@ proc anchor {inst} {
 }
 
 set fill_removed {}
-set register_cells [list $flop $invert $mask $next $known_invert $select $merge $driver]
+set register_cells [list $flop $invert $mask $next $known_invert $select $merge [lindex $repeaters 0]]
 foreach cell $register_cells {
   place_cell $cell {*}[anchor $enable_flop]
 }
@@ -327,6 +468,20 @@ foreach pair $gates {
   lassign $pair gate victim
   place_cell $gate {*}[anchor $victim]
 }
+
+# The last repeater at the victims' centre, the middle one halfway to it
+set x 0
+set y 0
+foreach pair $gates {
+  lassign [anchor [lindex $pair 1]] victim_x victim_y
+  incr x $victim_x
+  incr y $victim_y
+}
+set centre_x [expr {$x / [llength $gates]}]
+set centre_y [expr {$y / [llength $gates]}]
+lassign [anchor $enable_flop] start_x start_y
+place_cell [lindex $repeaters 2] $centre_x $centre_y
+place_cell [lindex $repeaters 1] [expr {($start_x + $centre_x) / 2}] [expr {($start_y + $centre_y) / 2}]
 note "fill cells removed: [llength $fill_removed]"
 check_placement -verbose
 
@@ -345,9 +500,6 @@ global_route -end_incremental
 # A held net's own wire is detached and kept in the block, and its shapes
 # stand in as special wiring.
 set held {}
-set path [odb::dbWirePath]
-set path_shape [odb::dbWirePathShape]
-set paths [odb::dbWirePathItr]
 foreach net [$block getNets] {
   if {[$net isSpecial] || [lsearch -exact $changed $net] >= 0} {
     continue

@@ -32,6 +32,11 @@ BENCH_GRIDS = [
 
 ERROR_BITS = {"TAG": 0, "GEN": 1, "INDEX": 2, "DUP": 3, "CLEAR": 4, "SIZE": 5}
 
+# CTRL, with STEAL_DISABLE from release 1.1
+CTRL_RESET = 0x0
+CTRL_BITS = {"ENABLE": 0, "STEAL_DISABLE": 1}
+CTRL_MASK = 0x3
+
 
 def morton_xy(code):
     x = ((code >> 4) & 1) << 2 | ((code >> 2) & 1) << 1 | (code & 1)
@@ -110,6 +115,31 @@ def farthest(core, steal_window=STEAL_WINDOW):
     start = min(max(column - steal_window // 4, 0), 8 - half)
     far_column = start + half - 1 if column < 4 else start
     return far_column + (8 if core < 8 else 0)
+
+
+def sources(core, steal_disable=False, steal_window=STEAL_WINDOW):
+    """Queues that the port of a core may take from, with stealing on or off."""
+    return [core] if steal_disable else window(core, steal_window)
+
+
+def steal_may_start(cycle, write_cycle, steal_disable):
+    """Whether a port may start a steal in a cycle, around a CTRL write that
+    the core side takes in write_cycle and that sets or clears STEAL_DISABLE.
+
+    The bit changes at the edge that ends write_cycle, and a steal starts only
+    if the bit was clear in the cycle before.
+    """
+    bit_before = steal_disable if cycle - 1 > write_cycle else not steal_disable
+    return not bit_before
+
+
+def ctrl_write(value):
+    return value & CTRL_MASK
+
+
+def ctrl_after_reset(value, domain):
+    """A core-domain reset clears CTRL, and an APB-domain reset leaves it."""
+    return CTRL_RESET if domain == "core" else value
 
 
 def descriptor(tile, tiles, tag, generation, bin_base):
@@ -300,6 +330,15 @@ def self_check():
     for size in range(4, 17, 2):
         assert all(farthest(n, size) in window(n, size) for n in range(CORES))
     assert oversize(121, 68) and not oversize(128, 64)
+
+    # stealing off keeps each port on its own queue
+    assert sources(13) == window(13) and sources(13, True) == [13]
+    assert all(sources(n, True, size) == [n] for n in range(CORES) for size in range(4, 17, 2))
+    assert ctrl_write(0xFFFFFFFF) == 1 << CTRL_BITS["ENABLE"] | 1 << CTRL_BITS["STEAL_DISABLE"]
+    assert ctrl_after_reset(ctrl_write(3), "core") == CTRL_RESET == 0
+    assert ctrl_after_reset(ctrl_write(3), "apb") == 3
+    assert steal_may_start(101, 100, True) and not steal_may_start(102, 100, True)
+    assert not steal_may_start(101, 100, False) and steal_may_start(102, 100, False)
 
     board = Scoreboard()
     first = board.start(2, 1, 0x100)

@@ -42,3 +42,21 @@ foreach net $nets {
   gui::highlight_net [$net getName] 1
 }
 save_image -area $area -width 1600 $folder/eco.png
+
+# The register and its logic at the west edge, with the cells around them
+set box [[lindex $cells 0] getBBox]
+set x_min [$box xMin]
+set y_min [$box yMin]
+set x_max [$box xMax]
+set y_max [$box yMax]
+foreach cell [lrange $cells 1 7] {
+  set box [$cell getBBox]
+  set x_min [expr {min($x_min, [$box xMin])}]
+  set y_min [expr {min($y_min, [$box yMin])}]
+  set x_max [expr {max($x_max, [$box xMax])}]
+  set y_max [expr {max($y_max, [$box yMax])}]
+}
+set margin [expr {6 * $dbu}]
+gui::set_display_controls "Instances/StdCells/*" visible true
+save_image -area [list [expr {($x_min - $margin) / $dbu}] [expr {($y_min - $margin) / $dbu}] \
+  [expr {($x_max + $margin) / $dbu}] [expr {($y_max + $margin) / $dbu}]] -width 1200 $folder/eco_west.png
