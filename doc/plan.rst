@@ -436,32 +436,39 @@ the result against the patched RTL, synthesized on its own. The cells are:
    * - read-back (``INV``, ``AND5``, ``OR2``) into ``response_data[1]``
      - 3
      - beside the register
-   * - buffer for the run to the steal compare
-     - 1
-     - beside the register
+   * - ``BUFx4f`` repeaters on the run to the steal compare
+     - 3
+     - beside the register, halfway, and at the victims' centre
    * - ``AND2`` at each window's ``victim_valid`` input
      - 7
      - beside each victim register
    * - total
-     - 15
+     - 17
      -
 
 The register sits at the west edge with the rest of ``trs_regs``, and the
 victim registers lie 130 to 190 um east of it, at mid-height. The register
-drives only its local loads and one ``BUFx4f``, which drives the run across
-the middle band. That path has a whole cycle, 1.25 ns, against a few
-hundred picoseconds of wire and gates, and its hold is the same flop to flop
-as any other in the core clock.
+drives only its local loads and the first repeater, and the run across the
+middle band is split in three. With one ``BUFx4f`` over the whole run, the
+far gates saw 373 ps of slew at SS against the 320 ps allowed (run record
+Release 1.1 ECO). The path has a whole cycle, 1.25 ns, against a few
+hundred picoseconds of wire and gates, and its hold is the same flop to
+flop as any other in the core clock.
 
 The ECO's own targets, which its sign-off configuration holds as goals on
 the frozen figures, follow from that list. Cells added is at most 20: the
-15 above, with room for a few hold or repeater cells if timing asks for
-them. No 1.0 cell moves or goes (0 and 0): each new cell takes sites held by
-fill, and the fill around it is placed again. Nets routed again is at most
-40: the 15 new nets and the 18 existing nets that gain or lose a pin (the
-clock leaf, the scan enable and the chain link, the write strobe, the reset
-term, the write data, the three address bits, the read decode, the
-read-back input and the seven victim inputs), 33 in all.
+17 above, with room for a few hold cells if timing asks for them. No 1.0
+cell moves or goes (0 and 0): each new cell takes sites held by fill, and
+the fill around it is placed again. Nets routed again is at most 40: the
+17 new nets and the 18 existing nets that gain or lose a pin (the clock
+leaf, the scan enable and the chain link, the write strobe, the reset term,
+the write data, the three address bits, the read decode, the read-back
+input and the seven victim inputs), 35 in all.
+
+Each new cell takes the nearest fill sites, within 20 um of the logic that
+it serves, that no wire of another net crosses on M1 or M2. The router
+cannot move those wires, so a cell under them would short to them (the
+scan flop has M2 shapes of its own) or find no access to its pins.
 
 The routing keeps every other wire. In its first pass the detailed router
 rips up and routes again every regular net of each region that it works on,

@@ -247,9 +247,10 @@ proc free_spans {y} {
   return $spans
 }
 
-# Wires of other nets that a new cell must clear, by row: M1 under the
-# whole cell, since every cell has its pins there, and M2 under the cell's
-# own M2 shapes (the scan flop has some). The router holds these wires.
+# Wires of other nets that a new cell must clear, by row, on M1 and M2. Every
+# cell has its pins on M1 and reaches them from M2, and the scan flop has
+# M2 shapes of its own. The router holds these wires, so it could neither
+# move them off a pin nor find an access point under them.
 array set m1_index {}
 array set m2_index {}
 set path [odb::dbWirePath]
@@ -295,23 +296,6 @@ foreach net [$block getNets] {
       }
     }
   }
-}
-
-# M2 shapes of a master, pins and obstructions, in its own frame
-proc master_m2 {master} {
-  set boxes {}
-  set shapes [$master getObstructions]
-  foreach mterm [$master getMTerms] {
-    foreach mpin [$mterm getMPins] {
-      lappend shapes {*}[$mpin getGeometry]
-    }
-  }
-  foreach box $shapes {
-    if {[[$box getTechLayer] getName] eq "M2"} {
-      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    }
-  }
-  return $boxes
 }
 
 # Nearest place of a cell to an anchor that takes only fill, keeps a site
@@ -366,7 +350,7 @@ proc place_allowed {place width boxes orient height row_y m1 m2} {
 proc find_place {master x y} {
   set width [$master getWidth]
   set height [$master getHeight]
-  set boxes [master_m2 $master]
+  set boxes [list [list 0 0 $width $height]]
   set best ""
   set best_cost 1e18
   set by_distance {}
@@ -381,10 +365,7 @@ proc find_place {master x y} {
     lassign [dict get $::rows $row_y] row row_min
     set orient [$row getOrient]
     set m1 [near_shapes ::m1_index $row_y $x]
-    set m2 {}
-    if {[llength $boxes] > 0} {
-      set m2 [near_shapes ::m2_index $row_y $x]
-    }
+    set m2 [near_shapes ::m2_index $row_y $x]
     foreach span [free_spans $row_y] {
       lassign $span low high
       set low [expr {$row_min + [snap_up [expr {$low + $::site_width - $row_min}]]}]

@@ -1,10 +1,11 @@
 #!/usr/bin/env bash
-# Full build from a clean checkout to GDS, the sign-off run and the project's
-# own checks, for release 1.0 and then for the 1.1 ECO on its database. Every
-# step runs, and the script fails if any step failed.
+# Full build from a clean checkout to GDS, the sign-off runs and the project's
+# own checks, for release 1.0 and for the 1.1 ECO on its database. Every step
+# runs, and the script fails if any step failed.
 # Usage: signoff.sh BUILD THREADS
-# TRS_SIGNOFF_ARGS adds options to the sign-off run, such as --record, which
-# writes the run's figures to runs/signoff.csv.
+# TRS_SIGNOFF_ARGS adds options to 1.0's sign-off run and TRS_ECO_SIGNOFF_ARGS
+# to 1.1's, such as --record, which writes the run's figures to
+# runs/signoff.csv, or --release.
 set -uo pipefail
 build=${1:-build}
 threads=${2:-8}
@@ -13,17 +14,24 @@ mkdir -p "$logs"
 passed=0
 failed=0
 results=$build/trs/results/asap7/trs/base
+eco=$build/trs/results/asap7/trs/eco
+half=$(( (threads + 1) / 2 ))
 
 source "$(dirname "$0")/steps.sh"
 
-# Flow to GDS
-step flow make --no-print-directory finish BUILD="$build" THREADS="$threads"
+# Steps of a group that runs beside the others, counted when it ends
+background() {
+  local name=$1
+  shift
+  ( "$@" ) > "$logs/group_$name.txt" 2>&1 &
+}
 
-# Hand-off views, which the sign-off compares with the committed ones
-step views bash scripts/views.sh "$results" "$build/views" "$threads"
-
-# Sign-off
-step signoff signoff run signoff/trs.toml -j "$threads" ${TRS_SIGNOFF_ARGS:-} --out "$build/signoff/full"
+count_group() {
+  local name=$1
+  cat "$logs/group_$name.txt"
+  passed=$((passed + $(grep -c '^PASS' "$logs/group_$name.txt")))
+  failed=$((failed + $(grep -c '^FAIL' "$logs/group_$name.txt")))
+}
 
 # Own checks on one release's database
 #   own_checks PREFIX RESULTS SYNTHESIZED GATESIM VARIANT VIEWS
@@ -34,23 +42,34 @@ own_checks() {
   step "${prefix}scan_sim" bash scripts/scan_sim.sh "$results/6_final.v" "$gatesim/scan_final"
   for corner in slow fast; do
     step "${prefix}clocks_$corner" env TRS_DB="$results/6_final.odb" TRS_SPEF="$results/6_final.spef" \
-      TRS_CORNER=$corner openroad -exit -no_init -threads "$threads" scripts/check_clocks.tcl
+      TRS_CORNER=$corner openroad -exit -no_init -threads "$half" scripts/check_clocks.tcl
   done
   step "${prefix}layout" env TRS_PLACED_DB="$results/6_final.odb" \
-    openroad -exit -no_init -threads "$threads" scripts/check_floorplan.tcl
-  step "${prefix}model" make --no-print-directory check-model BUILD="$build" THREADS="$threads" \
+    openroad -exit -no_init -threads "$half" scripts/check_floorplan.tcl
+  step "${prefix}model" make --no-print-directory check-model BUILD="$build" THREADS="$half" \
     VARIANT="$variant" VIEWS="$views"
 }
 
-own_checks "" "$results" "$results/1_2_yosys.v" "$build/gatesim" base "$build/views"
+# Release 1.0: flow to GDS and the hand-off views, which the sign-off
+# compares with the committed ones
+step flow make --no-print-directory finish BUILD="$build" THREADS="$threads"
+step views bash scripts/views.sh "$results" "$build/views" "$threads"
 
-# Release 1.1: the ECO on 1.0's routed database, its views, its sign-off and
-# the same own checks on its database
-eco=$build/trs/results/asap7/trs/eco
-step eco_synth make --no-print-directory eco-synth BUILD="$build" THREADS="$threads"
-step eco make --no-print-directory eco BUILD="$build" THREADS="$threads"
-step eco_views bash scripts/views.sh "$eco" "$build/eco/views" "$threads"
-step eco_signoff signoff run signoff/trs-1.1.toml -j "$threads" ${TRS_SIGNOFF_ARGS:-} --out "$build/signoff/eco"
+# 1.0's sign-off runs beside the 1.1 ECO on its database, each on half the
+# threads, and 1.0's own checks beside 1.1's sign-off.
+background signoff step signoff signoff run signoff/trs.toml -j "$half" ${TRS_SIGNOFF_ARGS:-} \
+  --out "$build/signoff/full"
+step eco_synth make --no-print-directory eco-synth BUILD="$build" THREADS="$half"
+step eco make --no-print-directory eco BUILD="$build" THREADS="$half"
+step eco_views bash scripts/views.sh "$eco" "$build/eco/views" "$half"
+wait
+count_group signoff
+
+background own own_checks "" "$results" "$results/1_2_yosys.v" "$build/gatesim" base "$build/views"
+step eco_signoff signoff run signoff/trs-1.1.toml -j "$half" ${TRS_ECO_SIGNOFF_ARGS:-} --out "$build/signoff/eco"
+wait
+count_group own
+
 own_checks eco_ "$eco" "$build/eco/synth/results/asap7/trs/base/1_2_yosys.v" "$build/gatesim_eco" eco \
   "$build/eco/views"
 
