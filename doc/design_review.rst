@@ -136,3 +136,110 @@ named by their ``+test`` plusarg (see Sheridan-TRS verification).
      - 32 open-word slots shared by the four tags. Waiting slots keep
        collecting clears, so each write-back carries four on average.
      - ``drift``, ``completion_rate``, scoreboard protocol model
+
+Release 1.1 change
+------------------
+
+The change that adds ``CTRL.STEAL_DISABLE`` (interface, Stealing off; plan,
+Release 1.1 ECO) went through the same review. One reviewer who had no part
+in it was given the requirements, the plan, the interface and the RTL
+patch, and worked the cases below through them, by hand and in small
+simulations of the patched RTL. The reviewer did not run the 1.1 bench
+patch, the ECO or sign-off. Where a row names a sign-off run, that run
+covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 40 8 30 15
+
+   * - Row
+     - Case and finding
+     - Severity
+     - Fix
+     - Covered by
+   * - ECO-R1
+     - The 1.0 bench on the patched RTL fails ``registers``: CTRL read
+       0x3 after a write of ones, where the bench expected 0x1. No test
+       watched the new bit.
+     - serious
+     - The 1.1 bench patch expects 0x3 and adds four tests of the bit.
+     - ``registers``, ``steal_off_traffic``, ``steal_off_edges``,
+       ``steal_off_walk``, ``steal_off_resets``
+   * - ECO-R2
+     - With stealing off and the workload's cores (1 to 4 cycles a tile), a
+       3840x2160 frame took 4,101 cycles on some seeds, over the 4,100 of
+       Walk rate, whose "cores keep up" was not defined.
+     - serious
+     - The interface defines keeping up (a core takes each descriptor in
+       the cycle it is presented) and gives the measured walks with
+       stealing off.
+     - ``steal_off_walk``
+   * - ECO-R3
+     - The access latency bounds (7 and 12 cycles) did not say that they
+       hold only while the bit is clear. A thief waiting with ready high
+       while the bit was set saw 121 cycles by the interface's count.
+     - serious
+     - The bounds hold while the bit is clear, counted from the later of
+       ready rising and the clearing write's ``pready``.
+     - ``steal_off_edges``
+   * - ECO-R4
+     - The text timed the bit from the cycle in which the core side takes
+       the write, which the ports cannot show.
+     - lesser
+     - The interface also gives the timing at the ports: no steal starts
+       after the setting write's ``pready``.
+     - ``steal_off_edges``
+   * - ECO-R5
+     - CTRL is written whole: a 1.0 driver that writes ENABLE alone clears
+       the bit, one that writes ones to unused bits turns stealing off, and
+       ID does not tell the releases apart.
+     - lesser
+     - The interface says so and gives the read, modify, write rule.
+     - ``registers``
+   * - ECO-R6
+     - A core that holds tiles and stops taking them while the bit is set
+       fills its queue and stalls the walk, and no later scene retires.
+     - question
+     - The interface says so, and that software must keep such a core
+       taking or clear the bit.
+     - ``steal_off_traffic`` (a stopped core's queue fills and the walk
+       stalls)
+   * - ECO-R7
+     - Bit set or cleared at the cycle of a steal request and of a grant,
+       and steals in flight: no steal started after a cycle with the bit
+       set, each started steal delivered once, STEAL_COUNT and TILE_COUNT
+       matched.
+     - none found
+     -
+     - ``steal_off_edges``, ``steal_off_traffic``
+   * - ECO-R8
+     - A port whose own queue is empty while others are full waits.
+     - none found
+     -
+     - ``steal_off_traffic``
+   * - ECO-R9
+     - Core and APB resets with the bit set, and the first access after
+       each: CTRL reads 0 after a core reset and keeps the bit through an
+       APB reset.
+     - none found
+     -
+     - ``steal_off_resets``
+   * - ECO-R10
+     - Scan and ``test_mode``: the new scan flop sits on an ungated leaf
+       ahead of ENABLE on its chain, and its reset is in its D logic.
+     - none found
+     -
+     - ``make signoff`` (``eco_scan_sim``, ``eco_xcheck_final``)
+   * - ECO-R11
+     - Timing of the run across the middle band: one ``BUFx4f`` over it
+       left 373 ps of slew at SS (``eco-try1``); with three repeaters the
+       reviewer's estimate gave at most 61 ps of slew and +853 ps of setup.
+     - serious, fixed before review
+     - Three repeaters (plan, Release 1.1 ECO).
+     - 1.1 sign-off (``electrical``, ``slack``)
+   * - ECO-R12
+     - The read-back term enters the D input of the gated
+       ``response_data[1]`` flop, so the listed qualified crossing holds.
+     - none found
+     -
+     - 1.1 sign-off (``crossings``, ``equiv``)

@@ -290,6 +290,31 @@ after the register changes, since the steal choice follows occupancy every
 cycle and keeps no state of its own. A core-domain reset clears the bit
 with the rest of ``CTRL``, and an APB-domain reset leaves it as it was.
 
+Seen from the ports, no steal starts after the ``pready`` of a write that
+sets the bit, and after a write that clears it, steals may start again
+before its ``pready``. The access latency bounds (Access latency, Read
+requests) for a descriptor in another queue hold while the bit is clear,
+counted from the later of the cycle in which the core raises
+``dispatch_ready`` and the ``pready`` of the write that cleared the bit.
+With the bit set, a descriptor is presented only at the port of its own
+queue, so a core that holds tiles and stops taking them fills its queue,
+and the walker then stalls in walk order, as it does for any full queue.
+Software must keep such a core taking descriptors, or clear the bit.
+
+``CTRL`` is written whole, so software that sets ``ENABLE`` must write
+``STEAL_DISABLE`` with it (read, modify, write). A 1.0 driver that writes
+ones to unused bits of ``CTRL`` turns stealing off on 1.1, and ``ID`` is the
+same in both releases, so software tells 1.1 from 1.0 by writing bit 1 and
+reading it back.
+
+The walk bound of Walk rate assumes that the cores keep up, which means
+here that every core takes each descriptor in the cycle in which its port
+presents it. With stealing off this matters more, since the last
+super-tiles' descriptors drain only through their own ports. The bench
+measured 4,094 cycles for a 3840x2160 frame with stealing off and cores
+that keep up, and 4,099 to 4,101 with the workload's cores, which take 1
+to 4 cycles a tile (bench run ``steal_off_walk``).
+
 Access latency
 ~~~~~~~~~~~~~~
 
