@@ -237,6 +237,27 @@ test. SDFH has only an inverting output, so every stage inverts, and
 for each flop of the chain. ``make scan-sim`` flushes every chain on the
 routed netlist.
 
+Release 1.1
+-----------
+
+Release 1.1 adds ``CTRL.STEAL_DISABLE`` (interface, Stealing off) as an ECO
+on 1.0's routed database. The outline, the pins and their order, and the
+LEF abstract are unchanged: ``handoff/1.1/trs.lef`` and
+``handoff/1.1/trs_pins.txt`` equal the 1.0 files byte for byte, and the 1.1
+sign-off's ``frozen`` check holds the ports, pins, pin order and outline to
+1.0's database. The top level must take again:
+
+* the Liberty models ``handoff/1.1/trs_slow.lib`` and ``trs_fast.lib``,
+  whose arcs moved by the new flop on a clock leaf and the new loads (the
+  ``clk`` pin's capacitance, for example, from 9.303 to 9.270 fF at SS),
+* the netlist, GDS and SPEF of the block (``make eco-views`` writes them to
+  ``build/eco/views``), for flat timing, LVS and the chip's GDS,
+* the scan description, since the new register sits on the chain that
+  holds ``CTRL.ENABLE``, ahead of it, and that chain grows by one flop.
+
+Software written for 1.0 must be checked against the ``CTRL`` rules of
+Stealing off: a write of ones to unused bits now turns stealing off.
+
 Estimates
 ---------
 

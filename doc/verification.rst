@@ -230,6 +230,94 @@ The survivors and why they survive:
        change this, because the walker moves on only after a re-read has
        ended.
 
+``signoff-h-full`` drew nine survivors, six of them in control (14 of 20,
+at the bar). Four tests were then added, from the interface and the plan,
+each seen to fail on a scratch copy of the RTL with its mutant applied by
+hand and to pass on the 1.0 RTL. They change no RTL and no layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor of ``signoff-h-full``
+     - Test that kills it, or why it survives
+   * - hold re-read match inverted in the walker (two forms)
+     - ``held_release``. A later scene is held on tile 40 and released at
+       twelve successive times after the walker has stopped there. The plan
+       has the walker read the word again once the write-back of the
+       releasing completion has finished, so the delay from that
+       completion to the tile's presentation must not vary with the
+       release time by more than 2 cycles. The 1.0 RTL gives 21 or 22
+       cycles, the mutants 21 to 28.
+   * - in-flight bits of port 8 not reset
+     - ``reset_presented``. Every port presents a descriptor that its core
+       has not taken through a core reset. The mutant raises
+       ``dispatch_valid[8]`` during the sweep.
+   * - queue 11's round-robin state loaded every cycle
+     - ``owner_beat``. The owner takes one descriptor in five cycles while
+       each thief of its windows in turn holds ready high. Each thief must
+       take 5 descriptors within 400 cycles (interface, Read requests). On
+       the mutant port 12 takes none.
+   * - queue 9's macro write enable held high
+     - ``queues_full``. Every queue is filled to 128 in turn and then
+       drained, each tile presented once and in order. The mutant
+       overwrites queue 9's head while the queue is full.
+   * - slot 5's ``filled`` stuck at 1 in the scoreboard
+     - survives, equivalent at the ports: with ``test_mode`` low the
+       slot's identity clock runs only while the slot is free, and every
+       reader of the slot is qualified by its valid bit.
+   * - ``~scene_end`` stuck at 0 in the walker's next-scene logic
+     - survives, equivalent in practice: it differs only if the walker
+       crosses a word before the read ahead has ended, and a monitor in a
+       scratch copy of the RTL saw no such crossing over the whole bench.
+   * - queue 7's write gate enable held high
+     - survives, equivalent: the extra loads of ``write_word`` are never
+       read, since every real write loads it first.
+   * - ``engine_upper[24]`` stuck at 1 for tag 0
+     - survives: it changes only the order in which tag 0's ripe open
+       words are written back. No word is lost or written twice, and the
+       interface leaves the timing of ``DUP`` against ``CLEAR`` and of
+       ``CLEAR`` errors free, so a test would pin one design's timing.
+
+The mutant figures of the 1.0 bench with these tests are those of the
+clean-checkout run (run record Sign-off, clean checkout of 1.0).
+
+Release 1.1
+~~~~~~~~~~~
+
+The 1.1 bench is the 1.0 bench with ``eco/steal_disable_tb.patch``, which
+expects ``CTRL`` to read 0x3 after a write of ones and adds four tests of
+``CTRL.STEAL_DISABLE``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test
+     - What it checks
+   * - ``steal_off_traffic``
+     - The bit set during a 3840x2160 frame with some cores slow: every
+       later presentation comes from its own queue, save one descriptor a
+       port may already hold, stopped cores' queues fill and the others
+       wait with ``dispatch_valid`` low, ``STEAL_COUNT`` matches the bench,
+       and every tile is dispatched once.
+   * - ``steal_off_edges``
+     - The bit set and cleared with a thief's ready rising from 3 cycles
+       before to 6 after the write takes effect, at ports 0 and 14: every
+       steal started up to the boundary is delivered once, none starts
+       after it, and steals start again at exactly the cycle the interface
+       gives.
+   * - ``steal_off_walk``
+     - A 3840x2160 frame with stealing off: 4,094 cycles with cores that
+       keep up (the 4,100 bound checked), against 4,092 with stealing on.
+   * - ``steal_off_resets``
+     - A core reset and an APB reset with the bit set and traffic running,
+       and an access in the first ``pclk`` cycle after each: after the core
+       reset ``CTRL`` reads 0 and stealing is back, after the APB reset it
+       reads 0x3, as the interface's Resets has it.
+
+Each test failed on the 1.0 RTL, where the bit does not exist. The
+sustained workload with the bit clear gave the same figures on 1.1 as on
+1.0 (4,092 and 4,085 cycles, 16,320 tiles, 6,000 steals).
+
 Port refill fault
 ~~~~~~~~~~~~~~~~~
 

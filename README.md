@@ -9,29 +9,56 @@ of four single-port SRAMs, and returns each scene's parameter buffer on the
 ring tail in order. It is one flat block, `trs`, in ASAP7 at 800 MHz, with
 APB registers on a 100 MHz clock.
 
+## Releases
+
+| Release | Commit | Database | Sign-off |
+|---|---|---|---|
+| 1.0 | `6bc51bb` (`git checkout 6bc51bb`) | `route-h` | `signoff-h-full` and the release run `signoff-h-release2`: **SIGNOFF PASS** |
+| 1.1 | `REL11_COMMIT` (`git checkout REL11_COMMIT`) | `eco-a`, an ECO on `route-h` | REL11_SIGNOFF |
+
+The repository carries no tags, so a release is named by its commit.
+
+Release 1.1 adds `CTRL.STEAL_DISABLE`, a register bit with which software
+keeps every core on its own queue (interface, Stealing off). Release 1.0
+was already at the GPU top level, so 1.1 is a functional ECO on `route-h`'s
+routed database, and `make` still rebuilds 1.0 as it was. The RTL and
+testbench changes are patches in `eco/`, applied to a copy of the 1.0
+sources, and `eco/steal_disable.tcl` draws the change on the routed
+database: 17 cells added in fill sites, no 1.0 cell moved or removed, 35
+nets routed again while every other net kept its wires, and a detailed
+route clean after 4 passes in a few minutes (plan, Release 1.1 ECO; run
+record `runs/eco.rst`). Its sign-off configuration `signoff/trs-1.1.toml`
+has the same locked limits, a `[frozen]` table whose start is 1.0's routed
+database (ports, pins, pin order, outline and placement kept) and the ECO's
+own targets as goals. The pins and the outline are unchanged, and the
+top level takes the 1.1 Liberty models and netlist again (integration
+notes, Release 1.1).
+
+![Release 1.1 ECO: new cells in green, rerouted nets in yellow](runs/eco.png)
+
+REL11_RUNS
+
+### Release 1.0
+
 ![Routed layout of route-h](runs/routed.png)
 
-The block is **signed off** on `route-h` (RTL of `7a73130`, flow of
+Release 1.0 is **signed off** on `route-h` (RTL of `7a73130`, flow of
 `06a7a9b`). Its sign-off run `signoff-h-full` (`signoff run
 signoff/trs.toml -j 14 --record`) gave **SIGNOFF PASS** with 29 checks
 passed, and every own check of `make signoff` passed on the same routed
 results. The release run `signoff-h-release2` (`signoff run signoff/trs.toml
 -j 14 --release`, checkout of `12057e0`, same database) gave **SIGNOFF
 PASS** with 31 checks passed, the five planted faults each caught by its
-own check and every figure equal to the record. The block is released as
-1.0 from it (tag `v1.0`).
+own check and every figure equal to the record. Release 1.0 is commit
+`6bc51bb`.
 
-`route-h` was built in this order. `make place` ran on a clean checkout
+`route-h` was first built in this order. `make place` ran on a clean checkout
 with `build/` empty. The flow's own tree and global-route stages then ran
 in a scratch folder with the same committed files (`grt-h-tap`, 3
 threads), and that folder was copied into `build/`, where `make finish
-THREADS=14` routed it to GDS. `make handoff` wrote the hand-off views, and
-`make signoff THREADS=14` found the flow up to date and ran the views, the
-own checks and the sign-off. Its own sign-off step asked for `--release`
-and `--record` together, which `signoff` refuses ("write it in a run of
-your own"), so the recording run (checkout of `807d4c3`) and the release
-runs were made separately on the same database. A `make signoff` from a fresh clone
-with `build/` empty has not been run on this flow.
+THREADS=14` routed it to GDS. The recording run (checkout of `807d4c3`) and
+the release runs were made separately on the same database, since
+`signoff` refuses `--release` and `--record` together. REL10_CLEAN
 
 `route-h` takes out the clock root repeaters of `route-g`, whose 17 ps a
 stage at SS every branch had been balanced to (436.4 ps of insertion at
