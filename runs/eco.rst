@@ -65,13 +65,13 @@ and a D pin of three untouched flops).
 This ECO gives the router nothing else to rip up. After the incremental
 global route, every net that keeps its wires has them copied into special
 wiring, which the router treats as fixed, and its own wire is detached and
-kept in the block. The router then sees 35 regular nets, and its first pass
-over the die routed only those. Afterwards each held net gets its own wire
+kept in the block. The router then sees the 35 changed nets as its only regular nets, and its
+first pass over the die routed only those. Afterwards each held net gets its own wire
 back. No ``DRT-1231`` came up, since no pin of a held net needed a new
 access. We have not reproduced the earlier stop on this database, so that
 cause rests on the earlier runs' records and this run's absence of it.
 
-Four things had to be found on the way, each in a scratch run of the
+Five things had to be found on the way, each in a scratch run of the
 script on ``route-h``'s database (``/var/cache`` scratch folders, not
 kept):
 
@@ -100,6 +100,14 @@ kept):
        one ``BUFx4f`` driving the whole run
      - a new cell takes only sites clear of other nets' M1, and of M2 under
        its own M2 shapes; two repeaters split the run
+   * - fifth
+     - one M2 short that the router could not clear, between a held net's
+       M2 and the output of the middle repeater
+     - a new cell takes only sites that no other net crosses on M1 or M2
+   * - ``eco-a`` (sign-off, ``signoff-eco-a``)
+     - ``routing`` and ``drc``: 3 M2 and 5 M3 corner-to-corner spacing
+       markers (20 nm), each between an ECO wire and a held net's wire
+     - none that held: see below
 
 Figures
 -------
@@ -109,22 +117,22 @@ Figures
 
    * - Figure
      - 1.0 (``route-h``, ``signoff-h-full``)
-     - 1.1 (``eco-a``, ``ECO_SIGNOFF``)
+     - 1.1 (``eco-a``, ``signoff-eco-a``)
    * - cells added, moved, removed
      -
-     - ECO_CELLS
+     - 17, 0, 0
    * - nets routed again
      -
-     - ECO_NETS
+     - 35
    * - detailed route
      - 5 passes, 1 h 35 min on 14 threads
-     - ECO_DRT
+     - 4 passes (49, 2, 1, 0 violations), 4 min 31 s on 8 threads, 8.9 GB
    * - setup WNS at SS
      - +65.2 ps
-     - ECO_SETUP
+     - +65.2 ps (the same path)
    * - hold WNS at FF
      - +4.2 ps
-     - ECO_HOLD
+     - +4.2 ps (the same path)
    * - clk insertion and skew at SS (``check_clocks``)
      - 323.0 ps, 47.3 ps
      - ECO_CLK_SS
@@ -133,4 +141,48 @@ Figures
      - ECO_CLK_FF
    * - power
      - 150.08 mW
-     - ECO_POWER
+     - 150.08 mW
+
+The sign-off run ``signoff-eco-a`` (``signoff run signoff/trs-1.1.toml -j 8
+--record`` on ``eco-a``) passed 28 checks and failed two, ``routing`` and
+``drc``:
+
+::
+
+    FAIL  routing      5 of 7 items passed, 1727 s
+            fail rules/Corner_Spacing/M2: 3 in .../routing/violations.txt: _14930_ and _22274_ at 15.366 103.347 um, _37704_ and net9144 at 7.944 103.851 um, _42019_ and net9144 at 7.986 101.115 um
+            fail rules/Corner_Spacing/M3: 5 in .../routing/violations.txt: _02017_ and net8993 at 163.323 77.659 um, _03813_ and net9144 at 10.359 104.586 um, _07588_ and net7018 at 12.663 109.141 um and 2 more
+    FAIL  drc          3 of 5 items passed, 1743 s
+            fail rule/M2.S.6: 1 of 'Min. corner-to-corner spacing between two M2 : 20nm' at (15.37, 103.35) in trs; stock blocks have none
+            fail rule/M3.S.6: 2 of 'Min. corner-to-corner spacing between two M3 : 20nm' at (10.36, 104.59) in trs, (163.32, 77.66) in trs; stock blocks have none
+    PASS  frozen       5 of 5 items passed, 291 s
+    PASS  equiv        6 of 6 items passed, 1050 s
+    PASS  mutants      2 of 2 items passed, 1848 s
+    PASS  goals        8 of 8 items passed, 0 s
+    SIGNOFF FAIL trs-1.1 (not signed off): 28 passed; failed: routing, drc
+
+Every marker pairs a net that the ECO routed (``_02017_``, a victim input,
+``_07588_``, an address bit, ``_14930_``, the read decode) with a net that
+it held. The router keeps the ordinary spacing to special wiring, which is
+why it reported no violation, but it did not check the corner-to-corner
+rule of M2 and M3 against it. Both misses stand in ``signoff/pending``,
+so 1.1 is not signed off.
+
+One fix was tried and did not run. After the first route, the script
+released the held nets that had a corner within 40 nm of a changed net's
+corner on the same layer (82 nets), gave them their wires back and guides
+over their extent on M1 to M7, and routed a second time, so that the
+router would check and move them among the changed nets. The router
+stopped at once on ``[ERROR DRT-0218] Guide is not connected to design``
+for 78 of the 82 nets, with 1.0's own guides restored and again with the
+new ones. The cause has not been found. The next attempts are to give
+the released nets no wire and the global router's own incremental route,
+or to keep a clear corner zone round the changed nets' line ends by
+bloating the held wiring's ends.
+
+The other figures of ``signoff-eco-a``: IR drop 1.41% on VDD and 1.22% on
+VSS, clock slew 54.7 ps at TT, port-register spread 16.7 ps at SS, no
+electrical violation, coverage 599 of 599 lines and 185 of 185 branches,
+mutants 28 of 30 and 18 of 20 in control, bench 16 of 16 with the walk at
+4,092 cycles, and the ECO's goals met (17 cells added, none moved or
+removed, 35 nets rerouted).

@@ -36,10 +36,13 @@ if [ -z "$fill_cells" ]; then
 fi
 
 # Edit, place, route and fill
+# The router's result depends on its thread count, so the ECO always runs on
+# 8 threads and repeats exactly.
+eco_threads=8
 start=$SECONDS
 if ! env TRS_ECO_DB="$base/6_final.odb" TRS_ECO_OUT="$eco/6_1_fill.odb" TRS_ECO_REPORT="$logs/eco.txt" \
-    TRS_ECO_DRC="$logs/eco_drc.rpt" TRS_FILL_CELLS="$fill_cells" TRS_THREADS="$threads" \
-    openroad -no_init -exit -threads "$threads" eco/steal_disable.tcl > "$logs/eco.log" 2>&1; then
+    TRS_ECO_DRC="$logs/eco_drc.rpt" TRS_FILL_CELLS="$fill_cells" TRS_THREADS="$eco_threads" \
+    openroad -no_init -exit -threads "$eco_threads" eco/steal_disable.tcl > "$logs/eco.log" 2>&1; then
   tail -n 20 "$logs/eco.log"
   echo "ECO FAIL, the ECO script stopped ($((SECONDS - start)) s)"
   exit 1

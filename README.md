@@ -14,7 +14,7 @@ APB registers on a 100 MHz clock.
 | Release | Commit | Database | Sign-off |
 |---|---|---|---|
 | 1.0 | `6bc51bb` (`git checkout 6bc51bb`) | `route-h` | `signoff-h-full` and the release run `signoff-h-release2`: **SIGNOFF PASS** |
-| 1.1 | `REL11_COMMIT` (`git checkout REL11_COMMIT`) | `eco-a`, an ECO on `route-h` | REL11_SIGNOFF |
+| 1.1, not released | `REL11_COMMIT` (`git checkout REL11_COMMIT`) | `eco-a`, an ECO on `route-h` | `signoff-eco-a`: 28 checks passed, `routing` and `drc` fail on 8 corner-spacing markers (in `signoff/pending`), so **not signed off** |
 
 The repository carries no tags, so a release is named by its commit.
 
@@ -36,7 +36,31 @@ notes, Release 1.1).
 
 ![Release 1.1 ECO: new cells in green, rerouted nets in yellow](runs/eco.png)
 
-REL11_RUNS
+Release 1.1 is **not signed off**. Its sign-off run `signoff-eco-a`
+(`signoff run signoff/trs-1.1.toml -j 8 --record` on `eco-a`, built by
+`make eco` on `route-h`) passed 28 checks, among them `frozen` (no port,
+pin, pin order, outline or placement change), `equiv` against the patched
+RTL resynthesized, `slack` (setup +65.2 ps at SS and hold +4.2 ps at FF,
+the same paths as 1.0), `electrical`, `lvs`, `ir` and the goals (17 cells
+added, none moved or removed, 35 nets rerouted), and its bench with the
+four new tests, coverage and mutants (28 of 30, 18 of 20 in control).
+`routing` and `drc` fail on 3 M2 and 5 M3 corner-to-corner spacing markers,
+each between a wire that the ECO routed and a wire that it held: the
+detailed router keeps its spacing to held wiring but not the corner rule.
+A second routing round that would release the held nets near those corners
+stopped on `DRT-0218` (`runs/eco.rst`), so both misses stand in
+`signoff/pending`.
+
+Still open for 1.1: those corner markers; a `make signoff` from a fresh
+clone with `build/` empty, which now runs both releases and both
+sign-off configurations (`scripts/signoff.sh`) but has not been run to its
+end; the release run of `signoff/trs-1.1.toml`; and the own checks on the
+ECO database, except where `runs/eco.rst` gives them.
+
+The bench, coverage and mutant figures of 1.0 with the four tests added for
+its mutant survivors (doc/verification.rst, Mutants) are those of
+`function-10`, a run of `signoff run signoff/trs.toml --only
+lock,design,bench,coverage,mutants` on this checkout: FUNCTION10.
 
 ### Release 1.0
 
@@ -58,7 +82,13 @@ in a scratch folder with the same committed files (`grt-h-tap`, 3
 threads), and that folder was copied into `build/`, where `make finish
 THREADS=14` routed it to GDS. The recording run (checkout of `807d4c3`) and
 the release runs were made separately on the same database, since
-`signoff` refuses `--release` and `--record` together. REL10_CLEAN
+`signoff` refuses `--release` and `--record` together.
+
+A fresh clone of `6bc51bb` with `build/` empty was started with `make
+finish THREADS=14` as 1.0's clean-checkout run. Its detailed route's first
+three passes counted 23,765, 4,352 and 3,600 violations, the same as
+`route-h`'s, and the run was then stopped to free the machine for the ECO,
+so no clean-checkout `make signoff` of 1.0 was completed here.
 
 `route-h` takes out the clock root repeaters of `route-g`, whose 17 ps a
 stage at SS every branch had been balanced to (436.4 ps of insertion at
@@ -184,8 +214,13 @@ Open items that do not block the sign-off:
   its row in `signoff/pending`: it asks for `complete_ready` low at idle
   ports, against the interface (Completions) and against the bench's own
   check, so no design passes it.
-* Six control mutants survive (`signoff-h-full` notes), at the bar of 70%.
-  The surviving mutants have not yet been given better tests.
+* `signoff-h-full` left nine mutant survivors, six in control (14 of 20,
+  at the bar of 70%). Four tests now kill five of them, and the other four
+  are equivalent at the ports or would need a test that pins one design's
+  timing (doc/verification.rst, Mutants). The port-8 reset survivor is
+  killed only in the form the test was written against: the signoff draw of
+  `signoff-eco-a` kept it alive (in-flight bits alone not reset), which
+  wants a sharper test.
 * Hold at FF is +4.2 ps after extraction, from +14.2 ps at global route.
 
 The flow has a routed ECO stage before fill (`flow/eco.tcl`, `make finish
@@ -194,8 +229,11 @@ router's last violations to the default rule, and routes again only the
 nets that it changed. On `route-b` (`eco-b`) and on `route-f` (`eco-f`)
 its repairs ran and its detailed route did not finish: on `route-f` the
 router's passes took about 40 minutes each and it stopped three times with
-`DRT-1231` (`runs/route.rst`). There are no routed figures after the ECO
-yet, and the stage stays off by default and out of `make signoff`.
+`DRT-1231` (`runs/route.rst`). There are no routed figures after that
+stage, and it stays off by default and out of `make signoff`. Release
+1.1's ECO (`eco/steal_disable.tcl`) routes differently: every unchanged
+net is held as special wiring while the changed nets are routed, and its
+detailed route ended in 4 passes and 4.5 minutes (`runs/eco.rst`).
 
 ## Layout of the repository
 
@@ -210,7 +248,8 @@ yet, and the stage stays off by default and out of `make signoff`.
 | `flow/` | OpenROAD-flow-scripts configuration and the project's hooks |
 | `scripts/` | CI, `make signoff`, the own checks, hand-off views and pictures |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
-| `handoff/` | pin order, block abstract and Liberty models for the GPU top level |
+| `handoff/` | pin order, block abstract and Liberty models for the GPU top level; `handoff/1.1/` those of release 1.1 |
+| `eco/` | release 1.1: the RTL and testbench patches, the ECO script and the 1.1 bench's description |
 | `runs/` | run table, run records, layout pictures and report excerpts |
 
 ## Tools
@@ -230,12 +269,16 @@ judges the block. Only `SIGNOFF PASS` from `signoff` counts as signed off.
 | `make mutants` | the same with the mutants |
 | `make model` | both protocol models under rumur, outside CI |
 | `make place`, `make cts`, `make route`, `make finish` | the flow in `build/trs`, up to placement, tree, routing and GDS |
-| `make signoff` | from a clean checkout: flow to GDS, views, the full sign-off run and the own checks; every step runs, and it fails if any failed; `TRS_SIGNOFF_ARGS=--record` writes the sign-off figures to runs/signoff.csv |
+| `make signoff` | from a clean checkout: 1.0's flow to GDS and views, the 1.1 ECO and its views, both sign-off runs and the own checks on both databases; every step runs, and it fails if any failed; `TRS_SIGNOFF_ARGS` and `TRS_ECO_SIGNOFF_ARGS` add options to 1.0's and 1.1's sign-off runs (`--record` writes the figures to runs/signoff.csv) |
 | `make views` | hand-off views in `build/views`: GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC, pin order |
 | `make handoff` | the views, and the LEF, pin order and both Liberty models copied to `handoff/` |
 | `make gatesim`, `make check-clocks`, `make check-layout` | the own checks alone, on the routed results |
 | `make check-model` | both Liberty models in `build/views` against the routed block's port timing |
 | `make pictures`, `make pictures-routed` | the pictures in `runs/` |
+| `make eco-sources` | the 1.1 sources: `rtl/` and `tb/` copied to `build/eco/src` with the patches of `eco/` applied |
+| `make eco-synth`, `make eco`, `make eco-views` | the patched RTL synthesized for equivalence, the ECO on 1.0's routed database to GDS (`build/trs/results/asap7/trs/eco`), and 1.1's views in `build/eco/views` |
+| `make pictures-eco` | the ECO's pictures in `runs/` |
+| `make xcheck`, `make scan-sim`, `make check-clocks`, `make check-layout`, `make check-model` with `VARIANT=eco` (and `VIEWS=build/eco/views` for the model) | the own checks on 1.1's database |
 
 `make ci` runs `signoff run --only lock,design,bench,coverage,mutants`
 beside the flow through global placement, then a check of the placed
