@@ -323,3 +323,28 @@ route with the flow's reserves (``scripts/pictures.tcl`` on its
      - 51,305 synthesized, 57,883 placed, 59,700 routed without fill,
        decap and taps, 51.0%; clk insertion 323.0 ps at SS
      - ``route.rst``, ``signoff.rst``
+   * - ``clean-h``
+     - fresh clone of ``6bc51bb`` with ``build/`` empty, ``make finish
+       THREADS=14``
+     - stopped in the detailed route's third pass, to free the machine
+     - not timed
+     - not timed
+     - not timed
+     - as ``route-h``
+     - 23,765, 4,352 and 3,600 after the first three passes, as
+       ``route-h``
+     - as ``route-h``
+     - ``README.md``
+   * - ``eco-a``
+     - ``route-h``'s routed database, ``make eco`` (``eco/steal_disable.tcl``
+       on 8 threads), release 1.1; repeated by a second ``make eco`` with
+       byte-equal views
+     - routed database and GDS, sign-off run ``signoff-eco-a`` (28
+       passed, ``routing`` and ``drc`` failed on 8 corner-spacing markers)
+     - +65.2 extracted
+     - 0 extracted
+     - +4.2 extracted
+     - incremental global route of the 35 changed nets
+     - 0 after 4 passes, 4.5 min; sign-off found 8 corner markers
+     - 17 cells added, 0 moved, 0 removed, 35 nets rerouted
+     - ``eco.rst``

@@ -135,10 +135,10 @@ Figures
      - +4.2 ps (the same path)
    * - clk insertion and skew at SS (``check_clocks``)
      - 323.0 ps, 47.3 ps
-     - ECO_CLK_SS
+     - 323.0 ps, 47.3 ps
    * - clk insertion and skew at FF
      - 231.2 ps, 45.2 ps
-     - ECO_CLK_FF
+     - 231.2 ps, 45.2 ps
    * - power
      - 150.08 mW
      - 150.08 mW
@@ -168,17 +168,24 @@ why it reported no violation, but it did not check the corner-to-corner
 rule of M2 and M3 against it. Both misses stand in ``signoff/pending``,
 so 1.1 is not signed off.
 
-One fix was tried and did not run. After the first route, the script
-released the held nets that had a corner within 40 nm of a changed net's
-corner on the same layer (82 nets), gave them their wires back and guides
-over their extent on M1 to M7, and routed a second time, so that the
-router would check and move them among the changed nets. The router
-stopped at once on ``[ERROR DRT-0218] Guide is not connected to design``
-for 78 of the 82 nets, with 1.0's own guides restored and again with the
-new ones. The cause has not been found. The next attempts are to give
-the released nets no wire and the global router's own incremental route,
-or to keep a clear corner zone round the changed nets' line ends by
-bloating the held wiring's ends.
+Two fixes were tried in scratch runs of the script and neither ran to its
+end. After the first route, the script found the held nets that had a
+corner within 40 nm of a changed net's corner on the same layer (82 nets)
+and released them for a second route, so that the router would check and
+move them among the changed nets:
+
+* with their own wires back and guides over their extent on M1 to M7 (and,
+  before that, with 1.0's own guides restored), the router stopped at once
+  on ``[ERROR DRT-0218] Guide is not connected to design`` for 78 of the 82
+  nets;
+* with their wires removed and new guides from a second incremental global
+  route, it stopped on the same error, after ``DRT-0215`` warnings that
+  their pins were not covered by a guide.
+
+The cause has not been found. A third attempt would keep a clear corner
+zone round the changed nets' line ends, by bloating the ends of the held
+wiring that the router sees, or route those corners' nets again in a
+session read from the DEF, as the platform notes suggest for held wiring.
 
 The other figures of ``signoff-eco-a``: IR drop 1.41% on VDD and 1.22% on
 VSS, clock slew 54.7 ps at TT, port-register spread 16.7 ps at SS, no
@@ -186,3 +193,27 @@ electrical violation, coverage 599 of 599 lines and 185 of 185 branches,
 mutants 28 of 30 and 18 of 20 in control, bench 16 of 16 with the walk at
 4,092 cycles, and the ECO's goals met (17 cells added, none moved or
 removed, 35 nets rerouted).
+
+Own checks on ``eco-a``'s database, each run alone by its ``make`` target
+with ``VARIANT=eco`` on the repeated ``make eco`` (whose views were byte
+for byte those of the first):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``make xcheck VARIANT=eco`` (routed netlist and the patched RTL's
+       synthesized netlist)
+     - XCHECK PASS on both
+   * - ``make scan-sim VARIANT=eco``
+     - SCAN PASS; 10,319 ``clk`` scan flops on their chains, chain 20 now
+       449 flops (448 in 1.0), the new register on it
+   * - ``make check-clocks VARIANT=eco``
+     - pass: clk insertion 323.0 ps and skew 47.3 ps at SS, 231.2 ps and
+       45.2 ps at FF, as in 1.0
+   * - ``make check-layout VARIANT=eco``
+     - pass
+   * - ``make check-model VARIANT=eco VIEWS=build/eco/views``
+     - pass at SS and FF; worst clock-to-output 4.2 ps early at SS and 4.9 ps
+       early at FF, both on ``dispatch_valid[15]``, within 2%

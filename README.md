@@ -47,20 +47,42 @@ four new tests, coverage and mutants (28 of 30, 18 of 20 in control).
 `routing` and `drc` fail on 3 M2 and 5 M3 corner-to-corner spacing markers,
 each between a wire that the ECO routed and a wire that it held: the
 detailed router keeps its spacing to held wiring but not the corner rule.
-A second routing round that would release the held nets near those corners
-stopped on `DRT-0218` (`runs/eco.rst`), so both misses stand in
+Two second routing rounds that released the held nets near those corners
+both stopped on `DRT-0218` (`runs/eco.rst`), so both misses stand in
 `signoff/pending`.
 
+The own checks pass on the ECO's database, each run alone by its `make`
+target with `VARIANT=eco`: xcheck on the routed and synthesized netlists,
+scan shift and capture through every chain (chain 20 now holds 449 flops
+with the new register), the clock check (323.0 ps and 47.3 ps at SS,
+231.2 ps and 45.2 ps at FF, as in 1.0), the layout check and the model
+check (`runs/eco.rst`). A second `make eco` gave byte-equal views, so the
+ECO repeats exactly.
+
+| Target | 1.0 (`route-h`) | 1.1 (`eco-a`) | Run |
+|---|---|---|---|
+| cells | 59,700 routed without fill, decap and taps | 17 added, none moved or removed | `signoff-eco-a` (frozen) |
+| nets routed again | | 35 | `signoff-eco-a` (frozen) |
+| DRC and routing | none judged | 3 M2 and 5 M3 corner-spacing markers | `signoff-eco-a` |
+| coverage | 597 of 597 lines, 185 of 185 branches | 599 of 599 lines, 185 of 185 branches | `function-10`, `signoff-eco-a` |
+| mutants | 28 of 30, 18 of 20 in control | 28 of 30, 18 of 20 in control | `function-10`, `signoff-eco-a` |
+| sign-off | **SIGNOFF PASS** | not signed off | `signoff-h-full`, `signoff-eco-a` |
+
+Setup (+65.2 ps at SS), hold (+4.2 ps at FF), IR drop (1.41% and 1.22%),
+power (150.08 mW), clock slew, port skew, the walk (4,092 cycles) and the
+queue access (6 cycles) are the same in both.
+
 Still open for 1.1: those corner markers; a `make signoff` from a fresh
-clone with `build/` empty, which now runs both releases and both
-sign-off configurations (`scripts/signoff.sh`) but has not been run to its
-end; the release run of `signoff/trs-1.1.toml`; and the own checks on the
-ECO database, except where `runs/eco.rst` gives them.
+clone with `build/` empty, which now runs both releases and both sign-off
+configurations (`scripts/signoff.sh`) but has not been run to its end; and
+the release run of `signoff/trs-1.1.toml`.
 
 The bench, coverage and mutant figures of 1.0 with the four tests added for
 its mutant survivors (doc/verification.rst, Mutants) are those of
 `function-10`, a run of `signoff run signoff/trs.toml --only
-lock,design,bench,coverage,mutants` on this checkout: FUNCTION10.
+lock,design,bench,coverage,mutants` on this checkout: bench 16 of 16, 597 of 597 lines and 185 of 185
+branches, and mutants 28 of 30 and 18 of 20 in control (two control
+survivors, the walker's `~scene_end` and port 8's in-flight reset).
 
 ### Release 1.0
 
