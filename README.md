@@ -14,7 +14,7 @@ APB registers on a 100 MHz clock.
 | Release | Commit | Database | Sign-off |
 |---|---|---|---|
 | 1.0 | `6bc51bb` (`git checkout 6bc51bb`) | `route-h` | `signoff-h-full` and the release run `signoff-h-release2`: **SIGNOFF PASS** |
-| 1.1, not released | `REL11_COMMIT` (`git checkout REL11_COMMIT`) | `eco-a`, an ECO on `route-h` | `signoff-eco-a`: 28 checks passed, `routing` and `drc` fail on 8 corner-spacing markers (in `signoff/pending`), so **not signed off** |
+| 1.1, not released | `5762fe0`, the ECO as run for `eco-a` (`git checkout 5762fe0`) | `eco-a`, an ECO on `route-h` | `signoff-eco-a`: 28 checks passed, `routing` and `drc` fail on 8 corner-spacing markers (in `signoff/pending`), so **not signed off** |
 
 The repository carries no tags, so a release is named by its commit.
 
