@@ -217,3 +217,15 @@ for byte those of the first):
    * - ``make check-model VARIANT=eco VIEWS=build/eco/views``
      - pass at SS and FF; worst clock-to-output 4.2 ps early at SS and 4.9 ps
        early at FF, both on ``dispatch_valid[15]``, within 2%
+
+``signoff-eco-b`` is ``signoff run signoff/trs-1.1.toml -j 8`` on the
+repeated ``make eco``, with the two rows in ``signoff/pending``:
+
+::
+
+    OPEN  routing      5 of 7 items passed, 1706 s
+    OPEN  drc          3 of 5 items passed, 1983 s
+    SIGNOFF OPEN trs-1.1 (not signed off): 29 passed; open: routing, drc; not applicable: antenna, levels, faults
+
+It found the same eight markers at the same places, and its ``record``
+check found every main figure within 2% of ``signoff-eco-a``'s.

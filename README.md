@@ -57,7 +57,9 @@ scan shift and capture through every chain (chain 20 now holds 449 flops
 with the new register), the clock check (323.0 ps and 47.3 ps at SS,
 231.2 ps and 45.2 ps at FF, as in 1.0), the layout check and the model
 check (`runs/eco.rst`). A second `make eco` gave byte-equal views, so the
-ECO repeats exactly.
+ECO repeats exactly, and its sign-off run `signoff-eco-b` gave **SIGNOFF
+OPEN** (29 passed, `routing` and `drc` open on the same eight markers,
+`record` within 2% of `signoff-eco-a`).
 
 | Target | 1.0 (`route-h`) | 1.1 (`eco-a`) | Run |
 |---|---|---|---|
