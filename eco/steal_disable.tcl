@@ -194,7 +194,12 @@ foreach victim $victim_flops {
   lappend gates [list $gate $victim]
   incr window
 }
-set changed [lsort -unique $changed]
+
+# Changed nets in name order, so that the report repeats
+proc by_name {a b} {
+  string compare [$a getName] [$b getName]
+}
+set changed [lsort -unique -command by_name $changed]
 note "cells added: [llength $added]"
 note "nets changed: [llength $changed]"
 
@@ -479,7 +484,84 @@ foreach net $changed {
 global_route -end_incremental
 
 # A held net's own wire is detached and kept in the block, and its shapes
-# stand in as special wiring.
+# stand in as special wiring. Near the changed nets, within 1 um of their
+# guides, they stand in as obstructions instead, since the router keeps no
+# corner-to-corner spacing to special wiring but does to obstructions.
+
+# Zone round the changed nets' guides, binned by 5 um
+set units [$block getDbUnitsPerMicron]
+set zone_bloat [expr {$units}]
+set zone_bin [expr {5 * $units}]
+set zone {}
+foreach net $changed {
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    set x0 [expr {[$box xMin] - $zone_bloat}]
+    set y0 [expr {[$box yMin] - $zone_bloat}]
+    set x1 [expr {[$box xMax] + $zone_bloat}]
+    set y1 [expr {[$box yMax] + $zone_bloat}]
+    for {set i [expr {$x0 / $zone_bin}]} {$i <= $x1 / $zone_bin} {incr i} {
+      for {set j [expr {$y0 / $zone_bin}]} {$j <= $y1 / $zone_bin} {incr j} {
+        dict lappend zone $i,$j [list $x0 $y0 $x1 $y1]
+      }
+    }
+  }
+}
+proc in_zone {x0 y0 x1 y1} {
+  for {set i [expr {$x0 / $::zone_bin}]} {$i <= $x1 / $::zone_bin} {incr i} {
+    for {set j [expr {$y0 / $::zone_bin}]} {$j <= $y1 / $::zone_bin} {incr j} {
+      if {![dict exists $::zone $i,$j]} {
+        continue
+      }
+      foreach box [dict get $::zone $i,$j] {
+        lassign $box a b c d
+        if {$x0 < $c && $a < $x1 && $y0 < $d && $b < $y1} {
+          return 1
+        }
+      }
+    }
+  }
+  return 0
+}
+
+set obstructions {}
+proc obstruct {layer x0 y0 x1 y1} {
+  lappend ::obstructions [odb::dbObstruction_create $::block $layer $x0 $y0 $x1 $y1]
+}
+
+# Patches of a wire (RECT in DEF)
+# The path iterator skips them, so their offsets come from the wire's
+# opcodes, and their point and layer from the decoder.
+set decoder [odb::dbWireDecoder]
+proc wire_patches {wire} {
+  set deltas {}
+  set count [$wire length]
+  for {set i 0} {$i < $count} {incr i} {
+    if {([$wire getOpcode $i] & 0x1F) == 14} {
+      lappend deltas [list [$wire getData $i] [$wire getData [expr {$i + 1}]] \
+        [$wire getData [expr {$i + 2}]] [$wire getData [expr {$i + 3}]]]
+      incr i 3
+    }
+  }
+  if {$deltas eq {}} {
+    return {}
+  }
+  set patches {}
+  $::decoder begin $wire
+  while {[set op [$::decoder next]] != 12} {
+    if {$op == 8} {
+      lassign [$::decoder getPoint] x y
+      lassign [lindex $deltas [llength $patches]] x0 y0 x1 y1
+      lappend patches [list [$::decoder getLayer] [expr {$x + $x0}] [expr {$y + $y0}] \
+        [expr {$x + $x1}] [expr {$y + $y1}]]
+    }
+  }
+  if {[llength $patches] != [llength $deltas]} {
+    utl::error FLW 958 "[[$wire getNet] getName]: [llength $deltas] patches in the wire, [llength $patches] decoded"
+  }
+  return $patches
+}
+set patch_count 0
 set held {}
 foreach net [$block getNets] {
   if {[$net isSpecial] || [lsearch -exact $changed $net] >= 0} {
@@ -494,17 +576,35 @@ foreach net [$block getNets] {
   while {[$paths getNextPath $path]} {
     while {[$paths getNextShape $path_shape]} {
       set shape [$path_shape cget -shape]
+      set near [in_zone [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
       if {[$shape isVia]} {
         set via [$shape getTechVia]
-        lassign [$shape getViaXY] x y
-        if {$via ne "NULL"} {
-          odb::dbSBox_create $swire $via $x $y NONE
-        } else {
-          odb::dbSBox_create $swire [$shape getVia] $x $y NONE
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
         }
+        lassign [$shape getViaXY] x y
+        if {$near} {
+          foreach box [$via getBoxes] {
+            obstruct [$box getTechLayer] [expr {[$box xMin] + $x}] [expr {[$box yMin] + $y}] \
+              [expr {[$box xMax] + $x}] [expr {[$box yMax] + $y}]
+          }
+        } else {
+          odb::dbSBox_create $swire $via $x $y NONE
+        }
+      } elseif {$near} {
+        obstruct [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]
       } else {
         odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
       }
+    }
+  }
+  foreach patch [wire_patches $wire] {
+    lassign $patch layer x0 y0 x1 y1
+    incr patch_count
+    if {[in_zone $x0 $y0 $x1 $y1]} {
+      obstruct $layer $x0 $y0 $x1 $y1
+    } else {
+      odb::dbSBox_create $swire $layer $x0 $y0 $x1 $y1 NONE
     }
   }
   $wire detach
@@ -513,6 +613,8 @@ foreach net [$block getNets] {
   lappend held [list $net $wire]
 }
 note "nets held as special wiring: [llength $held]"
+note "patches of held wires: $patch_count"
+note "held shapes near the changed nets drawn as obstructions: [llength $obstructions]"
 
 # Access points from 1.0's route go, as the router writes its own back and
 # stopped with a segmentation fault on the stale ones.
@@ -529,6 +631,9 @@ detailed_route -output_drc $::env(TRS_ECO_DRC) \
   -droute_end_iter 30 -verbose 1
 
 # Held nets back to their own wires
+foreach obstruction $obstructions {
+  odb::dbObstruction_destroy $obstruction
+}
 set written 0
 foreach entry $held {
   lassign $entry net wire
