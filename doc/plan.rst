@@ -477,7 +477,11 @@ few hundred changed nets and stopped on pins of nets that it had not
 changed. So the ECO script routes the changed nets globally in the
 incremental mode, and then holds every other net as special wiring, with
 its own wire detached and kept, while the detailed router routes the
-changed nets among them. Afterwards each held net gets its own wire back.
+changed nets among them. Within 1 um of the changed nets' global routes the
+held shapes stand in as obstructions instead, since the router keeps the
+corner-to-corner spacing of M2 and M3 to obstructions but not to special
+wiring. The held shapes include each wire's patches, which the wire path
+iterator leaves out. Afterwards each held net gets its own wire back.
 The access points of 1.0's route are cleared first, since the router
 writes its own and stopped with a segmentation fault on the stale ones.
 

@@ -251,7 +251,11 @@ hand and to pass on the 1.0 RTL. They change no RTL and no layout.
    * - in-flight bits of port 8 not reset
      - ``reset_presented``. Every port presents a descriptor that its core
        has not taken through a core reset. The mutant raises
-       ``dispatch_valid[8]`` during the sweep.
+       ``dispatch_valid[8]`` during the sweep. This kills the form in which
+       the port's buffer flags are not reset either. The narrower form that
+       the draws of ``function-10`` and ``signoff-eco-a`` made, with only the
+       in-flight bits not reset, survives and is equivalent within the
+       interface's reset rules (below).
    * - queue 11's round-robin state loaded every cycle
      - ``owner_beat``. The owner takes one descriptor in five cycles while
        each thief of its windows in turn holds ready high. Each thief must
@@ -277,6 +281,27 @@ hand and to pass on the 1.0 RTL. They change no RTL and no layout.
        words are written back. No word is lost or written twice, and the
        interface leaves the timing of ``DUP`` against ``CLEAR`` and of
        ``CLEAR`` errors free, so a test would pin one design's timing.
+
+Port 8's in-flight bits, not reset, on their own: the bits shape only the
+port's read requests and its owner withdraw at queue 8, never its buffer,
+so the mutant could show only through a queue grant. The first reset edge
+empties every queue, and the steal compare, two cycles behind the
+occupancies, offers no victim from the fourth reset cycle on, so from then
+neither the design nor the mutant issues a request. The stale bits shift
+out of the four-stage register by the eighth cycle of the reset, and the
+requests that they change in its second and third cycles meet empty queues
+and are never granted. Core reset lasts at least three cycles, since
+``rst_n`` is held low for four (interface, Resets), and no queue receives
+a descriptor again until the sweep has ended and software has set
+``ENABLE``. A scratch build ran the design and the mutant side by side on
+the same inputs over all twelve bench lines, three times (Verilator's
+start-up values zero, ones and random, 23 core resets a pass): the
+in-flight bits differed in 16, 52 and 40 cycles, always within the first
+six cycles of a reset and with every queue empty, and no port output,
+grant, arrival or occupancy differed. The same monitor reported output
+mismatches at once on the wider form. A reset of one core cycle, outside
+the interface, would expose the mutant, and so would a scan capture early
+in a reset.
 
 The mutant figures of the 1.0 bench with these tests are those of the
 clean-checkout run (run record Sign-off, clean checkout of 1.0).

@@ -242,9 +242,13 @@ Open items that do not block the sign-off:
   at the bar of 70%). Four tests now kill five of them, and the other four
   are equivalent at the ports or would need a test that pins one design's
   timing (doc/verification.rst, Mutants). The port-8 reset survivor is
-  killed only in the form the test was written against: the signoff draw of
-  `signoff-eco-a` kept it alive (in-flight bits alone not reset), which
-  wants a sharper test.
+  killed only in the form the test was written against. The draws of
+  `function-10` and `signoff-eco-a` kept a narrower form alive (in-flight
+  bits alone not reset), which is equivalent within the interface's reset
+  rules: a side-by-side run of it and the design over every bench line saw
+  the bits differ only in the first six cycles of a reset, with every queue
+  empty, and no port output differ. A reset shorter than the interface
+  allows would expose it.
 * Hold at FF is +4.2 ps after extraction, from +14.2 ps at global route.
 
 The flow has a routed ECO stage before fill (`flow/eco.tcl`, `make finish
