@@ -304,7 +304,8 @@ the interface, would expose the mutant, and so would a scan capture early
 in a reset.
 
 The mutant figures of the 1.0 bench with these tests are those of the
-clean-checkout run (run record Sign-off, clean checkout of 1.0).
+clean-checkout run ``signoff-clean-h`` (run record Sign-off on route-h,
+Clean checkout): 28 of 30, and 17 of 20 in control.
 
 Release 1.1
 ~~~~~~~~~~~

@@ -325,16 +325,20 @@ route with the flow's reserves (``scripts/pictures.tcl`` on its
      - ``route.rst``, ``signoff.rst``
    * - ``clean-h``
      - fresh clone of ``6bc51bb`` with ``build/`` empty, ``make finish
-       THREADS=14``
-     - stopped in the detailed route's third pass, to free the machine
-     - not timed
-     - not timed
-     - not timed
+       THREADS=14`` through global route and into the detailed route,
+       which was stopped in its third pass; in a later session ``make
+       finish THREADS=14`` again, which started the detailed route over;
+       then fast-forwarded to ``31bbe7e`` for ``make signoff``
+     - GDS (13,160 s of flow stages, 8,228 s of them in the detailed
+       route beside other runs), then the ECO and both sign-off runs
      - as ``route-h``
-     - 23,765, 4,352 and 3,600 after the first three passes, as
-       ``route-h``
      - as ``route-h``
-     - ``README.md``
+     - as ``route-h``
+     - as ``route-h``
+     - 23,765, 4,352, 3,600, 139 and 0 over 5 passes, as ``route-h``;
+       its DEF equals ``route-h``'s
+     - as ``route-h``
+     - ``signoff.rst``, ``eco.rst``
    * - ``eco-a``
      - ``route-h``'s routed database, ``make eco`` (``eco/steal_disable.tcl``
        on 8 threads), release 1.1; repeated by a second ``make eco`` with
@@ -346,5 +350,19 @@ route with the flow's reserves (``scripts/pictures.tcl`` on its
      - +4.2 extracted
      - incremental global route of the 35 changed nets
      - 0 after 4 passes, 4.5 min; sign-off found 8 corner markers
+     - 17 cells added, 0 moved, 0 removed, 35 nets rerouted
+     - ``eco.rst``
+   * - ``eco-c``
+     - ``route-h``'s routed database, ``make eco`` with the script of
+       ``9af6319`` (held shapes near the changed nets as obstructions,
+       held wires' patches) before its name sort of the changed nets, 8
+       threads
+     - routed database and GDS; ``clean-h`` repeats it with an equal DEF,
+       and its release run ``signoff-eco-release`` gave SIGNOFF PASS
+     - +65.2 extracted (``signoff-eco-release``)
+     - 0 extracted
+     - +4.2 extracted
+     - incremental global route of the 35 changed nets
+     - 0 after 5 passes, 8.6 min beside another run; none in sign-off
      - 17 cells added, 0 moved, 0 removed, 35 nets rerouted
      - ``eco.rst``

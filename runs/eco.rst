@@ -1,26 +1,30 @@
 Release 1.1 ECO
 ===============
 
-``eco-a`` is ``make eco`` on ``route-h``'s routed database (release 1.0),
-with ``eco/steal_disable.tcl`` of the commit that this record lands with,
-on 8 threads. It adds ``CTRL.STEAL_DISABLE`` (interface, Stealing off), by
-hand, as the plan's section Release 1.1 ECO lays out, and routes only the
-nets that it changes.
+``eco-c`` is ``make eco`` on ``route-h``'s routed database (release 1.0),
+with ``eco/steal_disable.tcl`` of ``9af6319`` before that commit sorted the
+changed nets by name (which orders the report only), on 8 threads. It adds
+``CTRL.STEAL_DISABLE`` (interface, Stealing off), by hand, as the plan's
+section Release 1.1 ECO lays out, and routes only the nets that it changes.
+``eco-a`` was the same ECO before the corner-spacing fix (section Corner
+spacing below). The release build, ``clean-h``, repeats ``eco-c`` from a
+fresh clone (section Release build).
 
 .. image:: eco.png
 
 .. image:: eco_west.png
 
-The first picture shows the whole block with the new cells (green) and the
-rerouted nets (yellow): the register and its logic at the west edge, the
-run across the middle band through a repeater at 82 um, and the last
-repeater and the seven victim gates among the steal compare's registers.
-The second is the west edge, with the cells around the new ones.
+The first picture shows ``eco-c``'s whole block with the new cells (green)
+and the rerouted nets (yellow): the register and its logic at the west
+edge, the run across the middle band through a repeater at 82 um, and the
+last repeater and the seven victim gates among the steal compare's
+registers. The second is the west edge, with the cells around the new
+ones.
 
 The script's own lines
 ----------------------
 
-From ``build/eco/logs/eco.txt`` and ``eco.log``:
+From ``build/eco/logs/eco.txt`` and ``eco.log`` of ``eco-c``:
 
 ::
 
@@ -32,21 +36,24 @@ From ``build/eco/logs/eco.txt`` and ``eco.log``:
     placed eco_victim_valid_gate_6 (AND2x2_ASAP7_75t_L) at 195.696 74.250, 0.621 um from its anchor
     fill cells removed: 23
     nets held as special wiring: 60360
-    [INFO DRT-0199]   Number of violations = 49.
-    [INFO DRT-0199]   Number of violations = 2.
-    [INFO DRT-0199]   Number of violations = 1.
+    patches of held wires: 113891
+    held shapes near the changed nets drawn as obstructions: 214922
+    [INFO DRT-0199]   Number of violations = 145.
+    [INFO DRT-0199]   Number of violations = 11.
+    [INFO DRT-0199]   Number of violations = 11.
+    [INFO DRT-0199]   Number of violations = 11.
     [INFO DRT-0199]   Number of violations = 0.
-    [INFO DRT-0267] cpu time = 00:27:51, elapsed time = 00:04:31, memory = 7625.03 (MB), peak = 8882.49 (MB)
+    [INFO DRT-0267] cpu time = 00:35:18, elapsed time = 00:08:36, memory = 12768.65 (MB), peak = 13847.02 (MB)
     held nets given wires by the router, then restored: 0
     nets rerouted: 35
     [INFO DPL-0001] Placed 35 filler instances.
 
 The anchor of the register's cells is the ``CTRL.ENABLE`` flop. The nearest
 fill sites that no other net's M1 or M2 crosses lay 11 to 19 um from it,
-in the rows at 91.26 and 91.53 um. The script took 574 s on 8 threads
-(9.5 minutes, of which 4.5 in the detailed route and most of the rest in
-the router's pin access), and the flow's extraction, netlist and GDS
-another 9.5 minutes.
+in the rows at 91.26 and 91.53 um. The script took 931 s on 8 threads
+(15.5 minutes, of which 8.6 in the detailed route), beside the release
+build's detailed route on 14 threads, against 574 s for ``eco-a`` on an
+idle machine. The cells and nets are those of ``eco-a``.
 
 Why the earlier routed ECO walked the whole die
 -----------------------------------------------
@@ -107,7 +114,8 @@ kept):
    * - ``eco-a`` (sign-off, ``signoff-eco-a``)
      - ``routing`` and ``drc``: 3 M2 and 5 M3 corner-to-corner spacing
        markers (20 nm), each between an ECO wire and a held net's wire
-     - none that held: see below
+     - held shapes near the changed nets become obstructions, and held
+       wiring takes the wires' patches (section Corner spacing)
 
 Figures
 -------
@@ -116,8 +124,8 @@ Figures
    :header-rows: 1
 
    * - Figure
-     - 1.0 (``route-h``, ``signoff-h-full``)
-     - 1.1 (``eco-a``, ``signoff-eco-a``)
+     - 1.0 (``route-h``, ``signoff-clean-h``)
+     - 1.1 (``eco-c``, ``signoff-eco-release``)
    * - cells added, moved, removed
      -
      - 17, 0, 0
@@ -126,7 +134,8 @@ Figures
      - 35
    * - detailed route
      - 5 passes, 1 h 35 min on 14 threads
-     - 4 passes (49, 2, 1, 0 violations), 4 min 31 s on 8 threads, 8.9 GB
+     - 5 passes (145, 11, 11, 11, 0 violations), 8.6 min on 8 threads
+       beside another run, 13.8 GB
    * - setup WNS at SS
      - +65.2 ps
      - +65.2 ps (the same path)
@@ -142,6 +151,16 @@ Figures
    * - power
      - 150.08 mW
      - 150.08 mW
+   * - wire length, vias
+     - 682,191 um, 740,702
+     - 682,698 um, 741,186
+
+The 1.1 figures are those of ``clean-h``'s ECO, whose DEF equals
+``eco-c``'s. ``eco-a``'s were the same but for the route (4 passes, and
+the eight corner markers below).
+
+eco-a's sign-off
+----------------
 
 The sign-off run ``signoff-eco-a`` (``signoff run signoff/trs-1.1.toml -j 8
 --record`` on ``eco-a``) passed 28 checks and failed two, ``routing`` and
@@ -165,8 +184,8 @@ Every marker pairs a net that the ECO routed (``_02017_``, a victim input,
 ``_07588_``, an address bit, ``_14930_``, the read decode) with a net that
 it held. The router keeps the ordinary spacing to special wiring, which is
 why it reported no violation, but it did not check the corner-to-corner
-rule of M2 and M3 against it. Both misses stand in ``signoff/pending``,
-so 1.1 is not signed off.
+rule of M2 and M3 against it. Both misses stood in ``signoff/pending``
+until the fix below.
 
 Two fixes were tried in scratch runs of the script and neither ran to its
 end. After the first route, the script found the held nets that had a
@@ -181,11 +200,6 @@ move them among the changed nets:
 * with their wires removed and new guides from a second incremental global
   route, it stopped on the same error, after ``DRT-0215`` warnings that
   their pins were not covered by a guide.
-
-The cause has not been found. A third attempt would keep a clear corner
-zone round the changed nets' line ends, by bloating the ends of the held
-wiring that the router sees, or route those corners' nets again in a
-session read from the DEF, as the platform notes suggest for held wiring.
 
 The other figures of ``signoff-eco-a``: IR drop 1.41% on VDD and 1.22% on
 VSS, clock slew 54.7 ps at TT, port-register spread 16.7 ps at SS, no
@@ -229,3 +243,106 @@ repeated ``make eco``, with the two rows in ``signoff/pending``:
 
 It found the same eight markers at the same places, and its ``record``
 check found every main figure within 2% of ``signoff-eco-a``'s.
+
+Corner spacing
+--------------
+
+The third attempt on ``eco-a``'s eight corner markers started from the
+cause. The router's own
+``drt::check_drc``, run in scratch sessions on boxes around each rerouted
+net of ``eco-a``'s database, reports exactly the eight markers of
+``signoff-eco-a`` among those that involve a rerouted net. On a 4 um box
+round the first of them (``_14930_`` against ``_22274_`` at 15.37,
+103.35 um):
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``_22274_``'s wire drawn as
+     - Corner marker reported
+   * - its own regular wire (as in the final database)
+     - yes
+   * - special wiring, as the ECO held it
+     - no
+   * - obstructions with the same shapes
+     - yes
+
+So the router keeps no corner-to-corner spacing to special wiring, though
+it does to obstructions. The ECO now draws every held shape within 1 um of
+a changed net's global route guides as an obstruction (214,922 shapes),
+and the rest as special wiring as before. The obstructions go once the
+route has ended, before the held wires come back.
+
+A scratch run with only that change left one corner marker, between
+``net9144`` and ``_37452_`` at 16.78, 102.46 um. ``_37452_``'s shape there
+is a patch (a ``RECT`` of its DEF route, 9 by 18 nm beside a via), and
+``dbWirePathItr``, with which the held wiring had been built, skips
+patches: the held nets have 113,891 of them, and the router never saw
+any. The ECO now reads each held wire's patches from its opcodes, with the
+point and layer that ``dbWireDecoder`` gives each one, and holds them as
+obstructions or special wiring like the other shapes. With both changes
+(``eco-c``) the detailed route needed five passes (145, 11, 11, 11 and 0
+violations, 8.6 minutes on 8 threads), and the router's check on boxes
+round each rerouted net found no corner marker. It did report one
+same-net spacing marker on ``_07587_`` (M3, at 8.00, 112.49 um, the 8 nm
+between two of its stacked via enclosures, which its own M3 segment
+covers) on boxes of 10 um and larger, but none on a 2 um box round the
+spot. The router's check was only a development aid here. The sign-off's
+``routing`` and ``drc`` checks judged the result and found no marker
+(``signoff-eco-release``, below).
+
+Release build
+-------------
+
+``clean-h`` is a fresh clone of ``6bc51bb`` with ``build/`` empty. It
+routed 1.0 by ``make finish THREADS=14`` (a DEF equal to ``route-h``'s),
+was fast-forwarded to ``31bbe7e``, and ran ``TRS_ECO_SIGNOFF_ARGS=--release
+make signoff THREADS=14``. The ECO inside it (740 s for the script, of
+which 6.4 minutes in the detailed route beside 1.0's sign-off run, and
+525 s for extraction, netlist and GDS) gave the same report, pass counts
+and DEF as ``eco-c``, and views equal to the committed ``handoff/1.1``.
+Its release run ``signoff-eco-release`` (``signoff run
+signoff/trs-1.1.toml -j 7 --release``):
+
+::
+
+    PASS  lock, rebuilt, placement, size, structure, grid, design,
+          parasitics, electrical, slack, corners, frozen, lvs, crossings,
+          coverage, macros, exceptions, clocks, constrained, sdc, power,
+          routing, bench, ir, equiv, gatesim, rtl, drc, mutants, goals,
+          faults, record
+    N/A   antenna, levels
+    PASS  routing      6 of 6 items passed, 1498 s
+    PASS  drc          3 of 3 items passed, 2036 s
+    PASS  frozen       5 of 5 items passed, 317 s
+    PASS  faults       5 of 5 items passed, 888 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS trs-1.1: 32 passed; not applicable: antenna, levels
+
+Its mutant draw caught 28 of 30, and 18 of 20 in control. The two control
+survivors, the walker's ``~scene_end`` and port 8's in-flight bits, are
+recorded with their reasons in doc/verification.rst (Mutants). Coverage
+was 599 of 599 lines and 185 of 185 branches, and the bench 16 of 16 with
+the four tests of the bit.
+
+The own checks of ``make signoff`` on the ECO's database all passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``eco_xcheck_final``, ``eco_xcheck_synth`` (routed netlist and the
+       patched RTL's synthesized netlist)
+     - XCHECK PASS on both
+   * - ``eco_scan_sim``
+     - SCAN PASS; chain 20 now 449 flops (448 in 1.0), the new register
+       on it
+   * - ``eco_clocks_slow``, ``eco_clocks_fast``
+     - clk insertion 323.0 ps and skew 47.3 ps at SS, 231.2 ps and 45.2 ps
+       at FF, as in 1.0
+   * - ``eco_layout``
+     - pass
+   * - ``eco_model``
+     - pass at SS and FF; worst clock-to-output 4.2 ps early at SS and
+       4.9 ps early at FF, on ``dispatch_valid[15]``

@@ -101,6 +101,66 @@ the committed files of ``06a7a9b`` and were copied into ``build/``. Then
 came ``make finish``, ``make handoff`` and ``make signoff``, which found
 the flow up to date.
 
+Clean checkout
+--------------
+
+``clean-h`` is 1.0's clean-checkout run (run table): a fresh clone of
+``6bc51bb`` with ``build/`` empty, ``make finish THREADS=14`` (detailed
+route 23,765, 4,352, 3,600, 139 and 0 violations over 5 passes, as
+``route-h``, and a DEF equal to ``route-h``'s), then a fast-forward to
+``31bbe7e`` and ``TRS_ECO_SIGNOFF_ARGS=--release make signoff THREADS=14``,
+which found the flow up to date and ran both releases' sign-off and own
+checks (``README.md``, Releases; ``eco.rst``, Release build):
+
+::
+
+    PASS  flow (31 s)
+    PASS  views (231 s)
+    PASS  eco_synth (242 s)
+    PASS  eco (1268 s)
+    PASS  eco_views (194 s)
+    PASS  signoff (2098 s)
+    PASS  eco_signoff (3076 s)
+    PASS  xcheck_final (29 s)
+    PASS  xcheck_synth (24 s)
+    PASS  scan_sim (100 s)
+    PASS  clocks_slow (79 s)
+    PASS  clocks_fast (86 s)
+    PASS  layout (25 s)
+    PASS  model (342 s)
+    PASS  eco_xcheck_final (29 s)
+    PASS  eco_xcheck_synth (25 s)
+    PASS  eco_scan_sim (90 s)
+    PASS  eco_clocks_slow (70 s)
+    PASS  eco_clocks_fast (65 s)
+    PASS  eco_layout (22 s)
+    PASS  eco_model (300 s)
+    21 passed, 0 failed
+
+1.0's run in it, ``signoff-clean-h`` (``signoff run signoff/trs.toml -j 7
+--out build/signoff/full``), gave:
+
+::
+
+    SIGNOFF PASS trs: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+    PASS  mutants      2 of 2 items passed, 2083 s
+    PASS  record       17 of 17 items passed, 0 s
+
+No lock folder of the specification stood beside the clone for that run,
+so ``lock`` had nothing to compare. ``signoff run signoff/trs.toml --only
+lock`` on the same clone, once one did, passed (2 of 2 items). Every
+figure equals ``signoff-h-full``'s: setup +65.2 ps at SS, hold +4.2 ps at
+FF, IR drop 1.41% on VDD, power 150.08 mW, coverage 597 of 597 lines and
+185 of 185 branches, the walk 4,092 cycles. Its mutant draw, with the four
+tests added for ``signoff-h-full``'s survivors, caught 28 of 30, and 17 of
+20 in control (survivors: slot 5's ``filled``, the walker's
+``~scene_end`` and port 8's in-flight bits in control; ``engine_upper[24]``
+and queue 7's write gate among all). Each is recorded with its reason in
+doc/verification.rst (Mutants). The own checks on its database: XCHECK
+PASS on both netlists, SCAN PASS, clk insertion 323.0 ps and skew 47.3 ps
+at SS and 231.2 ps and 45.2 ps at FF, the layout check, and the model check
+at SS and FF (worst clock-to-output 4.2 ps and 4.9 ps early).
+
 Sign-off on route-g
 ===================
 

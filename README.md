@@ -13,8 +13,8 @@ APB registers on a 100 MHz clock.
 
 | Release | Commit | Database | Sign-off |
 |---|---|---|---|
-| 1.0 | `6bc51bb` (`git checkout 6bc51bb`) | `route-h` | `signoff-h-full` and the release run `signoff-h-release2`: **SIGNOFF PASS** |
-| 1.1, not released | `5762fe0`, the ECO as run for `eco-a` (`git checkout 5762fe0`) | `eco-a`, an ECO on `route-h` | `signoff-eco-a`: 28 checks passed, `routing` and `drc` fail on 8 corner-spacing markers (in `signoff/pending`), so **not signed off** |
+| 1.0 | `6bc51bb` (`git checkout 6bc51bb`) | `route-h` | `signoff-h-full` and the release run `signoff-h-release2`: **SIGNOFF PASS**; rebuilt from a fresh clone by `clean-h`, whose sign-off run `signoff-clean-h` gave **SIGNOFF PASS** |
+| 1.1 | `31bbe7e` (`git checkout 31bbe7e`) | `eco-c`, an ECO on `route-h`, rebuilt from a fresh clone by `clean-h` | the release run `signoff-eco-release`: **SIGNOFF PASS** |
 
 The repository carries no tags, so a release is named by its commit.
 
@@ -26,7 +26,7 @@ testbench changes are patches in `eco/`, applied to a copy of the 1.0
 sources, and `eco/steal_disable.tcl` draws the change on the routed
 database: 17 cells added in fill sites, no 1.0 cell moved or removed, 35
 nets routed again while every other net kept its wires, and a detailed
-route clean after 4 passes in a few minutes (plan, Release 1.1 ECO; run
+route clean after 5 passes in under ten minutes (plan, Release 1.1 ECO; run
 record `runs/eco.rst`). Its sign-off configuration `signoff/trs-1.1.toml`
 has the same locked limits, a `[frozen]` table whose start is 1.0's routed
 database (ports, pins, pin order, outline and placement kept) and the ECO's
@@ -36,55 +36,75 @@ notes, Release 1.1).
 
 ![Release 1.1 ECO: new cells in green, rerouted nets in yellow](runs/eco.png)
 
-Release 1.1 is **not signed off**. Its sign-off run `signoff-eco-a`
-(`signoff run signoff/trs-1.1.toml -j 8 --record` on `eco-a`, built by
-`make eco` on `route-h`) passed 28 checks, among them `frozen` (no port,
-pin, pin order, outline or placement change), `equiv` against the patched
-RTL resynthesized, `slack` (setup +65.2 ps at SS and hold +4.2 ps at FF,
-the same paths as 1.0), `electrical`, `lvs`, `ir` and the goals (17 cells
-added, none moved or removed, 35 nets rerouted), and its bench with the
-four new tests, coverage and mutants (28 of 30, 18 of 20 in control).
-`routing` and `drc` fail on 3 M2 and 5 M3 corner-to-corner spacing markers,
-each between a wire that the ECO routed and a wire that it held: the
-detailed router keeps its spacing to held wiring but not the corner rule.
-Two second routing rounds that released the held nets near those corners
-both stopped on `DRT-0218` (`runs/eco.rst`), so both misses stand in
-`signoff/pending`.
+Both releases were built and signed off by one `make signoff THREADS=14`
+(`scripts/signoff.sh`) on `clean-h`, a fresh clone with `build/` empty.
+The clone was made of `6bc51bb` and ran `make finish THREADS=14` in two
+sittings (the first stopped in the detailed route, the second routed again
+from global route). It was then fast-forwarded to `31bbe7e`, whose flow
+inputs are those of `6bc51bb`, so `make` found the flow up to date and
+`make signoff` went on with `TRS_ECO_SIGNOFF_ARGS=--release`. A `lock`
+folder of the specification stood beside the clone for 1.1's run only. It
+printed:
 
-The own checks pass on the ECO's database, each run alone by its `make`
-target with `VARIANT=eco`: xcheck on the routed and synthesized netlists,
-scan shift and capture through every chain (chain 20 now holds 449 flops
-with the new register), the clock check (323.0 ps and 47.3 ps at SS,
-231.2 ps and 45.2 ps at FF, as in 1.0), the layout check and the model
-check (`runs/eco.rst`). A second `make eco` gave byte-equal views, so the
-ECO repeats exactly, and its sign-off run `signoff-eco-b` gave **SIGNOFF
-OPEN** (29 passed, `routing` and `drc` open on the same eight markers,
-`record` within 2% of `signoff-eco-a`).
+```
+PASS  flow (31 s)
+PASS  views (231 s)
+PASS  eco_synth (242 s)
+PASS  eco (1268 s)
+PASS  eco_views (194 s)
+PASS  signoff (2098 s)          1.0: SIGNOFF PASS trs: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+PASS  eco_signoff (3076 s)      1.1, --release: SIGNOFF PASS trs-1.1: 32 passed; not applicable: antenna, levels
+PASS  xcheck_final, xcheck_synth, scan_sim, clocks_slow, clocks_fast, layout, model
+PASS  eco_xcheck_final, eco_xcheck_synth, eco_scan_sim, eco_clocks_slow, eco_clocks_fast, eco_layout, eco_model
+21 passed, 0 failed
+```
 
-| Target | 1.0 (`route-h`) | 1.1 (`eco-a`) | Run |
+The release run `signoff-eco-release` passed `frozen` (0 changes of
+ports, pins, pin order, outline and placement), the goals (17 cells added,
+0 moved, 0 removed, 35 nets rerouted), `routing` and `drc` with no
+marker, `equiv` against the patched RTL resynthesized, the five planted
+faults, and `record` (every main figure within 2% of `signoff-eco-a`'s
+row). The own checks on the ECO's database: XCHECK PASS on the routed and
+synthesized netlists, scan shift and capture through every chain (chain 20
+now holds 449 flops with the new register, 448 in 1.0), the clock check
+(323.0 ps and 47.3 ps at SS, 231.2 ps and 45.2 ps at FF, as in 1.0), the
+layout check and the model check (worst clock-to-output 4.2 ps early at SS
+and 4.9 ps early at FF, on `dispatch_valid[15]`).
+
+`clean-h`'s detailed route counted the violations of `route-h` pass for
+pass, its DEF equals `route-h`'s, its views equal the committed
+`handoff/1.0` (the `rebuilt` check), and its ECO's DEF and views equal
+those of `eco-c` made in the working checkout. So the make of this
+repository rebuilds both releases exactly (`runs/signoff.rst`, Clean
+checkout; `runs/eco.rst`).
+
+| Target | 1.0 (`route-h`) | 1.1 (`eco-c`) | Run |
 |---|---|---|---|
-| cells | 59,700 routed without fill, decap and taps | 17 added, none moved or removed | `signoff-eco-a` (frozen) |
-| nets routed again | | 35 | `signoff-eco-a` (frozen) |
-| DRC and routing | none judged | 3 M2 and 5 M3 corner-spacing markers | `signoff-eco-a` |
-| coverage | 597 of 597 lines, 185 of 185 branches | 599 of 599 lines, 185 of 185 branches | `function-10`, `signoff-eco-a` |
-| mutants | 28 of 30, 18 of 20 in control | 28 of 30, 18 of 20 in control | `function-10`, `signoff-eco-a` |
-| sign-off | **SIGNOFF PASS** | not signed off | `signoff-h-full`, `signoff-eco-a` |
+| cells | 59,700 routed without fill, decap and taps | 17 added, none moved or removed | `signoff-eco-release` (frozen) |
+| nets routed again | | 35 | `signoff-eco-release` (frozen) |
+| coverage | 597 of 597 lines, 185 of 185 branches | 599 of 599 lines, 185 of 185 branches | `signoff-clean-h`, `signoff-eco-release` |
+| mutants | 28 of 30, 17 of 20 in control | 28 of 30, 18 of 20 in control | `signoff-clean-h`, `signoff-eco-release` |
+| bench | 16 of 16 | 16 of 16, with the four tests of the bit | `signoff-clean-h`, `signoff-eco-release` |
+| sign-off | **SIGNOFF PASS** | **SIGNOFF PASS** | `signoff-clean-h`, `signoff-eco-release` |
 
 Setup (+65.2 ps at SS), hold (+4.2 ps at FF), IR drop (1.41% and 1.22%),
 power (150.08 mW), clock slew, port skew, the walk (4,092 cycles) and the
-queue access (6 cycles) are the same in both.
+queue access (6 cycles) are the same in both (`signoff-clean-h`,
+`signoff-eco-release`). With stealing off, the walk of a 3840x2160 frame
+takes 4,094 cycles with cores that keep up (doc/verification.rst, Release
+1.1).
 
-Still open for 1.1: those corner markers; a `make signoff` from a fresh
-clone with `build/` empty, which now runs both releases and both sign-off
-configurations (`scripts/signoff.sh`) but has not been run to its end; and
-the release run of `signoff/trs-1.1.toml`.
+The earlier ECO run `eco-a` failed `routing` and `drc` on eight
+corner-to-corner spacing markers between its wires and the wiring that it
+held. The cause was twofold: the detailed router keeps no corner spacing to
+special wiring, and the held wiring lacked the wires' patches. The ECO now
+holds the shapes near the changed nets as obstructions, with the patches
+(`runs/eco.rst`, Corner spacing).
 
-The bench, coverage and mutant figures of 1.0 with the four tests added for
-its mutant survivors (doc/verification.rst, Mutants) are those of
-`function-10`, a run of `signoff run signoff/trs.toml --only
-lock,design,bench,coverage,mutants` on this checkout: bench 16 of 16, 597 of 597 lines and 185 of 185
-branches, and mutants 28 of 30 and 18 of 20 in control (two control
-survivors, the walker's `~scene_end` and port 8's in-flight reset).
+The mutant draws leave three control survivors in 1.0 (slot 5's `filled`,
+the walker's `~scene_end` and port 8's in-flight reset) and two others,
+each recorded as equivalent or untestable with its reason
+(doc/verification.rst, Mutants).
 
 ### Release 1.0
 
@@ -108,11 +128,15 @@ THREADS=14` routed it to GDS. The recording run (checkout of `807d4c3`) and
 the release runs were made separately on the same database, since
 `signoff` refuses `--release` and `--record` together.
 
-A fresh clone of `6bc51bb` with `build/` empty was started with `make
-finish THREADS=14` as 1.0's clean-checkout run. Its detailed route's first
-three passes counted 23,765, 4,352 and 3,600 violations, the same as
-`route-h`'s, and the run was then stopped to free the machine for the ECO,
-so no clean-checkout `make signoff` of 1.0 was completed here.
+`clean-h` is 1.0's clean-checkout run: a fresh clone of `6bc51bb` with
+`build/` empty, `make finish THREADS=14`, and then `make signoff` after the
+clone was fast-forwarded to `31bbe7e` (above). Its sign-off run
+`signoff-clean-h` gave **SIGNOFF PASS** with 29 checks passed and every
+figure of the record within 2% (the lock was not compared, since no lock
+folder stood beside the clone for that run; `signoff run signoff/trs.toml
+--only lock` on the clone passed once one did), and every own check of
+`make signoff` passed on its database. Its mutant draw caught 28 of 30,
+and 17 of 20 in control (`runs/signoff.rst`, Clean checkout).
 
 `route-h` takes out the clock root repeaters of `route-g`, whose 17 ps a
 stage at SS every branch had been balanced to (436.4 ps of insertion at
@@ -260,8 +284,9 @@ router's passes took about 40 minutes each and it stopped three times with
 `DRT-1231` (`runs/route.rst`). There are no routed figures after that
 stage, and it stays off by default and out of `make signoff`. Release
 1.1's ECO (`eco/steal_disable.tcl`) routes differently: every unchanged
-net is held as special wiring while the changed nets are routed, and its
-detailed route ended in 4 passes and 4.5 minutes (`runs/eco.rst`).
+net is held as special wiring, or as obstructions near the changed nets,
+while the changed nets are routed, and its detailed route ended in 5
+passes and under ten minutes (`runs/eco.rst`).
 
 ## Layout of the repository
 
@@ -297,7 +322,7 @@ judges the block. Only `SIGNOFF PASS` from `signoff` counts as signed off.
 | `make mutants` | the same with the mutants |
 | `make model` | both protocol models under rumur, outside CI |
 | `make place`, `make cts`, `make route`, `make finish` | the flow in `build/trs`, up to placement, tree, routing and GDS |
-| `make signoff` | from a clean checkout: 1.0's flow to GDS and views, the 1.1 ECO and its views, both sign-off runs and the own checks on both databases; every step runs, and it fails if any failed; `TRS_SIGNOFF_ARGS` and `TRS_ECO_SIGNOFF_ARGS` add options to 1.0's and 1.1's sign-off runs (`--record` writes the figures to runs/signoff.csv) |
+| `make signoff` | from a clean checkout: 1.0's flow to GDS and views, the 1.1 ECO and its views, both sign-off runs and the own checks on both databases; every step runs, and it fails if any failed; `TRS_SIGNOFF_ARGS` and `TRS_ECO_SIGNOFF_ARGS` add options to 1.0's and 1.1's sign-off runs (`--record` writes the figures to runs/signoff.csv, `--release` makes a release run) |
 | `make views` | hand-off views in `build/views`: GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC, pin order |
 | `make handoff` | the views, and the LEF, pin order and both Liberty models copied to `handoff/` |
 | `make gatesim`, `make check-clocks`, `make check-layout` | the own checks alone, on the routed results |
