@@ -139,9 +139,15 @@ Figures
    * - setup WNS at SS
      - +65.2 ps
      - +65.2 ps (the same path)
+   * - setup WNS at TT and FF
+     - +227.4 ps, +293.1 ps
+     - +226.1 ps, +292.8 ps
    * - hold WNS at FF
      - +4.2 ps
      - +4.2 ps (the same path)
+   * - hold WNS at SS and TT
+     - +17.3 ps, +9.8 ps
+     - +15.8 ps (the same path), +11.1 ps
    * - clk insertion and skew at SS (``check_clocks``)
      - 323.0 ps, 47.3 ps
      - 323.0 ps, 47.3 ps
