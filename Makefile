@@ -3,6 +3,7 @@
 #   make bench     function checks of the sign-off (lock, design, bench)
 #   make model     protocol models (rumur), outside CI
 #   make place     synthesis to detailed placement in build/trs
+#   make grt       on to the clock tree and global route
 #   make finish    on to the routed database and GDS
 #   make ci        what CI runs
 
@@ -19,7 +20,7 @@ VARIANT ?= base
 VIEWS   ?= $(BUILD)/views
 results = $(abspath $(1))/results/asap7/trs/$(VARIANT)
 
-.PHONY: eco-sources eco-synth eco eco-views pictures-eco bench mutants model synth floorplan place cts route finish gatesim xcheck scan-sim check-clocks check-layout check-tree check-model ir-estimate ir-grid views handoff signoff pictures pictures-routed ci
+.PHONY: eco-sources eco-synth eco eco-views pictures-eco bench mutants model synth floorplan place cts grt route finish gatesim xcheck scan-sim check-clocks check-layout check-tree check-model ir-estimate ir-grid views handoff signoff pictures pictures-routed ci
 
 # Function
 bench:
@@ -43,6 +44,9 @@ place:
 
 cts:
 	$(call flow,$(BUILD)/trs) cts
+
+grt:
+	$(call flow,$(BUILD)/trs) grt
 
 route:
 	$(call flow,$(BUILD)/trs) route

@@ -59,11 +59,11 @@
     "plusargs": [
       "+test=workload +seed=1",
       "+test=latency_every_port,steal_choice,owner_beat +seed=2",
-      "+test=drift +seed=3",
-      "+test=r7_walk_alone,reset_traffic +seed=4",
+      "+test=drift,steal_off_edges,steal_off_traffic +seed=3",
+      "+test=r7_walk_alone,reset_traffic,steal_off_walk +seed=4",
       "+test=r3_reset_edge,reset_glitch,direct_reset,reset_presented +seed=5",
       "+test=errors,dup_pending,dup_lanes,completion_rate +seed=6",
-      "+test=registers,apb_reset_write +seed=7",
+      "+test=registers,apb_reset_write,steal_off_resets +seed=7",
       "+test=grids,ready_drop +seed=8",
       "+test=tags,dup_retire,hold_word,held_release +seed=9",
       "+test=steal_race,r6_steal_refill,r15_slow_core,credit_full,queues_full +seed=10",

@@ -150,23 +150,6 @@ export GLOBAL_ROUTE_ARGS     = -congestion_iterations 30 -congestion_report_iter
 # violation to sign-off's routing check.
 export DETAILED_ROUTE_END_ITERATION = 30
 
-# Routed ECO
-# After detailed routing, and before fill, the ECO times the extracted wires
-# and repairs them, and only the nets that it changed are routed again. The
-# fill stage erases the earlier stages' variables, so the ECO gets the
-# global-route layer settings under names of its own, and keeps one hold
-# margin of its own (flow/eco.tcl). Each of the router's first passes walks
-# the whole die however few nets changed (40 minutes and 26.5 GB for the
-# first one on route-b, on 4 threads), so
-# the ECO's passes are bounded, and the stage runs only with TRS_ECO=1 until
-# it has been run to the end on a routed block.
-export TRS_ECO ?= 0
-ifeq ($(TRS_ECO),1)
-  export PRE_FILLCELL_TCL         := $(call trs_stage,flow/eco.tcl)
-  export TRS_ECO_EXTRACT_TCL      := $(call trs_stage,flow/eco_extract.tcl)
-  export TRS_ECO_ROUTE_ITERATIONS  = 20
-endif
-
 # Final report
 export PRE_FINAL_REPORT_TCL  := $(call trs_stage,flow/final_report.tcl)
 
@@ -181,7 +164,4 @@ $(TRS_STAGE_RESULTS)/3_3_place_gp.odb: $(POST_GLOBAL_PLACE_TCL) $(TRS_SCAN_STITC
 $(TRS_STAGE_RESULTS)/3_5_place_dp.odb: $(PRE_DETAIL_PLACE_TCL)
 $(TRS_STAGE_RESULTS)/4_1_cts.odb: $(PRE_CTS_TCL) $(POST_CTS_TCL) $(TRS_MACRO_CLOCKS_TCL) $(TRS_TEST_MODE_TCL)
 $(TRS_STAGE_RESULTS)/5_1_grt.odb: $(TRS_GLOBAL_ROUTE_TCL) $(POST_GLOBAL_ROUTE_TCL)
-ifeq ($(TRS_ECO),1)
-$(TRS_STAGE_RESULTS)/5_3_fillcell.odb: $(PRE_FILLCELL_TCL) $(TRS_ECO_EXTRACT_TCL) $(TRS_GLOBAL_ROUTE_TCL) $(TRS_TEST_MODE_TCL)
-endif
 $(WORK_HOME)/logs/$(PLATFORM)/$(DESIGN_NICKNAME)/$(FLOW_VARIANT)/6_report.log: $(PRE_FINAL_REPORT_TCL)

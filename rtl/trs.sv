@@ -66,6 +66,7 @@ module trs #(
   // Scene start
   logic        running;
   logic        enable;
+  logic        steal_disable;
   logic        waiting;
   logic        size_error;
   logic        scene_start;
@@ -257,6 +258,7 @@ module trs #(
     .oldest             (oldest),
     .waiting            (waiting),
     .enable             (enable),
+    .steal_disable      (steal_disable),
     .error_flags        (error_flags),
     .error_count        (error_count),
     .size_error         (size_error),
@@ -343,10 +345,11 @@ module trs #(
   trs_steal #(
     .STEAL_WINDOW (STEAL_WINDOW)
   ) u_steal (
-    .clk         (clk),
-    .occupancy   (occupancy),
-    .steal_valid (steal_valid),
-    .steal_queue (steal_queue)
+    .clk           (clk),
+    .steal_disable (steal_disable),
+    .occupancy     (occupancy),
+    .steal_valid   (steal_valid),
+    .steal_queue   (steal_queue)
   );
 
   trs_xbar #(

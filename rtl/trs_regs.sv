@@ -18,6 +18,7 @@ module trs_regs #(
   input  logic [1:0]  oldest,
   input  logic        waiting,
   output logic        enable,
+  output logic        steal_disable,
   input  logic [4:0]  error_flags,
   input  logic [7:0]  error_count,
   input  logic        size_error,
@@ -117,7 +118,8 @@ module trs_regs #(
   // An error in the cycle of a write of one keeps its bit
   always_ff @(posedge clk) begin
     if (core_reset) begin
-      enable      <= 1'b0;
+      enable        <= 1'b0;
+      steal_disable <= 1'b0;
       error       <= '0;
       error_total <= '0;
       scene_total <= '0;
@@ -125,7 +127,8 @@ module trs_regs #(
       steal_total <= '0;
     end else begin
       if (write_control) begin
-        enable <= request_write_data[0];
+        enable        <= request_write_data[0];
+        steal_disable <= request_write_data[1];
       end
       error       <= error & ~(request_write_data[5:0] & {6{write_error}}) | {size_error, error_flags};
       error_total <= (write_error_count ? request_write_data[15:0] : error_total) + 16'(error_count) + 16'(size_error);
@@ -141,7 +144,7 @@ module trs_regs #(
 
   always_comb begin
     case (field)
-      3'd0:    read_value = {31'd0, enable};
+      3'd0:    read_value = {30'd0, steal_disable, enable};
       3'd1:    read_value = {21'd0, waiting, oldest, live, 3'd0, running};
       3'd2:    read_value = {26'd0, error};
       3'd3:    read_value = {16'd0, error_total};

@@ -3,10 +3,13 @@
 // and of each pair of adjacent columns that some window starts a group with,
 // and the second stage picks among the groups of each window, so a victim is
 // two cycles behind the occupancies. Ties go to the lower queue number.
+// A window offers no victim in the cycle after one in which steal_disable
+// is set, so no port starts a steal then.
 module trs_steal #(
   parameter int STEAL_WINDOW = 8
 ) (
   input  logic             clk,
+  input  logic             steal_disable,
   input  logic [15:0][7:0] occupancy,
   output logic [15:0]      steal_valid,
   output logic [15:0][3:0] steal_queue
@@ -153,7 +156,7 @@ module trs_steal #(
 
     always_ff @(posedge clk) begin
       victim <= right ? {~right_best[3], right_best[2:0]} : {~left_best[3], left_best[2:0]};
-      victim_valid <= |group_nonempty;
+      victim_valid <= |group_nonempty & ~steal_disable;
     end
 
     assign window_queue[start] = victim;
