@@ -15,12 +15,12 @@ SIGNOFF := signoff run signoff/trs.toml
 flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(abspath $(1)) NUM_CORES=$(THREADS)
 
-# VARIANT=eco points the checks at release 1.1's database
+# VARIANT names another flow variant for the checks, such as an ECO's
 VARIANT ?= base
 VIEWS   ?= $(BUILD)/views
 results = $(abspath $(1))/results/asap7/trs/$(VARIANT)
 
-.PHONY: eco-sources eco-synth eco eco-views pictures-eco bench mutants model synth floorplan place cts grt route finish gatesim xcheck scan-sim check-clocks check-layout check-tree check-model ir-estimate ir-grid views handoff signoff pictures pictures-routed ci
+.PHONY: eco eco-regression pictures-eco bench mutants model synth floorplan place cts grt route finish gatesim xcheck scan-sim check-clocks check-layout check-tree check-model ir-estimate ir-grid views handoff signoff breakdown pictures pictures-grt pictures-routed ci
 
 # Function
 bench:
@@ -57,9 +57,8 @@ finish:
 # Gate-level simulations of the routed and synthesized netlists
 gatesim: xcheck scan-sim
 
-# 1.1's synthesized netlist is the patched RTL's own
-synthesized = $(if $(filter eco,$(VARIANT)),$(BUILD)/eco/synth/results/asap7/trs/base,$(call results,$(BUILD)/trs))/1_2_yosys.v
-gatesim_out = $(BUILD)/gatesim$(if $(filter eco,$(VARIANT)),_eco)
+synthesized = $(BUILD)/trs/results/asap7/trs/base/1_2_yosys.v
+gatesim_out = $(BUILD)/gatesim$(if $(filter-out base,$(VARIANT)),_$(VARIANT))
 
 xcheck:
 	bash scripts/xcheck.sh $(call results,$(BUILD)/trs)/6_final.v $(gatesim_out)/xcheck_final
@@ -141,6 +140,21 @@ pictures:
 	convert $(BUILD)/pictures/placed.png -resize 800x -colors 64 runs/placed.png
 	convert $(BUILD)/pictures/congestion.png -resize 800x -colors 64 runs/congestion.png
 
+# Cells, area and power by class and unit on the routed database, with the
+# power of the sign-off run in build/signoff/full (runs/breakdown.rst)
+breakdown:
+	mkdir -p $(BUILD)/breakdown
+	TRS_RESULTS=$(final) TRS_CELL_TABLE=$(BUILD)/breakdown/cells.tsv \
+	  openroad -no_init -exit -threads $(THREADS) scripts/breakdown.tcl
+	python3 scripts/breakdown.py $(BUILD)/breakdown/cells.tsv $(BUILD)/signoff/full > $(BUILD)/breakdown/tables.rst
+
+# Pictures at global route, for the runs table
+pictures-grt:
+	QT_QPA_PLATFORM=offscreen TRS_DB=$(call results,$(BUILD)/trs)/5_1_grt.odb TRS_PICTURES=$(BUILD)/pictures/grt \
+	  openroad -gui -threads $(THREADS) -exit scripts/pictures.tcl
+	convert $(BUILD)/pictures/grt/placed.png -resize 800x -colors 64 runs/grt.png
+	convert $(BUILD)/pictures/grt/congestion.png -resize 800x -colors 64 runs/grt_congestion.png
+
 # Pictures of the routed design and its clock nets
 pictures-routed:
 	QT_QPA_PLATFORM=offscreen TRS_DB=$(final)/6_final.odb TRS_PICTURES=$(BUILD)/pictures \
@@ -148,32 +162,26 @@ pictures-routed:
 	convert $(BUILD)/pictures/routed.png -resize 800x -colors 64 runs/routed.png
 	convert $(BUILD)/pictures/clock.png -resize 800x -colors 64 runs/clock.png
 
-# Release 1.1 sources: a copy of the 1.0 RTL and testbench with the ECO's
-# patches applied, in the order of their names
-eco_sources = $(BUILD)/eco/src
+# Routed ECO: a change's edit script (EDITS) on a routed database, by
+# default this build's, to GDS in the flow variant ECO_VARIANT
+ECO_START   ?= $(BUILD)/trs/results/asap7/trs/base/6_final.odb
+ECO_VARIANT ?= eco
 
-eco-sources:
-	rm -rf $(eco_sources) && mkdir -p $(eco_sources)
-	cp -r rtl tb $(eco_sources)/
-	for patch in $$(ls eco/*.patch | sort); do patch --quiet --no-backup-if-mismatch -p1 -d $(eco_sources) < $$patch || exit 1; done
-
-# Patched RTL synthesized on its own, for the ECO's equivalence check
-eco-synth: eco-sources
-	python3 -c 'import json; print("\n".join(json.load(open("eco/design.json"))["files"]))' > $(BUILD)/eco/rtl.list
-	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
-	  WORK_HOME=$(abspath $(BUILD))/eco/synth RTL_LIST=$(abspath $(BUILD))/eco/rtl.list NUM_CORES=$(THREADS) synth
-
-# The ECO on 1.0's routed database, and the views of 1.1
 eco:
-	bash scripts/eco.sh $(BUILD) $(THREADS)
+	bash scripts/eco.sh $(BUILD) $(THREADS) $(EDITS) $(ECO_START) $(ECO_VARIANT)
 
-eco-views:
-	bash scripts/views.sh $(BUILD)/trs/results/asap7/trs/eco $(BUILD)/eco/views $(THREADS)
+# The stage's regression case: release 1.1's edits on release 1.0's routed
+# database (RELEASE_1_0_DB, which 1.0's commit builds), which must give
+# release 1.1's DEF
+eco-regression:
+	@test -n "$(RELEASE_1_0_DB)" || { echo "ECO REGRESSION FAIL, give RELEASE_1_0_DB"; exit 1; }
+	bash scripts/eco.sh $(BUILD) $(THREADS) tests/eco/steal_disable.tcl $(RELEASE_1_0_DB) eco-regression
+	bash scripts/eco_compare.sh $(BUILD)/trs/results/asap7/trs/eco-regression/6_final.def tests/eco/steal_disable.sha256
 
-# Picture of the ECO with its new cells and rerouted nets
+# Picture of an ECO with its new cells and rerouted nets
 pictures-eco:
-	QT_QPA_PLATFORM=offscreen TRS_DB=$(BUILD)/trs/results/asap7/trs/eco/6_final.odb \
-	  TRS_ECO_REPORT=$(BUILD)/eco/logs/eco.txt TRS_PICTURES=$(BUILD)/pictures \
+	QT_QPA_PLATFORM=offscreen TRS_DB=$(BUILD)/trs/results/asap7/trs/$(ECO_VARIANT)/6_final.odb \
+	  TRS_ECO_REPORT=$(BUILD)/$(ECO_VARIANT)/logs/eco.txt TRS_PICTURES=$(BUILD)/pictures \
 	  openroad -gui -threads $(THREADS) -exit scripts/picture_eco.tcl
 	convert $(BUILD)/pictures/eco.png -resize 800x -colors 64 runs/eco.png
 	convert $(BUILD)/pictures/eco_west.png -resize 800x -colors 64 runs/eco_west.png

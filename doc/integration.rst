@@ -250,13 +250,23 @@ sign-off's ``frozen`` check holds the ports, pins, pin order and outline to
 * the Liberty models ``handoff/1.1/trs_slow.lib`` and ``trs_fast.lib``,
   whose arcs moved by the new flop on a clock leaf and the new loads (the
   ``clk`` pin's capacitance, for example, from 9.303 to 9.270 fF at SS),
-* the netlist, GDS and SPEF of the block (``make eco-views`` writes them to
-  ``build/eco/views``), for flat timing, LVS and the chip's GDS,
+* the netlist, GDS and SPEF of the block (at 1.1's commit, ``make
+  eco-views`` writes them to ``build/eco/views``), for flat timing, LVS and
+  the chip's GDS,
 * the scan description, since the new register sits on the chain that
   holds ``CTRL.ENABLE``, ahead of it, and that chain grows by one flop.
 
 Software written for 1.0 must be checked against the ``CTRL`` rules of
 Stealing off: a write of ones to unused bits now turns stealing off.
+
+Mainline
+--------
+
+The mainline carries ``CTRL.STEAL_DISABLE`` in its RTL, so its function and
+register map are release 1.1's. It has not been routed yet, and its
+layout will differ from 1.1's: the top level keeps the views of a release,
+named in the README by commit, and takes the mainline's only once they are
+released.
 
 Estimates
 ---------

@@ -369,44 +369,70 @@ the reset bypasses, which neither mode can reach.
 Routed ECO
 ----------
 
-Setup and hold are repaired on estimated wires up to global routing, and
-the extracted wires of a routed run differ from them by tens of
-picoseconds. The flow can therefore make one ECO on the routed database,
-before the fill cells are placed (``make finish TRS_ECO=1``). It is off by
-default until it has been run to the end on a routed block: on ``route-f``
-each pass of its detailed route took about 40 minutes, and the router
-stopped three times on pins without access points (run record First routes,
-Routed ECO on route-f). It extracts the wires, times both corners on them
-and repairs what it finds, first the electrical limits (with the
-``test_mode`` net, as above), then hold with a margin of 5 ps, since its
-extraction is sign-off's, then setup. Cells that the repair adds or
-resizes are legalized a site apart from their neighbours while every other
-cell is locked. Only the nets whose pins changed or whose cells moved lose
-their wires, and the nets in the detailed router's last violations, which
-are also taken to the default rule. The global router routes those nets
-again, and the detailed router routes them among the wires that stay.
-When the router stops on a pin without an access point, the pin's net
-loses its wires too and the route starts again, at most twice.
+A change to a block that is already at the GPU top level is drawn on its
+routed database, so that every other cell and wire stays as it is. The
+stage is ``eco/stage.tcl``, run by ``make eco EDITS=<script>``. It reads the
+routed database, starts the global router in its incremental mode, and
+then runs the change's own edit script. That script finds the cells that
+it needs by their netlist names, adds cells and nets, connects pins
+(``add_cell``, ``new_net``, ``hook``, or ``reroute`` for a metal-only fix,
+which only names the nets to route again) and places each new cell with
+``place_cell``. The stage then routes the changed nets and writes the
+database, and the flow's own final steps extract it and write the netlist
+and GDS in a flow variant of their own (``ECO_VARIANT``, ``eco`` by
+default). The stage routes on 8 threads whatever ``THREADS`` says, since
+the router's result depends on its thread count.
 
-The stage depends on three habits of the tools, which the run record First
-routes (Routed ECO) gives in full. The extractor rewrites every wire of its
-session, so the ECO extracts in a separate session and only reads the
-SPEF. The global router holds no routes in a new session, so its
-incremental mode first routes the whole block again and then rewrites every
-net's guides. The unchanged nets get their own guides back before the
-detailed route. In its first pass the detailed router routes only the nets
-that have no wires, and its later passes reroute any net that a violation
-touches, within that net's guides.
+``place_cell`` puts a cell on the fill sites nearest to its anchor, within
+20 um, where no wire of another net crosses on M1 or M2 and a site stays
+clear at each end. The router cannot move those wires, so a cell under them
+would short to them or find no access to its pins. The fill around it is
+placed again at the end.
+
+The routing holds every unchanged net. In its first pass the detailed
+router rips up and routes again every regular net of each region that it
+works on, so each unchanged net's wire is detached and kept while its
+shapes stand in as special wiring, and its guides are cleared. Within 1 um
+of the changed nets' global routes the held shapes stand in as
+obstructions instead, since the router keeps the corner-to-corner spacing
+of M2 and M3 to obstructions but not to special wiring. The held shapes
+include each wire's patches, which the wire path iterator leaves out and
+which the stage reads from the wire's opcodes. The start's access points
+are cleared, since the router writes its own and stopped with a
+segmentation fault on stale ones. After the detailed route the obstructions
+go, every held net gets its own wire back, and the stage stops if a changed
+net has no wire.
+
+An ECO release is signed off with a configuration of its own whose
+``[frozen]`` table names the start database and keeps its ports, pins, pin
+order, outline and placement, and whose goals bound the cells added, moved
+and removed and the nets routed again. Release 1.1's configuration, at its
+commit, is the example. The stage's regression case is release 1.1's own
+edit script, ``tests/eco/steal_disable.tcl``, run on release 1.0's routed
+database by ``make eco-regression RELEASE_1_0_DB=<6_final.odb>``. It must
+give release 1.1's routed DEF, whose SHA-256 is in
+``tests/eco/steal_disable.sha256``.
+
+The flow first had a whole-die ECO stage before fill (``flow/eco.tcl``,
+``make finish TRS_ECO=1``), which repaired the extracted timing and routed
+the changed nets among all the others. It never finished a run: on
+``route-f`` each detailed-route pass took about 40 minutes, and the router
+stopped three times on pins without access points (run record First
+routes, Routed ECO on route-f). It was removed once the held-net method had
+routed release 1.1.
 
 Release 1.1 ECO
 ---------------
 
 Release 1.1 adds ``CTRL.STEAL_DISABLE`` (interface, Stealing off). Release
 1.0 was already at the GPU top level when the change came, so 1.1 is a
-functional ECO on 1.0's routed database. The 1.0 RTL, constraints and flow
-stay as they are, and ``make`` still rebuilds 1.0 bit for bit. The RTL and
-testbench changes are patches in ``eco/``, which ``make eco-sources``
-applies to a copy of the 1.0 sources.
+functional ECO on 1.0's routed database. At 1.1's commit the 1.0 RTL,
+constraints and flow stood as they were, the RTL and testbench changes
+were patches in ``eco/`` applied to a copy of the 1.0 sources, and
+``eco/steal_disable.tcl`` drew the change on the database. The mainline
+now carries the change in ``rtl/`` and ``tb/``, where synthesis makes the
+logic that the ECO drew by hand, and the ECO's edits are the routed ECO
+stage's regression case (above).
 
 In the RTL, the bit is one more register in ``trs_regs``, written with
 ``ENABLE`` and read back at bit 1 of ``CTRL``, and ``trs_steal`` clears each
@@ -415,9 +441,9 @@ every cycle from the first stage, so they keep no state that the bit could
 spoil, and a steal that a port has already asked for runs through the
 queue and the crossbar as before.
 
-``eco/steal_disable.tcl`` draws that change by hand in the database. No
-tool computes a functional patch, and sign-off's equivalence check holds
-the result against the patched RTL, synthesized on its own. The cells are:
+The ECO drew that change by hand in the database. No tool computes a
+functional patch, and sign-off's equivalence check held the result against
+the patched RTL, synthesized on its own. The cells are:
 
 .. list-table::
    :header-rows: 1
@@ -455,8 +481,8 @@ Release 1.1 ECO). The path has a whole cycle, 1.25 ns, against a few
 hundred picoseconds of wire and gates, and its hold is the same flop to
 flop as any other in the core clock.
 
-The ECO's own targets, which its sign-off configuration holds as goals on
-the frozen figures, follow from that list. Cells added is at most 20: the
+The ECO's own targets, which its sign-off configuration held as goals on
+the frozen figures, followed from that list. Cells added is at most 20: the
 17 above, with room for a few hold cells if timing asks for them. No 1.0
 cell moves or goes (0 and 0): each new cell takes sites held by fill, and
 the fill around it is placed again. Nets routed again is at most 40: the
@@ -465,25 +491,8 @@ leaf, the scan enable and the chain link, the write strobe, the reset term,
 the write data, the three address bits, the read decode, the read-back
 input and the seven victim inputs), 35 in all.
 
-Each new cell takes the nearest fill sites, within 20 um of the logic that
-it serves, that no wire of another net crosses on M1 or M2. The router
-cannot move those wires, so a cell under them would short to them (the
-scan flop has M2 shapes of its own) or find no access to its pins.
-
-The routing keeps every other wire. In its first pass the detailed router
-rips up and routes again every regular net of each region that it works on,
-which is why the flow's earlier routed ECO took some 40 minutes a pass on a
-few hundred changed nets and stopped on pins of nets that it had not
-changed. So the ECO script routes the changed nets globally in the
-incremental mode, and then holds every other net as special wiring, with
-its own wire detached and kept, while the detailed router routes the
-changed nets among them. Within 1 um of the changed nets' global routes the
-held shapes stand in as obstructions instead, since the router keeps the
-corner-to-corner spacing of M2 and M3 to obstructions but not to special
-wiring. The held shapes include each wire's patches, which the wire path
-iterator leaves out. Afterwards each held net gets its own wire back.
-The access points of 1.0's route are cleared first, since the router
-writes its own and stopped with a segmentation fault on the stale ones.
+The routing kept every other wire, by the method of the routed ECO stage
+(above), which was first written for this change.
 
 Floorplan
 ---------

@@ -1,4 +1,4 @@
-# Picture of release 1.1's ECO, its new cells and rerouted nets highlighted
+# Picture of an ECO, its new cells and rerouted nets highlighted
 #   TRS_DB=<ECO odb> TRS_ECO_REPORT=<eco.txt> TRS_PICTURES=<folder> openroad -gui -exit scripts/picture_eco.tcl
 
 read_db $::env(TRS_DB)

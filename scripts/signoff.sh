@@ -1,11 +1,9 @@
 #!/usr/bin/env bash
-# Full build from a clean checkout to GDS, the sign-off runs and the project's
-# own checks, for release 1.0 and for the 1.1 ECO on its database. Every step
-# runs, and the script fails if any step failed.
+# Full build from a clean checkout to GDS, the sign-off run and the project's
+# own checks. Every step runs, and the script fails if any step failed.
 # Usage: signoff.sh BUILD THREADS
-# TRS_SIGNOFF_ARGS adds options to 1.0's sign-off run and TRS_ECO_SIGNOFF_ARGS
-# to 1.1's, such as --record, which writes the run's figures to
-# runs/signoff.csv, or --release.
+# TRS_SIGNOFF_ARGS adds options to the sign-off run, such as --record, which
+# writes the run's figures to runs/signoff.csv, or --release.
 set -uo pipefail
 build=${1:-build}
 threads=${2:-8}
@@ -14,7 +12,6 @@ mkdir -p "$logs"
 passed=0
 failed=0
 results=$build/trs/results/asap7/trs/base
-eco=$build/trs/results/asap7/trs/eco
 half=$(( (threads + 1) / 2 ))
 
 source "$(dirname "$0")/steps.sh"
@@ -50,28 +47,17 @@ own_checks() {
     VARIANT="$variant" VIEWS="$views"
 }
 
-# Release 1.0: flow to GDS and the hand-off views, which the sign-off
-# compares with the committed ones
+# Flow to GDS and the hand-off views, which the sign-off compares with the
+# committed ones
 step flow make --no-print-directory finish BUILD="$build" THREADS="$threads"
 step views bash scripts/views.sh "$results" "$build/views" "$threads"
 
-# 1.0's sign-off runs beside the 1.1 ECO on its database, each on half the
-# threads, and 1.0's own checks beside 1.1's sign-off.
+# The sign-off runs beside the own checks, each on half the threads.
 background signoff step signoff signoff run signoff/trs.toml -j "$half" ${TRS_SIGNOFF_ARGS:-} \
   --out "$build/signoff/full"
-step eco_synth make --no-print-directory eco-synth BUILD="$build" THREADS="$half"
-step eco make --no-print-directory eco BUILD="$build" THREADS="$half"
-step eco_views bash scripts/views.sh "$eco" "$build/eco/views" "$half"
+own_checks "" "$results" "$results/1_2_yosys.v" "$build/gatesim" base "$build/views"
 wait
 count_group signoff
-
-background own own_checks "" "$results" "$results/1_2_yosys.v" "$build/gatesim" base "$build/views"
-step eco_signoff signoff run signoff/trs-1.1.toml -j "$half" ${TRS_ECO_SIGNOFF_ARGS:-} --out "$build/signoff/eco"
-wait
-count_group own
-
-own_checks eco_ "$eco" "$build/eco/synth/results/asap7/trs/base/1_2_yosys.v" "$build/gatesim_eco" eco \
-  "$build/eco/views"
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -1,177 +1,0 @@
-include = "signoff/trs.limits.toml"
-design = "eco/design.json"
-patience = 4
-
-# The ECO's database, against the patched RTL resynthesized on its own
-[files]
-synth = "build/eco/synth/results/asap7/trs/base/1_2_yosys.v"
-odb = "build/trs/results/asap7/trs/eco/6_final.odb"
-gds = "build/trs/results/asap7/trs/eco/6_final.gds"
-
-# Release 1.0's routed database is the start. Pins, outline and every placed
-# cell stay as they were.
-[frozen]
-start = "build/trs/results/asap7/trs/base/6_final.odb"
-keep = ["ports", "pins", "pin_order", "outline", "placement"]
-reason = "release 1.0 is at the GPU top level, so 1.1 is an ECO on its routed database"
-
-# Size of the ECO (plan, Release 1.1)
-[[goal]]
-figure = "cells_added"
-max = 20
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max = 40
-
-# Own models with the LEF's pins; the kit's register-file model has other ports
-[[macro]]
-name = "fakeregfile_128x64"
-model = ["tb/macros/fakeregfile_128x64.sv"]
-
-# The kit's single-port model ORs each write into the word
-[[macro]]
-name = "fakeram7_256x32"
-model = ["tb/macros/fakeram7_256x32.sv"]
-
-# Unread inputs
-[[allow]]
-what = "unread_input"
-names = ["penable", "paddr[0]", "paddr[1]"]
-reason = "APB transfers start on psel alone and registers are word addressed (interface, Registers)"
-
-[[allow]]
-what = "unread_input"
-names = [
-  "scene_data[71]", "scene_data[79]", "scene_data[80]", "scene_data[81]", "scene_data[82]", "scene_data[83]",
-  "scene_data[84]", "scene_data[85]", "scene_data[86]", "scene_data[87]", "scene_data[88]", "scene_data[89]",
-  "scene_data[90]", "scene_data[91]", "scene_data[92]", "scene_data[93]", "scene_data[94]", "scene_data[95]",
-  "scene_data[96]", "scene_data[97]", "scene_data[98]", "scene_data[99]", "scene_data[100]", "scene_data[101]",
-  "scene_data[102]", "scene_data[103]", "scene_data[104]", "scene_data[105]", "scene_data[106]", "scene_data[107]",
-  "scene_data[108]", "scene_data[109]", "scene_data[110]", "scene_data[111]", "scene_data[112]", "scene_data[113]",
-  "scene_data[114]", "scene_data[115]", "scene_data[116]", "scene_data[117]", "scene_data[118]", "scene_data[119]",
-  "scene_data[120]", "scene_data[121]", "scene_data[122]", "scene_data[123]", "scene_data[124]", "scene_data[125]",
-  "scene_data[126]", "scene_data[127]"
-]
-reason = "reserved bits of the scene record, ignored (interface, Scene record)"
-
-# Clock-domain crossings
-[[crossing]]
-scheme = "reset"
-from = ["rst_n"]
-to = ["u_reset_core.first_stage"]
-modes = ["func"]
-reason = "core reset, synchronized on both edges by two clk flops"
-
-[[crossing]]
-scheme = "reset"
-from = ["presetn"]
-to = ["u_reset_apb.first_stage"]
-modes = ["func"]
-reason = "APB reset, synchronized on both edges by two pclk flops"
-
-[[crossing]]
-scheme = "reset"
-from = ["u_reset_apb.second_stage"]
-modes = ["func"]
-reason = "the APB domain's reset state, synchronized into clk so that the core side takes no request while APB is in reset"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_apb.request", "u_regs.acknowledge", "u_scoreboard.running"]
-reason = "four-phase request and acknowledge of an APB access, and the core's running state, each through two flops"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_apb.request_write", "u_apb.request_write_data", "u_apb.request_address"]
-reason = "held in pclk registers while the request is high; the core side loads them only on the synchronized request"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_regs.response_data", "u_regs.response_error"]
-reason = "held in clk registers while the acknowledge is high; the APB side loads them only on the synchronized acknowledge"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
-
-[[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan chains are stitched after synthesis, and scan_out is tied low in the RTL"
-
-# Hand-off views of release 1.1
-[[rebuilt]]
-committed = "handoff/1.1/trs.lef"
-built = "build/eco/views/trs.lef"
-
-[[rebuilt]]
-committed = "handoff/1.1/trs_pins.txt"
-built = "build/eco/views/trs_pins.txt"
-
-[[rebuilt]]
-committed = "handoff/1.1/trs_slow.lib"
-built = "build/eco/views/trs_slow.lib"
-
-[[rebuilt]]
-committed = "handoff/1.1/trs_fast.lib"
-built = "build/eco/views/trs_fast.lib"
-
-# Faults that the project's own checks must catch on the ECO's database
-# Each needs a routed database, its views or a gate simulation, so they run
-# only in a release run.
-[[fault]]
-name = "swapped_scan_inputs"
-build = "env TRS_FAULT_PATH=build/trs/results/asap7/trs/eco/6_final.v tclsh tests/faults/swap_scan_inputs.tcl"
-command = "make scan-sim VARIANT=eco"
-says = "scan_trace: chain 3 starts at scan_in[4]"
-needs = ["build/trs/results/asap7/trs/eco/6_final.v"]
-release = true
-
-[[fault]]
-name = "open_reset_synchronizer"
-build = "env TRS_FAULT_PATH=build/trs/results/asap7/trs/eco/6_final.v tclsh tests/faults/cut_reset_synchronizer.tcl"
-command = "make xcheck VARIANT=eco"
-says = "scene_ready is unknown"
-needs = ["build/trs/results/asap7/trs/eco/6_final.v", "build/eco/synth/results/asap7/trs/base/1_2_yosys.v"]
-release = true
-
-[[fault]]
-name = "weak_clock_root"
-build = "env TRS_FAULT_PATH=build/trs/results/asap7/trs/eco/6_final.odb openroad -no_init -exit tests/faults/weak_clock_buffer.tcl"
-command = "make check-clocks VARIANT=eco"
-says = "clk insertion delay is"
-needs = ["build/trs/results/asap7/trs/eco/6_final.odb", "build/trs/results/asap7/trs/eco/6_final.spef"]
-release = true
-
-[[fault]]
-name = "signals_on_m8"
-patch = "tests/faults/routing_layer_m8.patch"
-command = "make check-layout VARIANT=eco"
-says = "flow/config.mk sets MAX_ROUTING_LAYER to M8, not M7"
-needs = ["build/trs/results/asap7/trs/eco/6_final.odb"]
-release = true
-
-[[fault]]
-name = "edited_model_arc"
-build = "env TRS_FAULT_PATH=build/eco/views/trs_slow.lib tclsh tests/faults/model_setup_arc.tcl"
-command = "make check-model VARIANT=eco VIEWS=build/eco/views"
-says = "FAIL scene_valid setup (rise)"
-needs = [
-  "build/trs/results/asap7/trs/eco/6_final.odb", "build/trs/results/asap7/trs/eco/6_final.spef",
-  "build/eco/views/trs_slow.lib", "build/eco/views/trs_fast.lib"
-]
-release = true
