@@ -67,7 +67,7 @@
       "+test=grids,ready_drop +seed=8",
       "+test=tags,dup_retire,hold_word,held_release +seed=9",
       "+test=steal_race,r6_steal_refill,r15_slow_core,credit_full,queues_full +seed=10",
-      "+test=open_words,dup_repeat,full_words +seed=11",
+      "+test=open_words,dup_repeat,full_words,full_words_every_port +seed=11",
       "+test=steal_pair +seed=12"
     ]
   },

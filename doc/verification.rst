@@ -104,14 +104,16 @@ port. These checks run in every cycle of every run:
        queue's windows, with round-robin service; a steal followed by an own
        refill; a slow core at the end of a scene; a queue filled to 128 with
        its core stalled
-   * - ``+test=open_words,dup_repeat,full_words +seed=11``
-     - ``open_words``, ``dup_repeat``, ``full_words``
+   * - ``+test=open_words,dup_repeat,full_words,full_words_every_port +seed=11``
+     - ``open_words``, ``dup_repeat``, ``full_words``,
+       ``full_words_every_port``
      - one tile of each of 32 words returned two a cycle after the walk,
        the scene retires with no error; a completion repeated 0 to 6 cycles
        later, on the oldest scene and on a younger one; 64 words open at
        once from four ports, which fills all 32 slots and stalls
        ``complete_ready`` there, and the frame retires only after its held
-       last tile
+       last tile; the same burst again, with ``complete_ready`` high at
+       ports 4 to 15 in every cycle in which ports 0 to 3 stall
    * - ``+test=steal_pair +seed=12``
      - ``steal_pair``
      - each queue shared by its owner and the port of the other edge in its
@@ -525,23 +527,16 @@ Failing checks
 
 ``full_words_every_port`` runs ``full_words`` and also requires that, in
 every cycle in which ``complete_ready`` is low at all four returning ports,
-it is low at the twelve idle ports too. It was written from an earlier
+it is high at the twelve idle ports. It was first written from an earlier
 wording of the interface, under which ``complete_ready`` fell at every port
-while the merge waited for a free word. On the RTL it fails because ports 4
-to 15 keep ``complete_ready`` high in the four cycles of the burst in which
-ports 0 to 3 are full::
+while the merge waited for a free word, and then required the idle ports
+low, which no design could pass together with the bench's idle-port check.
+It now follows the interface (Completions) and passes in the run list. On a
+trial RTL that holds every port's ready low while the merge has no credit
+left, it fails after the idle-port check has failed at ports 4 to 15 (run
+record, Completion ready at idle ports)::
 
-    ERROR cycle 4735: in 4 cycles complete_ready was low at every returning port and high at some of ports 4 to 15, which sent nothing
-
-No design can pass it. The bench also requires, in every cycle, that
-``complete_ready`` is high at a port whose last completion is more than 32
-cycles old, and ports 4 to 15 have sent nothing for longer than that when
-the burst starts. A trial RTL that also held every port's ready low while
-the merge had no credit left met the new test and failed that check at
-ports 4 to 15 instead (run record, Completion ready at idle ports). The
-interface now states that each port's ready follows its own buffer, which
-is what the RTL does, so the test is wrong. It stays out of the run list,
-listed in ``signoff/pending``, until it is changed.
+    ERROR cycle 4737: in 11 cycles complete_ready was low at every returning port and low at some of ports 4 to 15, which sent nothing
 
 ``open_words`` with 64 words open at once (``+open_words=64``) drops
 ``complete_ready`` at every port for 33 cycles or more. The interface

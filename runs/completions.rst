@@ -56,6 +56,55 @@ idle-port check, so it stays out of the run list and in
 measures the same burst without the idle-port condition, stays in the run
 with ``open_words`` and ``dup_repeat``.
 
+Test corrected
+--------------
+
+``full_words_every_port`` now checks what the interface states. In every
+cycle of the 64-word burst in which ``complete_ready`` is low at all four
+returning ports, it must be high at each of ports 4 to 15. The test still
+fails when the returning ports never stall, so it cannot pass without
+building the case, and it now also notes in how many stall cycles every idle
+port was ready. ``full_words`` reports and checks exactly what it did
+before.
+
+We ran the corrected test alone on the RTL of ``7e0e066`` in a copy of the
+checkout, with the run list cut to ``+test=full_words_every_port +seed=11``
+(``build/fw_pass``). It passes::
+
+    cycle 4735: 64 completions of distinct words taken from cycle 4695 to 4734, complete_ready low at ports 0 to 3 for 4 cycles, high at some idle port in 4 of them
+    cycle 4735: complete_ready high at every one of ports 4 to 15 in 4 of the 4 stall cycles
+    TEST full_words_every_port PASS
+
+To see it fail, we made the credit-gated copy of ``trs_complete`` again. A
+flag ``merge_waiting`` is registered as "the next value of ``credits`` is
+zero", from ``credits``, ``pick`` and ``merge_credit``, and every port's
+``complete_ready`` is also low while it is set. On that copy, with the same
+cut run list, the test fails (``build/fw_gated``)::
+
+    ERROR cycle 4723: complete_ready[4] low 87 cycles after the port's last completion
+    cycle 4737: complete_ready high at every one of ports 4 to 15 in 0 of the 11 stall cycles
+    ERROR cycle 4737: in 11 cycles complete_ready was low at every returning port and low at some of ports 4 to 15, which sent nothing
+    TEST full_words_every_port FAIL
+
+The idle-port errors come first, at all twelve idle ports in cycle 4723, as
+in ``build/scratch_global_run1``. That check already covers this case in
+``full_words``. The test waits 40 cycles after the walk's last completion
+before the burst, so ports 4 to 15 are past the 32-cycle limit and must be
+ready in every cycle of the burst, not only in the stall cycles.
+``full_words_every_port`` states the interface's rule for this case
+directly, and whether it stays beside ``full_words`` is still open.
+
+The test is now in the run list, as
+``+test=open_words,dup_repeat,full_words,full_words_every_port +seed=11``,
+and its row has left ``signoff/pending``, which now has no rows. The whole
+run list passes (``build/signoff/fw_run``)::
+
+    PASS  bench        16 of 16 items passed, 216 s
+    figures: bench_walk_cycles=4092 bench_access_cycles=6
+
+Runs
+----
+
 .. list-table::
    :header-rows: 1
 
@@ -79,7 +128,22 @@ with ``open_words`` and ``dup_repeat``.
      - ``ee48aa6``
      - mutants caught 27 of 30 overall and 15 of 20 in control logic, the
        same draw and survivors as before
+   * - ``build/fw_pass``
+     - ``7e0e066``
+     - corrected ``full_words_every_port`` passes, every idle port ready in
+       4 of 4 stall cycles
+   * - ``build/fw_gated``
+     - ``7e0e066`` with every port's ready gated by the merge's credits
+     - corrected ``full_words_every_port`` fails, every idle port ready in
+       0 of 11 stall cycles, and the bench's idle-port check fails at ports
+       4 to 15
+   * - ``build/signoff/fw_run``
+     - ``7e0e066``
+     - the twelve runs of the run list pass, with
+       ``full_words_every_port`` in the run of seed 11,
+       ``bench_walk_cycles`` 4,092, ``bench_access_cycles`` 6
 
 The trial RTL was run on ``full_words_every_port`` alone, not on the run
 list, coverage or mutants. No netlist was simulated, because the RTL did not
-change.
+change. With the corrected test we ran only the lock, design and bench
+checks, so coverage and mutants were not run again.
