@@ -52,24 +52,27 @@ port. These checks run in every cycle of every run:
      - ``workload``
      - two back-to-back 3840x2160 frames, ``FIGURE walk_cycles``; its
        activity gives power
-   * - ``+test=latency_every_port,steal_choice +seed=2``
-     - ``latency_every_port``, ``steal_choice``
+   * - ``+test=latency_every_port,steal_choice,owner_beat +seed=2``
+     - ``latency_every_port``, ``steal_choice``, ``owner_beat``
      - ``FIGURE access_cycles`` at all 16 ports, own refills (a long-pause
        phase, then cores that take descriptors in pairs) and steals from the
        farthest queue, also from a rising ready with nothing fetched; at
        every port, its own queue before any steal and the fuller of two
        victims first
-   * - ``+test=drift +seed=3``
-     - ``drift``
+   * - ``+test=drift,steal_off_edges,steal_off_traffic +seed=3``
+     - ``drift``, ``steal_off_edges``, ``steal_off_traffic``
      - cores of uneven speed spread over up to 14 scoreboard words, two
-       completions a cycle, next frame not throttled
-   * - ``+test=r7_walk_alone,reset_traffic +seed=4``
-     - ``r7_walk_alone``, ``reset_traffic``
+       completions a cycle, next frame not throttled; stealing turned off
+       and on around a thief's ready, and off through a frame (Release 1.1,
+       below)
+   * - ``+test=r7_walk_alone,reset_traffic,steal_off_walk +seed=4``
+     - ``r7_walk_alone``, ``reset_traffic``, ``steal_off_walk``
      - a walk with no completions; ``rst_n`` alone in mid-traffic, a
        pre-reset completion with ``ENABLE`` clear (``TAG``) and later with a
        reused tag (``GEN``), first transfers after the reset
-   * - ``+test=r3_reset_edge,reset_glitch,direct_reset +seed=5``
-     - ``r3_reset_edge``, ``reset_glitch``, ``direct_reset``
+   * - ``+test=r3_reset_edge,reset_glitch,direct_reset,reset_presented +seed=5``
+     - ``r3_reset_edge``, ``reset_glitch``, ``direct_reset``,
+       ``reset_presented``
      - ``rst_n`` falling just before an edge and at arbitrary times, with
        valid and ready high at every port; in test mode, both resets clear
        their handshake outputs within the cycle in which they fall
@@ -79,8 +82,8 @@ port. These checks run in every cycle of every run:
        first copy is being written back is a ``DUP``, also when it comes from
        another port a cycle later on either merge lane, for a scene on each
        tag; completion rate of one, four and sixteen ports
-   * - ``+test=registers,apb_reset_write +seed=7``
-     - ``registers``, ``apb_reset_write``
+   * - ``+test=registers,apb_reset_write,steal_off_resets +seed=7``
+     - ``registers``, ``apb_reset_write``, ``steal_off_resets``
      - every register's reset value and access, counter writes meeting
        events, unmapped offsets, back-to-back APB, ``presetn`` alone with an
        access in flight, and an access held open through 12 cycles of
@@ -92,14 +95,14 @@ port. These checks run in every cycle of every run:
      - ``grids``, ``ready_drop``
      - 1x1, 8,192 tiles, partial super-tiles, grid changes; cores that hold
        ready high for 1 to 4 cycles and low for 1 to 12
-   * - ``+test=tags,dup_retire,hold_word +seed=9``
-     - ``tags``, ``dup_retire``, ``hold_word``
+   * - ``+test=tags,dup_retire,hold_word,held_release +seed=9``
+     - ``tags``, ``dup_retire``, ``hold_word``, ``held_release``
      - four tags and reuse, ``ring_ready`` held low; a duplicate swept over
        17 cycles around its scene's retirement, its companion from both
        merge lanes; holds released at word boundaries
-   * - ``+test=steal_race,r6_steal_refill,r15_slow_core,credit_full +seed=10``
+   * - ``+test=steal_race,r6_steal_refill,r15_slow_core,credit_full,queues_full +seed=10``
      - ``steal_race``, ``r6_steal_refill``, ``r15_slow_core``,
-       ``credit_full``
+       ``credit_full``, ``queues_full``
      - an owner and two thieves on one queue, then every port of each
        queue's windows, with round-robin service; a steal followed by an own
        refill; a slow core at the end of a scene; a queue filled to 128 with
@@ -123,9 +126,11 @@ port. These checks run in every cycle of every run:
 Results
 -------
 
-All twelve runs pass on the RTL in 9.8 s of simulation together, 5.3 s of
-it in ``steal_pair`` (the sign-off bench check of ``build/bench-mutants/mut_4``), which
-gives ``bench_walk_cycles`` 4,092 and ``bench_access_cycles`` 6. The runs
+All twelve runs pass on the mainline's RTL in 22.0 s of simulation
+together (the function step of the CI dry run ``ci-i``), which gives
+``bench_walk_cycles`` 4,092 and ``bench_access_cycles`` 6. At RTL freeze,
+with fewer tests, they took 9.8 s, 5.3 s of it in ``steal_pair`` (the
+sign-off bench check of ``build/bench-mutants/mut_4``). The runs
 that changed also pass in local Verilator runs, those of ``dup_lanes`` and
 ``apb_reset_write`` with eight seeds from 20 to 97 and that of
 ``steal_pair`` with seeds 20 and 53.
@@ -133,8 +138,9 @@ that changed also pass in local Verilator runs, those of ``dup_lanes`` and
 Coverage
 ~~~~~~~~
 
-The sign-off coverage check reaches all 585 lines and all 182 branches of
-the RTL, with no exclusion (``build/coverage/run3``). Before ``ready_drop``,
+The sign-off coverage check reaches all 599 lines and all 185 branches of
+the mainline's RTL, with no exclusion (``ci-i``). At RTL freeze it reached
+all 585 lines and 182 branches (``build/coverage/run3``). Before ``ready_drop``,
 ``full_words`` and ``direct_reset`` were added it reached 582 lines and 177
 branches. The points left then were the move of a port's second descriptor
 to the front (no bench core ever dropped ready on its own), the reset bypass
@@ -220,8 +226,7 @@ The survivors and why they survive:
        again only after it has taken its word, so the other is refused at
        most once running and ``steal_pair`` still measures 10 cycles at most
        (a local run of the mutant build). In ``steal_race`` (local runs, seed
-10), where every
-       port of the queue's windows asks, the longest wait on queue 11 rises
+       10), where every port of the queue's windows asks, the longest wait on queue 11 rises
        from 5 to 9 grants to other ports, while the unmutated arbiter itself
        reaches 11 on queue 1, where six ports ask, so no bound in grants
        separates them.
@@ -312,9 +317,11 @@ Clean checkout): 28 of 30, and 17 of 20 in control.
 Release 1.1
 ~~~~~~~~~~~
 
-The 1.1 bench is the 1.0 bench with ``eco/steal_disable_tb.patch``, which
+The 1.1 bench is the 1.0 bench with the change of 1.1's commit, which
 expects ``CTRL`` to read 0x3 after a write of ones and adds four tests of
-``CTRL.STEAL_DISABLE``:
+``CTRL.STEAL_DISABLE`` (``tb/steal_disable_tests.svh``). The mainline's
+bench is the 1.1 bench with ``full_words_every_port`` corrected and in the
+run list:
 
 .. list-table::
    :header-rows: 1
@@ -345,6 +352,16 @@ expects ``CTRL`` to read 0x3 after a write of ones and adds four tests of
 Each test failed on the 1.0 RTL, where the bit does not exist. The
 sustained workload with the bit clear gave the same figures on 1.1 as on
 1.0 (4,092 and 4,085 cycles, 16,320 tiles, 6,000 steals).
+
+The mainline's RTL is the 1.1 RTL, with the bit made by synthesis. Its
+mutant draw (``head-fn1``, run record Mainline after release 1.1) caught 28
+of 30, and 18 of 20 in control, and left the four survivors already
+answered above: ``engine_upper[24]`` for tag 0, queue 7's write gate,
+the walker's ``~scene_end`` and port 8's in-flight bits alone. That run
+came before ``full_words_every_port`` was corrected. The CI dry run
+``ci-i`` on the corrected bench drew again: 28 of 30, and 17 of 20 in
+control, with slot 5's ``filled`` as a fifth survivor, answered above as
+well.
 
 Port refill fault
 ~~~~~~~~~~~~~~~~~

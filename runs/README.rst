@@ -10,7 +10,8 @@ show ``route-h``'s routed database and its clock nets (``make
 pictures-routed``). ``runs/placed.png`` and ``runs/congestion.png`` show
 ``route-e`` at global route, its cells and the congestion map of a global
 route with the flow's reserves (``scripts/pictures.tcl`` on its
-``5_1_grt.odb``).
+``5_1_grt.odb``). ``runs/grt.png`` and ``runs/grt_congestion.png`` show the mainline's
+``grt-i`` in the same way (``make pictures-grt``).
 
 .. list-table::
    :header-rows: 1
@@ -366,3 +367,40 @@ route with the flow's reserves (``scripts/pictures.tcl`` on its
      - 0 after 5 passes, 8.6 min beside another run; none in sign-off
      - 17 cells added, 0 moved, 0 removed, 35 nets rerouted
      - ``eco.rst``
+   * - ``grt-i``
+     - mainline, RTL of ``7e0e066`` (``CTRL.STEAL_DISABLE`` in the RTL),
+       flow of head, fresh clone with ``build/`` empty, ``make grt
+       THREADS=14``
+     - global route (53 min)
+     - +98.5 after global-route repair to a 100 ps margin
+     - 0
+     - +14.1; 179 buffers at global route
+     - 0 (30.5% usage)
+     - not run
+     - 51,501 synthesized, 57,633 placed, 64,370 instances at global
+       route, 38.7% standard cells; clk insertion 361.4 ps at SS on the
+       global routes, over the 350 ps limit
+     - ``mainline.rst``
+   * - ``eco-regression``
+     - ``route-h``'s routed database, ``make eco-regression`` (release
+       1.1's edits on the ECO stage of head, 8 threads)
+     - routed database and GDS
+     - not timed
+     - not timed
+     - not timed
+     - incremental global route of the 35 changed nets
+     - 0 after 5 passes (145, 11, 11, 11, 0), as ``eco-c``
+     - 17 cells added; DEF equal to ``eco-c``'s
+     - ``mainline.rst``
+   * - ``ci-i``
+     - CI dry run of ``048e07f`` (mainline), fresh clone, empty ``HOME``,
+       ``bash .ci/run`` on 8 threads
+     - global placement (1,333 s), function checks and ``--early``
+     - not recorded
+     - not recorded
+     - not recorded
+     - not routed
+     - not run
+     - bench 16 of 16, coverage 599 of 599 and 185 of 185, mutants 28 of
+       30 and 17 of 20 in control; 5 passed, 0 failed
+     - ``mainline.rst``

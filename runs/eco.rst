@@ -352,3 +352,15 @@ The own checks of ``make signoff`` on the ECO's database all passed:
    * - ``eco_model``
      - pass at SS and FF; worst clock-to-output 4.2 ps early at SS and
        4.9 ps early at FF, on ``dispatch_valid[15]``
+
+The stage at head
+-----------------
+
+After release 1.1 the routing and placement of ``eco/steal_disable.tcl``
+became the routed ECO stage ``eco/stage.tcl``, and the script's edits
+became the stage's regression case ``tests/eco/steal_disable.tcl`` (plan,
+Routed ECO). The run ``eco-regression`` of that case on ``route-h`` gave a
+DEF equal to ``eco-c``'s (run record Mainline after release 1.1, Routed ECO
+stage). The whole-die stage ``flow/eco.tcl`` of ``eco-b`` and ``eco-f``
+was removed from the flow, and its runs stay recorded in the run record
+First routes.

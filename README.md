@@ -9,35 +9,112 @@ of four single-port SRAMs, and returns each scene's parameter buffer on the
 ring tail in order. It is one flat block, `trs`, in ASAP7 at 800 MHz, with
 APB registers on a 100 MHz clock.
 
-## Releases
+## Releases and the mainline
 
-| Release | Commit | Database | Sign-off |
-|---|---|---|---|
-| 1.0 | `6bc51bb` (`git checkout 6bc51bb`) | `route-h` | `signoff-h-full` and the release run `signoff-h-release2`: **SIGNOFF PASS**; rebuilt from a fresh clone by `clean-h`, whose sign-off run `signoff-clean-h` gave **SIGNOFF PASS** |
-| 1.1 | `31bbe7e` (`git checkout 31bbe7e`) | `eco-c`, an ECO on `route-h`, rebuilt from a fresh clone by `clean-h` | the release run `signoff-eco-release`: **SIGNOFF PASS** |
+| Build | Commit | Database | Sign-off | Rebuild |
+|---|---|---|---|---|
+| release 1.0 | `6bc51bb` | `route-h` | `signoff-h-full` and the release run `signoff-h-release2`: **SIGNOFF PASS**; rebuilt from a fresh clone by `clean-h` (`signoff-clean-h`: **SIGNOFF PASS**) | `git checkout 6bc51bb`, then `make signoff THREADS=14` |
+| release 1.1 | `31bbe7e` | `eco-c`, an ECO on `route-h`, rebuilt from a fresh clone by `clean-h` | the release run `signoff-eco-release`: **SIGNOFF PASS** | `git checkout 31bbe7e`, then `TRS_ECO_SIGNOFF_ARGS=--release make signoff THREADS=14`, which builds 1.0, draws the ECO on it and signs off both |
+| mainline (head) | this commit | `grt-i`, through global route only | not signed off: not routed yet | `make signoff THREADS=14` |
 
-The repository carries no tags, so a release is named by its commit.
+The repository carries no tags, so a release is named by its commit. Each
+release's commit holds its own configuration, so its `make signoff`
+rebuilds it as `clean-h` did (`runs/signoff.rst`, Clean checkout). The
+views that the GPU top level holds stay in `handoff/` as released: 1.0's at
+its top and 1.1's in `handoff/1.1/`.
+
+### Mainline
+
+The mainline carries release 1.1's function: `CTRL.STEAL_DISABLE` is in
+`rtl/` and in the bench, with the same register map, and synthesis makes
+the logic that 1.1's ECO drew by hand (plan, Release 1.1 ECO). Its bench
+also has `full_words_every_port` corrected to the interface (Completions)
+and back in the run list (`runs/completions.rst`). At head, `make signoff`
+builds the mainline to GDS and signs it off through `signoff/trs.toml`.
+That has not been run yet. The flow has been run through global route,
+as `grt-i` (`runs/mainline.rst`):
+
+| Figure at global route | `route-h` (1.0) | `grt-i` (head) |
+|---|---|---|
+| setup WNS at SS, repair margin 100 ps | +100.4 ps | +98.5 ps |
+| hold WNS | +14.2 ps | +14.1 ps |
+| overflow | 0 | 0 |
+| instances | 64,343 | 64,370 |
+| clk insertion delay at SS on the global routes (limit 350 ps) | 349.0 ps (`grt-h-tap`) | 361.4 ps, **over** |
+
+![Mainline at global route (grt-i)](runs/grt.png)
+
+Head's function figures come from `ci-i`, a CI dry run of `048e07f` in a
+fresh clone with an empty `HOME` (`bash .ci/run`: 5 passed, 0 failed):
+
+| Check | Head (`ci-i`) |
+|---|---|
+| bench | 16 of 16, with the four tests of the bit and `full_words_every_port` |
+| coverage | 599 of 599 lines, 185 of 185 branches |
+| mutants | 28 of 30, 17 of 20 in control |
+| walk, queue access | 4,092 cycles, 6 cycles |
+
+Its five survivors, `engine_upper[24]`, queue 7's write gate, slot 5's
+`filled`, the walker's `~scene_end` and port 8's in-flight bits alone,
+are those of the 1.0 draws, each recorded as equivalent or untestable
+with its reason (doc/verification.rst, Mutants).
+
+Open at head, each in `signoff/pending` or below with its reason:
+
+* The four `rebuilt` items are pending: `handoff/` keeps 1.0's views as
+  released, and the mainline's own cannot exist until it is routed.
+* `make check-tree` fails on `grt-i`: 361.4 ps of clk insertion at SS on
+  the global routes' estimate, 11.4 ps over the limit. `route-h` read
+  349.0 ps at that stage and 323.0 ps routed and extracted. The routed
+  figure of the mainline is not measured.
+* `runs/signoff.csv` holds 1.0's and 1.1's recorded figures. The
+  mainline's are recorded only when it is routed and signed off with
+  `--record`.
+* The faults of `signoff/trs.toml` need a routed database and run only in
+  a release run.
+
+The routed ECO stage (`eco/stage.tcl`, `make eco EDITS=<script>`) is the
+method that routed release 1.1, kept for the next ECO or a metal-only fix:
+a change's edit script adds and connects cells and places them on fill,
+the stage holds every other net as special wiring, or as obstructions with
+its patches near the changed nets, routes the changed nets and gives every
+held net its wire back (plan, Routed ECO). Its regression case, 1.1's own
+edits on 1.0's routed database (`make eco-regression`), gave `eco-c`'s DEF
+exactly (`eco-regression`, `runs/mainline.rst`).
+
+Where the cells and the power of 1.0 go (`route-h` and `signoff-h-full`,
+`make breakdown`, `runs/breakdown.rst`): of 59,700 standard cells, 35,507
+are logic from synthesis, 10,403 scan flops, 4,154 placement repair
+buffers, 1,508 port buffers, 3,818 hold buffers (2,214 of them at macro
+inputs) and 2,705 clock tree cells. Of the 150.1 mW at TT, 136.1 mW is in
+the macros' views (56 mW of it sign-off's fixed macro figure), and the
+standard cells take 13.96 mW, 7.53 mW of it in the clock network. The
+record names the change that would shrink each large class, with the
+report figure that bounds it.
+
+### Release 1.1
 
 Release 1.1 adds `CTRL.STEAL_DISABLE`, a register bit with which software
 keeps every core on its own queue (interface, Stealing off). Release 1.0
 was already at the GPU top level, so 1.1 is a functional ECO on `route-h`'s
-routed database, and `make` still rebuilds 1.0 as it was. The RTL and
-testbench changes are patches in `eco/`, applied to a copy of the 1.0
-sources, and `eco/steal_disable.tcl` draws the change on the routed
-database: 17 cells added in fill sites, no 1.0 cell moved or removed, 35
-nets routed again while every other net kept its wires, and a detailed
-route clean after 5 passes in under ten minutes (plan, Release 1.1 ECO; run
-record `runs/eco.rst`). Its sign-off configuration `signoff/trs-1.1.toml`
-has the same locked limits, a `[frozen]` table whose start is 1.0's routed
-database (ports, pins, pin order, outline and placement kept) and the ECO's
-own targets as goals. The pins and the outline are unchanged, and the
-top level takes the 1.1 Liberty models and netlist again (integration
-notes, Release 1.1).
+routed database. At 1.1's commit the RTL and testbench changes were
+patches in `eco/`, applied to a copy of the 1.0 sources, and
+`eco/steal_disable.tcl` drew the change on the routed database: 17 cells
+added in fill sites, no 1.0 cell moved or removed, 35 nets routed again
+while every other net kept its wires, and a detailed route clean after 5
+passes in under ten minutes (plan, Release 1.1 ECO; run record
+`runs/eco.rst`). Its sign-off configuration `signoff/trs-1.1.toml`, at that
+commit, has the same locked limits, a `[frozen]` table whose start is
+1.0's routed database (ports, pins, pin order, outline and placement kept)
+and the ECO's own targets as goals. The pins and the outline are
+unchanged, and the top level takes the 1.1 Liberty models and netlist
+again (integration notes, Release 1.1).
 
 ![Release 1.1 ECO: new cells in green, rerouted nets in yellow](runs/eco.png)
 
 Both releases were built and signed off by one `make signoff THREADS=14`
-(`scripts/signoff.sh`) on `clean-h`, a fresh clone with `build/` empty.
+(`scripts/signoff.sh` of `31bbe7e`) on `clean-h`, a fresh clone with
+`build/` empty.
 The clone was made of `6bc51bb` and ran `make finish THREADS=14` in two
 sittings (the first stopped in the detailed route, the second routed again
 from global route). It was then fast-forwarded to `31bbe7e`, whose flow
@@ -258,10 +335,10 @@ own `clocks` check, so no script of ours repeats it.
 
 Open items that do not block the sign-off:
 
-* The bench test `full_words_every_port` stays out of the run list, with
-  its row in `signoff/pending`: it asks for `complete_ready` low at idle
-  ports, against the interface (Completions) and against the bench's own
-  check, so no design passes it.
+* In 1.0 and 1.1 the bench test `full_words_every_port` stayed out of the
+  run list, with its row in `signoff/pending`: it asked for
+  `complete_ready` low at idle ports, against the interface (Completions).
+  The mainline's bench has it corrected and in the run list.
 * `signoff-h-full` left nine mutant survivors, six in control (14 of 20,
   at the bar of 70%). Four tests now kill five of them, and the other four
   are equivalent at the ports or would need a test that pins one design's
@@ -275,18 +352,15 @@ Open items that do not block the sign-off:
   allows would expose it.
 * Hold at FF is +4.2 ps after extraction, from +14.2 ps at global route.
 
-The flow has a routed ECO stage before fill (`flow/eco.tcl`, `make finish
-TRS_ECO=1`), which repairs the extracted timing, takes the nets of the
-router's last violations to the default rule, and routes again only the
+The flow had a routed ECO stage before fill (`flow/eco.tcl`, `make finish
+TRS_ECO=1`), which repaired the extracted timing and routed again only the
 nets that it changed. On `route-b` (`eco-b`) and on `route-f` (`eco-f`)
 its repairs ran and its detailed route did not finish: on `route-f` the
 router's passes took about 40 minutes each and it stopped three times with
-`DRT-1231` (`runs/route.rst`). There are no routed figures after that
-stage, and it stays off by default and out of `make signoff`. Release
-1.1's ECO (`eco/steal_disable.tcl`) routes differently: every unchanged
-net is held as special wiring, or as obstructions near the changed nets,
-while the changed nets are routed, and its detailed route ended in 5
-passes and under ten minutes (`runs/eco.rst`).
+`DRT-1231` (`runs/route.rst`). It never gave routed figures and is removed
+at head. The ECO stage of head (`eco/stage.tcl`) is the held-net method
+of release 1.1, which routed in 5 passes and under ten minutes
+(`runs/eco.rst`, `runs/mainline.rst`).
 
 ## Layout of the repository
 
@@ -296,13 +370,13 @@ passes and under ten minutes (`runs/eco.rst`).
 | `rtl/` | SystemVerilog, one module per file; `trs.sv` is the top |
 | `tb/` | the top-level testbench, the reset and scan benches, and our macro and flop models |
 | `model/` | Python reference model and the Murphi protocol models |
-| `tests/cases/` | walk tables written by `model/trs_model.py` |
 | `constraints/` | `func.sdc` and `shift.sdc` |
 | `flow/` | OpenROAD-flow-scripts configuration and the project's hooks |
 | `scripts/` | CI, `make signoff`, the own checks, hand-off views and pictures |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
-| `handoff/` | pin order, block abstract and Liberty models for the GPU top level; `handoff/1.1/` those of release 1.1 |
-| `eco/` | release 1.1: the RTL and testbench patches, the ECO script and the 1.1 bench's description |
+| `handoff/` | pin order, block abstract and Liberty models of release 1.0 for the GPU top level; `handoff/1.1/` those of release 1.1 |
+| `eco/` | the routed ECO stage (`stage.tcl`) |
+| `tests/` | the walk tables, the planted faults of the release run, and the ECO stage's regression case (`tests/eco/`) |
 | `runs/` | run table, run records, layout pictures and report excerpts |
 
 ## Tools
@@ -321,17 +395,18 @@ judges the block. Only `SIGNOFF PASS` from `signoff` counts as signed off.
 | `make bench` | `signoff run` of lock, design and bench |
 | `make mutants` | the same with the mutants |
 | `make model` | both protocol models under rumur, outside CI |
-| `make place`, `make cts`, `make route`, `make finish` | the flow in `build/trs`, up to placement, tree, routing and GDS |
-| `make signoff` | from a clean checkout: 1.0's flow to GDS and views, the 1.1 ECO and its views, both sign-off runs and the own checks on both databases; every step runs, and it fails if any failed; `TRS_SIGNOFF_ARGS` and `TRS_ECO_SIGNOFF_ARGS` add options to 1.0's and 1.1's sign-off runs (`--record` writes the figures to runs/signoff.csv, `--release` makes a release run) |
+| `make place`, `make cts`, `make grt`, `make route`, `make finish` | the flow in `build/trs`, up to placement, tree, global route, routing and GDS |
+| `make signoff` | from a clean checkout: the flow to GDS, the views, the sign-off run and the own checks; every step runs, and it fails if any failed; `TRS_SIGNOFF_ARGS` adds options to the sign-off run (`--record` writes the figures to runs/signoff.csv, `--release` makes a release run) |
 | `make views` | hand-off views in `build/views`: GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC, pin order |
 | `make handoff` | the views, and the LEF, pin order and both Liberty models copied to `handoff/` |
 | `make gatesim`, `make check-clocks`, `make check-layout` | the own checks alone, on the routed results |
 | `make check-model` | both Liberty models in `build/views` against the routed block's port timing |
-| `make pictures`, `make pictures-routed` | the pictures in `runs/` |
-| `make eco-sources` | the 1.1 sources: `rtl/` and `tb/` copied to `build/eco/src` with the patches of `eco/` applied |
-| `make eco-synth`, `make eco`, `make eco-views` | the patched RTL synthesized for equivalence, the ECO on 1.0's routed database to GDS (`build/trs/results/asap7/trs/eco`), and 1.1's views in `build/eco/views` |
-| `make pictures-eco` | the ECO's pictures in `runs/` |
-| `make xcheck`, `make scan-sim`, `make check-clocks`, `make check-layout`, `make check-model` with `VARIANT=eco` (and `VIEWS=build/eco/views` for the model) | the own checks on 1.1's database |
+| `make check-tree` | the clock check on the global routes' estimate |
+| `make eco EDITS=<script>` | the routed ECO stage: the edit script on `build/`'s routed database (or `ECO_START`), to GDS in the flow variant `ECO_VARIANT` (`eco` by default) |
+| `make eco-regression RELEASE_1_0_DB=<6_final.odb>` | release 1.1's edits on release 1.0's routed database, which must give release 1.1's DEF |
+| `make breakdown` | cells, area and power by class and unit from the routed database and the sign-off run in `build/signoff/full` |
+| `make pictures`, `make pictures-grt`, `make pictures-routed`, `make pictures-eco` | the pictures in `runs/` |
+| `make xcheck`, `make scan-sim`, `make check-clocks`, `make check-layout`, `make check-model` with `VARIANT=<variant>` | the own checks on another flow variant's database, such as an ECO's |
 
 `make ci` runs `signoff run --only lock,design,bench,coverage,mutants`
 beside the flow through global placement, then a check of the placed
