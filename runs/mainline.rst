@@ -79,7 +79,32 @@ global route ``grt-h-tap`` (run record First routes, route-h):
     FAIL clk insertion delay is 361.4 ps, above 350 ps
 
 The check fails at SS on the global routes' estimate, 11.4 ps over the
-specification's 350 ps. ``route-h`` read 349.0 ps at this stage and 323.0 ps
+specification's 350 ps.
+
+The whole tree is later, not one branch: the earliest clk sink arrives at
+321.8 ps against ``route-h``'s 299.5 ps, and the mean at 338.9 ps against
+318.4 ps. ``make check-tree`` on ``route-h``'s own ``5_1_grt.odb`` read the
+same figures as ``grt-h-tap``. The clock paths to the earliest sinks at SS,
+from ``report_checks -from <sink>/CLK -format full_clock_expanded`` on each
+global route (a scratch session, estimated parasitics as in the check),
+show where the time went. In ``grt-i`` the tree builder put a delay buffer
+under the first tree buffer and another above a leaf, and the register
+tree's chain beside the root has four delay buffers where ``route-h`` has
+three:
+
+::
+
+    route-h   clkbuf_0_clk 97.8   clkbuf_1_1_0_clk 122.6   clkbuf_2_2_0_clk 146.1   delaybuf_17_clk 166.7   clkbuf_3_4_0_clk 193.5   clkbuf_leaf_50_clk 219.7
+    grt-i     clkbuf_0_clk 104.5  delaybuf_45_clk 126.3    clkbuf_1_1_0_clk 145.8   clkbuf_2_2_0_clk 170.3  clkbuf_3_4_0_clk 200.0   delaybuf_15_clk 228.1   clkbuf_leaf_35_clk 255.9
+
+    route-h   delaybuf_41_clk, delaybuf_42_clk, delaybuf_43_clk, clkbuf_regs_0_clk
+    grt-i     delaybuf_46_clk, delaybuf_47_clk, delaybuf_48_clk, delaybuf_49_clk, clkbuf_regs_0_clk
+
+The balance target that those buffers meet is set by the tree's slowest
+branch, which this record did not trace. It is the first item for the
+next build's clock tree.
+
+``route-h`` read 349.0 ps at this stage and 323.0 ps
 once routed and extracted, so the estimate ran 26 ps high there. Whether
 ``grt-i`` would meet the limit once routed was not measured: the
 detailed route was not run. The latest sink is
