@@ -1,6 +1,7 @@
 # Sheridan-TRS build and sign-off
 #
 #   make bench     function checks of the sign-off (lock, design, bench)
+#   make gate-activity  clock gates against their recorded activity
 #   make model     protocol models (rumur), outside CI
 #   make place     synthesis to detailed placement in build/trs
 #   make grt       on to the clock tree and global route
@@ -20,7 +21,7 @@ VARIANT ?= base
 VIEWS   ?= $(BUILD)/views
 results = $(abspath $(1))/results/asap7/trs/$(VARIANT)
 
-.PHONY: eco eco-regression pictures-eco bench mutants model synth floorplan place cts grt route finish gatesim xcheck scan-sim check-clocks check-layout check-tree check-model ir-estimate ir-grid views handoff signoff breakdown pictures pictures-grt pictures-routed ci
+.PHONY: gate-activity eco eco-regression pictures-eco bench mutants model synth floorplan place cts grt route finish gatesim xcheck scan-sim check-clocks check-layout check-tree check-model ir-estimate ir-grid views handoff signoff breakdown pictures pictures-grt pictures-routed ci
 
 # Function
 bench:
@@ -28,6 +29,11 @@ bench:
 
 mutants:
 	$(SIGNOFF) --only lock,design,bench,mutants --out $(BUILD)/signoff/mutants
+
+# Clock gate activity on the workload run against tests/gates/baseline.tsv;
+# scripts/gate_activity.sh --record writes the baseline anew
+gate-activity:
+	bash scripts/gate_activity.sh $(BUILD)/gates
 
 model:
 	bash model/run_models.sh $(BUILD)/model
@@ -141,12 +147,17 @@ pictures:
 	convert $(BUILD)/pictures/congestion.png -resize 800x -colors 64 runs/congestion.png
 
 # Cells, area and power by class and unit on the routed database, with the
-# power of the sign-off run in build/signoff/full (runs/breakdown.rst)
+# power of the sign-off run in build/signoff/full (runs/breakdown.rst).
+# BREAKDOWN_ARGS="--goals" also judges release 1.2's goals on hold buffers
+# and standard-cell power.
+BREAKDOWN_ARGS ?=
+
 breakdown:
 	mkdir -p $(BUILD)/breakdown
 	TRS_RESULTS=$(final) TRS_CELL_TABLE=$(BUILD)/breakdown/cells.tsv \
 	  openroad -no_init -exit -threads $(THREADS) scripts/breakdown.tcl
-	python3 scripts/breakdown.py $(BUILD)/breakdown/cells.tsv $(BUILD)/signoff/full > $(BUILD)/breakdown/tables.rst
+	python3 scripts/breakdown.py $(BUILD)/breakdown/cells.tsv $(BUILD)/signoff/full $(BREAKDOWN_ARGS) \
+	  > $(BUILD)/breakdown/tables.rst
 
 # Pictures at global route, for the runs table
 pictures-grt:

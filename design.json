@@ -4,6 +4,7 @@
     "rtl/trs_sync.sv",
     "rtl/trs_reset_sync.sv",
     "rtl/trs_clock_gate.sv",
+    "rtl/trs_macro_gate.sv",
     "rtl/trs_queue_ram.sv",
     "rtl/trs_score_ram.sv",
     "rtl/trs_intake.sv",

@@ -237,6 +237,27 @@ test. SDFH has only an inverting output, so every stage inverts, and
 for each flop of the chain. ``make scan-sim`` flushes every chain on the
 routed netlist.
 
+Views of each release
+---------------------
+
+The top level holds the views of a release. The repository carries no
+tags, so a release is named by its commit, and ``handoff/`` keeps its
+files as released: release 1.0's LEF, pin order and Liberty models at the
+top of ``handoff/`` and release 1.1's in ``handoff/1.1/``. The netlist, GDS
+and SPEF are not committed. A release's own ``make signoff``, run from its
+commit, rebuilds them with the rest of its views.
+
+The sign-off's ``rebuilt`` check compares the committed files with those
+rebuilt from the routed database. ``signoff-h-full`` passed it for 1.0,
+and the fresh-clone build ``clean-h`` gave views equal to the committed
+files of both releases (run record Releases, Release 1.1). At head the four
+``rebuilt`` items stand in ``signoff/pending``, since ``handoff/`` keeps
+1.0's files while the mainline is not routed.
+
+Release 1.2 is planned as a full rebuild of the mainline for power and
+area, with the pins and the outline unchanged. None of its views has been
+built yet.
+
 Release 1.1
 -----------
 

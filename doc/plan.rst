@@ -242,16 +242,20 @@ domain sends its reset state to ``clk``. The APB side answers with
 ``pslverr`` while the core domain is not running, and the core side takes no
 request while the APB domain is in reset.
 
-Every clock-gate enable includes the reset and the sweep, so a gated register
-cannot keep its value through a reset. ``test_mode`` opens every gate through
+Every clock-gate enable of a register includes the reset and the sweep, so a
+gated register cannot keep its value through a reset. The macro clock gates
+(Macro clock gates) are the exception, since a macro has no reset state. ``test_mode`` opens every gate through
 its test enable and bypasses both reset synchronizers.
 
 A gate's clock pin is clocked ahead of its registers by the gated branch
 below it, about 110 ps at the slow corner, so an enable that comes out of a
 long cone loses that time. The open-word slots are the case in point. Their
-gates open whenever a merge lane holds a completion (the identity gate only
-at a free slot), and the slot search picks the register inputs, where a
-mask that gets no bit keeps its value. ``route-b`` had the search on the
+gates open when a merge lane holds a completion and the slot is the first
+or last free one, or, for the mask, a lane's tag and word match the slot.
+The slot search picks the register inputs, where a mask that gets no bit
+keeps its value. Up to release 1.1 the gates opened on every merge cycle
+(the identity gate at every free slot), and their branches and flops took
+3.3 mW (run record Cells, area and power of route-h). ``route-b`` had the search on the
 gate enables and missed setup there by 91.9 ps after extraction.
 
 Clock tree
@@ -288,8 +292,9 @@ SLVT BUFx12f from the middle of the core, one to the 199 clock gates
 flops. Each gate drives a small tree of its own, whose first buffer sits
 beside the gate. The tree builder would put the 20 macros on a tree of
 their own, which clocked them well ahead of the flops, so their clock pins
-are taken off before the tree is built. Afterwards each macro gets a
-BUFx16f at its clock pins, fed from an early net of the ungated tree. The
+are taken off before the tree is built. Afterwards each macro clock pin
+gets its gate beside it, fed from an early net of the ungated tree (Macro
+clock gates). The
 tree builder's clustering can leave a flop on a leaf buffer far from it
 (one scoreboard flop 89 um away in ``route-e``), so a flop more than 25 um
 from its leaf buffer moves to the nearest leaf buffer below the same root,
@@ -316,6 +321,45 @@ skew targets after extraction. On
 skew at SS at global route, against 353.7 and 45.5 ps for the tree before
 it, and no clock pin over 60 ps of slew at TT (run record Clock tree
 insertion delay).
+
+Macro clock gates
+~~~~~~~~~~~~~~~~~
+
+From release 1.2 every macro clock pin has a clock gate of its own, enabled
+by that port's access: ``rclk`` on the read enable, ``wclk`` on the write
+enable and the scoreboard macros' ``clk`` on the chip enable. The kit's
+views charge 1.345 pJ on each edge of these pins with no enable condition,
+so the 36 pins took about 77.5 mW of ``signoff-h-full``'s 150.1 mW whether
+or not a macro was accessed. On that run's workload a queue port was
+enabled in 11.4% of the cycles and the scoreboard macros in 3.4% to 16%.
+The figure rests on the kit's typical view and is an estimate. A port that
+is not enabled keeps its state in the project's models of both macros
+(the kit's single-port model turns its output unknown on such an edge,
+which gating removes), so the gates change no function, and ``test_mode`` opens them through the test enable like
+every other gate. Each enable comes straight from the one that the macro
+pin already takes, so the gate adds no logic on the enable's path.
+
+The tree builder would clock these gates early on a tree of their own, so
+their clock inputs come off the tree before it is built. Each gate is an
+ICGx5 (``trs_macro_gate``), strong enough to drive its pin alone.
+Afterwards it moves beside its macro pin in place of release 1.0's
+BUFx16f macro driver, and is fed from an early net of the ungated tree. The padding then balances it like any
+other branch. A first try kept the x1 gate with a BUFx16f behind it and
+fed the write gates only from nets 30 ps earlier still. Only the
+top-level nets qualified, the wires to the gates ran up to 173 um, and
+the tree's latest sink came to 388 ps on the padding's estimate, against
+291 ps with the x5 gate (run record Release 1.2 build). A queue's write clock is balanced 30 ps earlier than the other
+sinks (``TRS_MACRO_WRITE_EARLY``, at SS, within half a padding step, so
+about 20 ps at FF). Its write data, address and
+enable come straight from flops, with over 1 ns of setup slack, and took
+1,995 of release 1.0's 3,818 hold buffers, for the 50 ps hold time of the
+macro inputs. The earlier clock gives them that margin instead. The read
+clocks and the scoreboard clocks stay at the balance target, since the
+read enable comes out of the grant logic. The skew budget of 80 ps has to
+take the lead on top of the flops' own spread, about 40 ps in ``grt-i``,
+and the balance target sits 8 ps under the latest sink, so a write pin
+ends some 30 to 50 ps before it. ``grt-j`` read 62.0 ps of skew at SS on
+the global routes (run record Release 1.2 build).
 
 Hold is repaired after the tree with the SDC read again against it. The
 macro inputs need 50 ps of hold at every corner, and the HB delay cells,
@@ -649,6 +693,22 @@ VDD and 1.21% on VSS at the worst macro with this grid on ``route-d``'s
 placement, against 6.96% and 5.99% with the first (run record Power grid
 and static IR drop). The specification allows 3% per rail.
 
+Power
+-----
+
+Sign-off computes power at TT on the final netlist with the activity of
+the bench's sustained workload. Release 1.0 drew 150.1 mW
+(``signoff-h-full``). Of that, 56 mW is the specification's fixed figure
+for the 20 macros, 80.1 mW the macros' own views, almost all of it
+clock-pin energy, and 13.96 mW the standard cells, 7.53 mW of it in the
+clock network (run record Cells, area and power of route-h). Release 1.2
+gates the macro clocks (Macro clock gates), gives each queue macro one tie
+cell for its 64 write-mask pins in place of 64, and leaves out the tree
+builder's 916 dummy loads. Its goals are at most 110 mW in all and 13.0 mW
+in standard cells, 56,000 placed cells and 8,750 um2 of cell area, at
+least 40 ps of setup slack at SS and 4 ps of hold slack at FF, and at most
+2,000 hold buffers.
+
 Budgets
 -------
 
@@ -668,9 +728,9 @@ Budgets
      - a root buffer at the mid-height west pin and one wire to the
        middle of the core, then an H-tree of SLVT
        BUFx12f over the whole core, with the gated branches balanced against
-       the free registers and each macro on its own buffer at leaf depth
-       (Clock tree); the farthest sink is about 217 um east and 67 um off
-       the pin's row
+       the free registers and each macro pin on its own gate at leaf
+       depth, a queue's write clock 30 ps early (Clock tree); the
+       farthest sink is about 217 um east and 67 um off the pin's row
    * - port registers
      - within 30 ps of their mean arrival
      - port registers sit beside their pins and hang on the leaf level of

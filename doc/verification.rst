@@ -282,7 +282,8 @@ hand and to pass on the 1.0 RTL. They change no RTL and no layout.
        scratch copy of the RTL saw no such crossing over the whole bench.
    * - queue 7's write gate enable held high
      - survives, equivalent: the extra loads of ``write_word`` are never
-       read, since every real write loads it first.
+       read, since every real write loads it first. From release 1.2 the
+       gate activity check (Clock gate activity) fails on it.
    * - ``engine_upper[24]`` stuck at 1 for tag 0
      - survives: it changes only the order in which tag 0's ripe open
        words are written back. No word is lost or written twice, and the
@@ -362,6 +363,55 @@ came before ``full_words_every_port`` was corrected. The CI dry run
 ``ci-i`` on the corrected bench drew again: 28 of 30, and 17 of 20 in
 control, with slot 5's ``filled`` as a fifth survivor, answered above as
 well.
+
+Release 1.2's RTL gates each macro clock pin on its port's enable and
+narrows the open-word slots' gates (plan, Macro clock gates and Clocks and
+resets). Its mutant draw (``fn-r12``: lock, design, bench, coverage and
+mutants on the RTL with the macro gates and the first form of the slot
+mask gate) caught 27 of 30, and 18 of 20 in control. Besides
+``engine_upper[24]``, queue 7's write gate, the walker's ``~scene_end``
+and port 8's in-flight bits, all answered above, one new mutant survives:
+``write_valid`` stuck at 1 at queue 9's macro ``wen_in``. It is
+equivalent now. The macro's write clock is gated on the same
+``write_valid``, so the macro sees an edge only when the true enable is
+high, and the stuck pin never meets an edge without a write. The bench
+passed on the final form of the slot gates (``bench-r12``), whose mutant
+draw was not run.
+
+Clock gate activity
+~~~~~~~~~~~~~~~~~~~
+
+A clock gate held open changes no port, so neither the bench nor the
+mutant analysis can see it. ``make gate-activity`` covers this. It binds a
+probe into every ``trs_clock_gate`` and ``trs_macro_gate`` instance
+(``tests/gates/gate_probe.sv``) and runs the bench's workload run
+unchanged in Verilator. The probe counts each gate's clock edges, and the
+edges its gated clock passes, from the end of reset outside test mode.
+Each gate's open fraction is then compared with ``tests/gates/baseline.tsv``,
+which ``scripts/gate_activity.sh --record`` generates. A gate fails when it
+is open in every cycle, or when its fraction goes over its baseline by
+more than a quarter (at least 0.02). A gate that is open in most cycles
+must instead keep half of its closed cycles. Other seeds of the workload
+used at most 41% of this allowance. The check also fails on a missing
+tool, a failed build, a run without ``BENCH PASS``, and a gate found on
+one side only. It runs in CI.
+
+It was seen to fail on three scratch copies of the RTL, each while the
+bench still passed: queue 7's write gate enable tied high (open in all
+8,896 cycles against 0.115), queue 3's macro write gate tied high (the
+same), and queue 7's write gate also opening on the read enable (0.193
+against a limit of 0.144). It failed as well on a missing tool, a failed
+build, a run without ``BENCH PASS``, a ``BENCH FAIL`` line, unparsed lines
+in the log and the baseline, a gate missing on either side and a missing
+baseline.
+
+What it cannot judge is listed in its output. A gate that never opens on
+the workload (the ports' back gates, and the ring's and scoreboard's gates
+of tags 2 and 3) is caught only when held fully open. The walker's spine
+gate is open in every cycle of the walk, so the check shows only that it
+closes when the block is idle. The check needs a Verilator that reads the
+kit's latch table (5.046 here; Debian's 5.032 rejects it), and it measures
+the workload run alone.
 
 Port refill fault
 ~~~~~~~~~~~~~~~~~

@@ -83,6 +83,7 @@ export TRS_CHANNEL_DENSITY = 50
 export TRS_LAYOUT_TCL      := $(call trs_stage,flow/layout.tcl)
 export TRS_SCAN_TCL        := $(call trs_stage,flow/scan_cells.tcl)
 export POST_FLOORPLAN_TCL  := $(call trs_stage,flow/scan_swap.tcl)
+export TRS_MACRO_TIES_TCL  := $(call trs_stage,flow/macro_ties.tcl)
 export IO_CONSTRAINTS      := $(call trs_stage,flow/pins.tcl)
 export MACRO_PLACEMENT_TCL := $(call trs_stage,flow/macros.tcl)
 export TAPCELL_TCL         := $(call trs_stage,flow/tapcell.tcl)
@@ -118,14 +119,27 @@ export CTS_BUF_LIST           = BUFx12f_ASAP7_75t_SL
 # branches over 90 ps. Clusters within 20 um and a buffer at least every
 # 30 um halve that. CTS_ARGS replaces the flow's own flags, which are
 # repeated here.
+# The tree builder's dummy loads, which even out its leaf buffers' loads,
+# were 916 cells in release 1.0 (run record Cells, area and power of
+# route-h); the balancing chains after the tree take up what they evened
+# out.
 export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -buf_list $(CTS_BUF_LIST) \
                                 -distance_between_buffers 30 \
-                                -macro_clustering_size 4 -macro_clustering_max_diameter 20
+                                -macro_clustering_size 4 -macro_clustering_max_diameter 20 \
+                                -dont_use_dummy_load
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL           := $(call trs_stage,flow/clock_tree.tcl)
 export POST_CTS_TCL          := $(call trs_stage,flow/clock_tree_repair.tcl)
 export TRS_MACRO_CLOCKS_TCL  := $(call trs_stage,flow/macro_clocks.tcl)
 export TRS_TEST_MODE_TCL     := $(call trs_stage,flow/test_mode.tcl)
+# A queue's write clock is balanced this much earlier than the other sinks
+# (ps at SS), which its write data, address and enable, all straight from
+# flops, take as hold margin. In release 1.0, 1,995 of the 3,818 hold
+# buffers were on those pins.
+export TRS_MACRO_WRITE_EARLY  = 30
+# Clock gates whose flops placement pulls apart, split in two before the
+# tree (clock_tree.tcl)
+export TRS_SPLIT_GATES        = u_walker.u_spine_gate.u_icg
 # Sign-off times each corner alone and with extracted wires. Over route-b's
 # 500 worst hold endpoints the global-route estimate was 8.5 ps optimistic
 # on average and 14.1 ps at the 90th percentile (runs/timing-gap.rst), so
@@ -158,7 +172,7 @@ export PRE_FINAL_REPORT_TCL  := $(call trs_stage,flow/final_report.tcl)
 # alone, call that stage's do- target.
 TRS_STAGE_RESULTS := $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/$(FLOW_VARIANT)
 $(TRS_STAGE_RESULTS)/1_1_yosys_canonicalize.rtlil: $(call trs_stage,flow/config.mk)
-$(TRS_STAGE_RESULTS)/2_1_floorplan.odb: $(POST_FLOORPLAN_TCL) $(TRS_LAYOUT_TCL) $(TRS_SCAN_TCL)
+$(TRS_STAGE_RESULTS)/2_1_floorplan.odb: $(POST_FLOORPLAN_TCL) $(TRS_LAYOUT_TCL) $(TRS_SCAN_TCL) $(TRS_MACRO_TIES_TCL)
 $(TRS_STAGE_RESULTS)/2_2_floorplan_macro.odb: $(TRS_LAYOUT_TCL)
 $(TRS_STAGE_RESULTS)/3_3_place_gp.odb: $(POST_GLOBAL_PLACE_TCL) $(TRS_SCAN_STITCH_TCL)
 $(TRS_STAGE_RESULTS)/3_5_place_dp.odb: $(PRE_DETAIL_PLACE_TCL)

@@ -232,6 +232,11 @@ proc latest_below {net} {
       set time [late_arrival [timing_pin $load]]
       if {$time ne ""} {
         lappend ::sink_times $time
+        # A queue's write clock counts as late as it should end, so that
+        # no padding above it takes up its lead
+        if {[[$load getInst] getMaster] isBlock && [[$load getMTerm] getName] eq "wclk"} {
+          set time [expr {$time + $::env(TRS_MACRO_WRITE_EARLY)}]
+        }
       }
     } else {
       set time [latest_below [$output getNet]]
@@ -261,12 +266,15 @@ measure_tree
 set times [lsort -real $::sink_times]
 set early [lindex $times [expr {[llength $times] / 10}]]
 
-# Macro drivers
-# A macro's clock pins load as much as 80 flops, so each macro gets its own
-# buffer beside its pins. It is fed from the nearest ungated tree net that
-# brings it no later than the earliest tenth of the sinks, counting 45 ps
-# for the buffer and its load and 0.5 ps for each um of wire from the
-# feeding net. The balancing below then moves it up to the latest sink.
+# Macro clock gates
+# A macro's clock pin loads as much as 40 flops. Its gate, an ICGx5 in the
+# netlist, moves beside the pin in place of release 1.0's BUFx16f macro
+# driver. The gate is fed from the
+# nearest ungated tree net that brings the pin no later than the earliest
+# tenth of the sinks, counting 45 ps for the gate and its load and 0.5 ps
+# for each um of wire from the feeding net. The balancing below then moves
+# it up to the latest sink, or to TRS_MACRO_WRITE_EARLY ps before it for a
+# queue's write clock.
 set feeds {}
 foreach inst [$block getInsts] {
   if {![string match clkbuf_* [$inst getName]] && ![string match delaybuf_* [$inst getName]]} {
@@ -301,15 +309,14 @@ foreach inst [$block getInsts] {
   lappend feeds [list [[$inst findITerm Y] getNet] [late_arrival $pin] $x $y]
 }
 
-set pins_of [dict create]
-foreach entry $::trs_macro_clocks {
-  lassign $entry iterm source
-  dict lappend pins_of [[$iterm getInst] getName] $iterm
-}
+# Clock inputs of the write-clock gates
+set ::write_gates [dict create]
 
-set index 0
-dict for {macro pins} $pins_of {
-  lassign [[lindex $pins 0] getAvgXY] found pin_x pin_y
+foreach entry $::trs_macro_clocks {
+  lassign $entry gate_clock source macro_pin
+  set gate [$gate_clock getInst]
+  [$macro_pin getNet] setSigType CLOCK
+  lassign [$macro_pin getAvgXY] found pin_x pin_y
   set best ""
   foreach feed $feeds {
     lassign $feed net time x y
@@ -323,19 +330,21 @@ dict for {macro pins} $pins_of {
       set best_distance $distance
     }
   }
-  set driver [odb::dbInst_create $block $buffer_master "clkbuf_macro_$index"]
-  set net [odb::dbNet_create $block "clknet_macro_$index"]
-  $net setSigType CLOCK
-  [$driver findITerm A] connect $best
-  [$driver findITerm Y] connect $net
-  foreach pin $pins {
-    $pin connect $net
+  if {[[$gate getMaster] getName] ne "ICGx5_ASAP7_75t_L"} {
+    error "[$gate getName] is a [[$gate getMaster] getName], not the ICGx5 that drives a macro pin"
   }
-  $driver setLocation [expr {int($pin_x)}] [expr {int($pin_y)}]
-  $driver setPlacementStatus PLACED
-  utl::report [format "%s on clkbuf_macro_%d, fed from %s %.1f um away, %.0f ps expected" \
-    $macro $index [$best getName] $best_distance $best_expected]
-  incr index
+  if {$best_score >= 1000} {
+    utl::warn FLW 1 "[$gate getName]: no tree net brings it within the earliest tenth of the sinks"
+  }
+  $gate_clock connect $best
+  $gate setLocation [expr {int($pin_x)}] [expr {int($pin_y)}]
+  $gate setPlacementStatus PLACED
+  if {[[$macro_pin getMTerm] getName] eq "wclk"} {
+    dict set ::write_gates $gate_clock 1
+  }
+  utl::report [format "%s/%s on %s, fed from %s %.1f um away, %.0f ps expected" \
+    [[$macro_pin getInst] getName] [[$macro_pin getMTerm] getName] [$gate getName] [$best getName] \
+    $best_distance $best_expected]
 }
 
 # Balancing
@@ -374,7 +383,10 @@ proc balance_below {net added} {
     if {$output eq "" || ![dict exists $::latest $load]} {
       continue
     }
-    set count [expr {int(($::target - [dict get $::latest $load] - $added) / 18)}]
+    # A write gate's chain is rounded to the nearest step, so that its lead
+    # stays within half a step of TRS_MACRO_WRITE_EARLY.
+    set steps [expr {($::target - [dict get $::latest $load] - $added) / 18.0}]
+    set count [expr {[dict exists $::write_gates $load] ? int(round($steps)) : int($steps)}]
     if {$count > 0} {
       insert_chain $load $count
       incr inserted $count
@@ -395,7 +407,7 @@ foreach pin [all_registers -clock clk -clock_pins] {
   dict set expected [get_full_name $pin] 1
 }
 foreach entry $::trs_macro_clocks {
-  dict set expected [get_full_name [timing_pin [lindex $entry 0]]] 1
+  dict set expected [get_full_name [timing_pin [lindex $entry 2]]] 1
 }
 if {[llength $::sink_times] != [dict size $expected]} {
   error "clk tree: [llength $::sink_times] clock pins timed below the root, [dict size $expected] expected"

@@ -64,3 +64,6 @@ set scan_enable [[$block findBTerm scan_en] getNet]
 foreach input [fan_out [fan_out $flop_pins 48 group] 24 branch] {
   $input connect $scan_enable
 }
+
+# Write-mask ties of the queue macros
+source $::env(TRS_MACRO_TIES_TCL)

@@ -150,6 +150,7 @@ module trs_queue #(
 
   trs_queue_ram u_ram (
     .clk           (clk),
+    .test_enable   (test_mode),
     .read_enable   (read_enable),
     .read_address  (head),
     .read_data     (read_data),

@@ -327,20 +327,23 @@ module trs_scoreboard #(
                      | merge_bit[0] & {32{gets_first[slot]}}
                      | merge_bit[1] & {32{gets_second[slot]}};
 
-    // The gates open on merge registers alone, and the slot search picks
-    // the register inputs. A gate's clock runs ahead of its registers by the
-    // gated branch, some 110 ps, which the search cannot spare. A mask that
-    // gets no bit keeps its value through mask_next.
+    // The gates open on merge registers, the slot's own compare and the
+    // free-slot picks, and the slot search picks the register inputs. A
+    // gate's clock runs ahead of its registers by the gated branch, some
+    // 110 ps, which the search cannot spare. A slot is filled only as the
+    // first or last free one, and a valid slot gets a bit only on a lane
+    // hit; otherwise its mask keeps its value through mask_next.
     trs_clock_gate u_identity_gate (
       .clk         (clk),
-      .enable      (merging & ~slot_valid[slot] | core_reset),
+      .enable      (merging & (first_free[slot] | last_free[slot]) | core_reset),
       .test_enable (test_mode),
       .gated_clk   (identity_clk)
     );
 
     trs_clock_gate u_mask_gate (
       .clk         (clk),
-      .enable      (merging | core_reset),
+      .enable      (merging & (first_free[slot] | last_free[slot] | lane_hit[0][slot] | lane_hit[1][slot])
+                    | core_reset),
       .test_enable (test_mode),
       .gated_clk   (mask_clk)
     );
@@ -515,6 +518,7 @@ module trs_scoreboard #(
 
     trs_score_ram u_ram (
       .clk          (clk),
+      .test_enable  (test_mode),
       .enable       (bitmap_enable),
       .write_enable (bitmap_write),
       .address      (bitmap_address),

@@ -11,7 +11,8 @@ pictures-routed``). ``runs/placed.png`` and ``runs/congestion.png`` show
 ``route-e`` at global route, its cells and the congestion map of a global
 route with the flow's reserves (``scripts/pictures.tcl`` on its
 ``5_1_grt.odb``). ``runs/grt.png`` and ``runs/grt_congestion.png`` show the mainline's
-``grt-i`` in the same way (``make pictures-grt``).
+``grt-i`` in the same way (``make pictures-grt``). ``releases.rst`` gives
+how each release was built and signed off.
 
 .. list-table::
    :header-rows: 1
@@ -404,3 +405,29 @@ route with the flow's reserves (``scripts/pictures.tcl`` on its
      - bench 16 of 16, coverage 599 of 599 and 185 of 185, mutants 28 of
        30 and 17 of 20 in control; 5 passed, 0 failed
      - ``mainline.rst``
+   * - ``cts-j0``
+     - release 1.2's first macro gates (ICGx1 and a BUFx16f at each pin,
+       write gates fed 30 ps earlier still), slot mask gate first form, 10
+       threads, stopped after the tree
+     - clock tree
+     - not read
+     - not read
+     - 3,451 hold buffers after the tree
+     - not routed
+     - not run
+     - 51,601 synthesized; padding's latest sink 388.2 ps, 448 balance
+       buffers
+     - ``release-1.2.rst``
+   * - ``grt-j``
+     - ``cts-j0``'s placement, tree rerun with ICGx5 macro gates fed like
+       1.0's drivers, 12 threads
+     - global route (21 min from the tree)
+     - +100.8 after global-route repair to a 100 ps margin
+     - 0
+     - +14.5; 2,542 buffers after the tree, 605 at global route
+     - 0 (30.4% usage)
+     - not run
+     - 56,634 placed, 61,452 standard cells and 8,849.8 um2 at global
+       route with taps; clk insertion 353.6 ps at SS on the global routes,
+       over the 350 ps limit, skew 62.0 ps
+     - ``release-1.2.rst``

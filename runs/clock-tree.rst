@@ -98,7 +98,7 @@ A second set of scratch trees (``cts2-*``, logs in ``build/cts_h/trials``,
 index in ``INDEX.txt`` there) started again from ``route-b``'s
 ``3_place.odb`` and measured each tree with ``scripts/check_clocks.tcl``
 (placement parasitics, late arrival with the derates and the port driver),
-so its figures compare directly with the ``route-b`` row in the README.
+so its figures compare directly with the ``route-b`` row of the run table.
 
 It found three causes. The tree is built on the M5 clock-wire estimate, but
 the check uses the platform's estimate, which puts the same tree about 60 ps

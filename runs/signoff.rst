@@ -110,7 +110,7 @@ route 23,765, 4,352, 3,600, 139 and 0 violations over 5 passes, as
 ``route-h``, and a DEF equal to ``route-h``'s), then a fast-forward to
 ``31bbe7e`` and ``TRS_ECO_SIGNOFF_ARGS=--release make signoff THREADS=14``,
 which found the flow up to date and ran both releases' sign-off and own
-checks (``README.md``, Releases; ``eco.rst``, Release build):
+checks (run records Releases, and Release 1.1 ECO, Release build):
 
 ::
 

@@ -119,6 +119,10 @@ def main():
     parser.add_argument("cells", help="cell table of scripts/breakdown.tcl")
     parser.add_argument("signoff", help="sign-off output folder")
     parser.add_argument("--limits", default="signoff/trs.limits.toml", help="sign-off limits with power.macro_mw")
+    parser.add_argument("--database", default="route-h", help="run name of the routed database, for the titles")
+    parser.add_argument("--run", default="signoff-h-full", help="run name of the sign-off run, for the titles")
+    parser.add_argument("--goals", action="store_true",
+                        help="judge release 1.2's goals on hold buffers and standard-cell power")
     arguments = parser.parse_args()
 
     cells = read_cells(arguments.cells)
@@ -169,7 +173,7 @@ def main():
                      f"{100 * entry['area'] / total_area:.1f}", f"{entry['power'] * 1e3:.3f}"])
     rows.append(["all standard cells", number(len(cells)), "", f"{total_area:,.1f}", "100.0",
                  f"{total_power * 1e3:.3f}"])
-    list_table("Standard cells by class (route-h database, power from signoff-h-full at TT)",
+    list_table(f"Standard cells by class ({arguments.database} database, power from {arguments.run} at TT)",
                ["Class", "Cells", "First in the database of", "Area (um2)", "Area (%)", "Power (mW)"], rows)
 
     # Hold buffers by the pins at the end of their paths
@@ -182,7 +186,7 @@ def main():
         pins = sorted(ends[kind].items(), key=lambda item: -item[1])
         rows.append([kind, number(sum(ends[kind].values())),
                      ", ".join(f"{pin.replace(',', ' and ')} {number(count)}" for pin, count in pins)])
-    list_table("Hold buffers by the pins that end their paths (route-h database)",
+    list_table(f"Hold buffers by the pins that end their paths ({arguments.database} database)",
                ["Class", "Buffers", "Pins (cell/pin, or pin names)"], rows)
 
     # Units
@@ -204,7 +208,7 @@ def main():
                     + [f"{entry['area']:,.1f}", f"{entry['power'] * 1e3:.3f}"])
     rows.append(["all"] + [number(int(sum(by_unit[unit][column] for unit in UNITS))) for column in columns + ["cells"]]
                 + [f"{total_area:,.1f}", f"{total_power * 1e3:.3f}"])
-    list_table("Standard cells by unit (route-h database, power from signoff-h-full at TT)",
+    list_table(f"Standard cells by unit ({arguments.database} database, power from {arguments.run} at TT)",
                ["Unit", "Logic", "Flops", "Clock gates", "Flow buffers", "Clock tree", "Cells", "Area (um2)",
                 "Power (mW)"], rows)
 
@@ -225,7 +229,7 @@ def main():
             entry = by_part[(unit, part)]
             rows.append([unit, f"``{part}``"] + [number(int(entry[column])) for column in columns + ["cells"]]
                         + [f"{entry['area']:,.1f}", f"{entry['power'] * 1e3:.3f}"])
-    list_table("Parts of the larger units (route-h database, power from signoff-h-full at TT)",
+    list_table(f"Parts of the larger units ({arguments.database} database, power from {arguments.run} at TT)",
                ["Unit", "Part", "Logic", "Flops", "Clock gates", "Flow buffers", "Clock tree", "Cells",
                 "Area (um2)", "Power (mW)"], rows)
 
@@ -274,7 +278,7 @@ def main():
                  f"{(internal + switching + leakage) * 1e3 + stated_macros:.3f}", f"{figures['power_mw']:.3f}"])
     rows.append(["``report.json`` by kind", "", f"{figures['internal_power_mw']:.3f}",
                  f"{figures['switching_power_mw']:.3f}", f"{figures['leakage_power_mw']:.3f}", "", ""])
-    list_table("Power at TT by group and kind, mW (signoff-h-full, instances.tsv and report.json)",
+    list_table(f"Power at TT by group and kind, mW ({arguments.run}, instances.tsv and report.json)",
                ["Group", "Cells", "Internal", "Switching", "Leakage", "Total", "report.json"], rows)
 
     # Leakage by threshold voltage
@@ -301,7 +305,7 @@ def main():
                     f"{sum(entry[key + ' leakage'] for entry in vt_sums.values()) * 1e6:,.1f}")])
     macro_leakage = sums["macros, Liberty"][3]
     rows.append(["macros (Liberty)", "20", "", f"{macro_leakage * 1e6:,.1f}", "", "", "", "", ""])
-    list_table("Leakage at TT by threshold voltage (route-h database, signoff-h-full)",
+    list_table(f"Leakage at TT by threshold voltage ({arguments.database} database, {arguments.run})",
                ["Vt", "Cells", "Cells (%)", "Leakage (uW)", "Standard-cell leakage (%)", "Clock tree cells",
                 "Their leakage (uW)", "Logic from synthesis", "Its leakage (uW)"], rows)
 
@@ -325,8 +329,22 @@ def main():
                      f"{(entry['gates power'] + entry['tree power']) * 1e3:.3f}", number(int(entry["flops"])),
                      f"{entry['flops power'] * 1e3:.3f}",
                      f"{entry['flops power'] / entry['flops'] * 1e6:.3f}" if entry["flops"] else ""])
-    list_table("Clock branches by clock gate (route-h database, power from signoff-h-full at TT)",
+    list_table(f"Clock branches by clock gate ({arguments.database} database, power from {arguments.run} at TT)",
                ["Gate", "Gates", "Tree cells", "Gates and tree (mW)", "Flops", "Flops (mW)", "Per flop (uW)"], rows)
+
+    # Release 1.2 goals that sign-off does not measure
+    if arguments.goals:
+        hold_buffers = by_class["hold buffers, scan link"]["cells"] + by_class["hold buffers, macro input"]["cells"] \
+            + by_class["hold buffers, functional"]["cells"]
+        cell_power = total_power * 1e3
+        missed = 0
+        for label, value, limit, text in [("hold buffers", hold_buffers, 2000, f"{hold_buffers:,}"),
+                                          ("standard-cell power at TT (mW)", cell_power, 13.0, f"{cell_power:.3f}")]:
+            verdict = "PASS" if value <= limit else "FAIL"
+            missed += verdict == "FAIL"
+            print(f"GOAL {label} {text}, at most {limit:,} {verdict}", file=sys.stderr)
+        if missed:
+            fail(f"{missed} of 2 goals missed")
 
 if __name__ == "__main__":
     main()

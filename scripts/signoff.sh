@@ -59,5 +59,10 @@ own_checks "" "$results" "$results/1_2_yosys.v" "$build/gatesim" base "$build/vi
 wait
 count_group signoff
 
+# Release 1.2's goals on hold buffers and standard-cell power, from the
+# routed database and the sign-off's power table
+step breakdown make --no-print-directory breakdown BUILD="$build" THREADS="$half" \
+  BREAKDOWN_ARGS="--goals --database ${TRS_RUN_NAME:-this build} --run ${TRS_RUN_NAME:-this build}"
+
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

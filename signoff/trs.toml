@@ -88,6 +88,30 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after synthesis, and scan_out is tied low in the RTL"
 
+# Release 1.2 goals: power and area recovered on the full rebuild, with no
+# timing margin given up. Release 1.0's figures (signoff-h-full) are 150.08
+# mW, 59,700 cells, 8,926.6 um2, 65.2 ps of setup slack at SS and 4.2 ps of
+# hold slack at FF.
+[[goal]]
+figure = "power_mw"
+max = 110
+
+[[goal]]
+figure = "placed_cells"
+max = 56000
+
+[[goal]]
+figure = "cell_area_um2"
+max = 8750
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.040
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.004
+
 # Hand-off views
 [[rebuilt]]
 committed = "handoff/trs.lef"

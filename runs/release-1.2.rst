@@ -1,0 +1,199 @@
+Release 1.2 build
+=================
+
+Release 1.2 rebuilds the mainline in full to recover power and area, with
+1.0's outline, pins and pin order. This record gives the runs that chose
+its changes, in the order they ran. None of them has reached detailed
+routing yet.
+
+The changes
+-----------
+
+Each change comes from run record Cells, area and power of route-h, which
+broke down release 1.0's database and its sign-off power at TT.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Where
+     - 1.0 figure it should move
+   * - a clock gate on every macro clock pin, enabled by that port's access
+       (plan, Macro clock gates)
+     - ``trs_queue_ram``, ``trs_score_ram``, ``trs_macro_gate``;
+       ``flow/clock_tree.tcl`` and ``flow/macro_clocks.tcl``
+     - about 77.5 mW of clock-pin energy in the macros' typical views, of
+       150.1 mW in all, estimated from the views' 1.345 pJ an edge
+   * - a queue's write clock balanced 30 ps ahead of the other sinks
+     - ``flow/macro_clocks.tcl``, ``TRS_MACRO_WRITE_EARLY``
+     - 1,995 hold buffers on the queue macros' write pins
+   * - the open-word slots' gates open only at the first or last free slot
+       and, for the mask, at a lane hit
+     - ``trs_scoreboard``
+     - 3.321 mW in the 64 slot gates' branches and flops
+   * - one tie cell for each queue macro's 64 write-mask pins
+     - ``flow/macro_ties.tcl``
+     - 1,024 tie cells
+   * - no dummy loads from the tree builder
+     - ``CTS_ARGS`` in ``flow/config.mk``
+     - 916 cells, 84.8 um2, 0.226 mW
+   * - the walker's spine gate split in two when placement pulls its flops
+       apart
+     - ``flow/clock_tree.tcl``, ``TRS_SPLIT_GATES``
+     - the tree check's 361.4 ps at SS on ``grt-i``
+
+The bench passed on each form of the RTL (``bench-r12``: 16 of 16 items,
+4,092 walk cycles and 6 access cycles, the same as 1.0), and the function
+checks of sign-off passed on the first form (``fn-r12``, verification,
+Mutants).
+
+The activity of the workload (``tests/gates/baseline.tsv``, written by
+``make gate-activity``) gives the macro gates' share of open cycles. A
+queue's read and write gates are open in 11.3 to 11.5% of the cycles, the
+scoreboard macros' in 2.8 to 15.5%. Of the 64 slot gates, 50 never open
+on the workload with the final enables, and only slots 0 to 3 and 28 to
+31 open in more than a few cycles. Before, 59 of them were open in 68 to
+92% of the cycles.
+
+First tree with macro gates
+---------------------------
+
+The first build (``cts-j0``, in ``/var/cache/r12/g1`` with 10 threads)
+kept each macro gate as an ICGx1 with a BUFx16f behind it at the pin, and
+fed a write gate only from tree nets that brought it in 30 ps before the
+earliest tenth of the sinks, counting 75 ps for gate and buffer. Only the
+top-level nets qualified, and the wires from them to the gates ran up to
+173 um. The padding's estimate then read the latest sink at 388.2 ps, and
+448 balance buffers went in, against 252 in ``route-h``:
+
+::
+
+    Balancing pass 0: latest sink 388.2 ps, 363 buffers added
+    Balancing pass 2: latest sink 388.5 ps, 9 buffers added
+
+The run was stopped after the tree. Its hold repair had added 3,451
+buffers, against 3,025 in ``route-h`` at the same point.
+
+grt-j
+-----
+
+``grt-j`` reran the tree on ``cts-j0``'s placement with each gate made an
+ICGx5 beside its pin, in place of 1.0's BUFx16f, and fed like 1.0's
+drivers (45 ps for the gate, no extra lead in the choice of feed). Its
+RTL had the macro gates and the first form of the slot mask gate (open at
+any free slot or lane hit, the identity gate at any free slot). The feeds
+came from leaf nets 21 to 58 um away, and the padding's latest sink was
+291.1 ps (``route-h``: 281.0 ps; ``grt-i``: 292.0 ps). From the CTS stage
+to the end of global route it took 21 min on 12 threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``route-h``
+     - ``grt-i``
+     - ``grt-j``
+   * - synthesized cells (``synth_stat.txt``)
+     - 51,325
+     - 51,501
+     - 51,601
+   * - placed standard cells (detailed placement)
+     - 57,883
+     - 57,633
+     - 56,634
+   * - hold buffers after the tree, both passes
+     - 3,025
+     - not read
+     - 2,542
+   * - hold buffers added at global route
+     - 146
+     - 179
+     - 605
+   * - setup WNS at SS after global-route repair, 100 ps margin
+     - +100.4 ps
+     - +98.5 ps
+     - +100.8 ps
+   * - hold WNS after global-route repair
+     - +14.2 ps
+     - +14.1 ps
+     - +14.5 ps
+   * - standard cells at global route, taps included
+     - 64,323, 9,054.3 um2
+     - 64,350, 9,072.4 um2
+     - 61,452, 8,849.8 um2
+   * - overflow
+     - 0 (31.27% usage)
+     - 0 (30.47% usage)
+     - 0 (30.43% usage)
+
+From ``route-h``'s own growth from global route to the final database
+(161 cells and 11.8 um2) and its 4,784 taps and other physical cells,
+``grt-j`` would end at about 56,830 placed cells and 8,722 um2, against
+the goals of 56,000 and 8,750. That is an extrapolation, not a measure.
+
+``make check-tree`` on ``grt-j``'s global routes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - clk insertion
+     - clk skew
+     - earliest, latest
+   * - SS
+     - 353.6 ps (limit 350), fail
+     - 62.0 ps
+     - ``g_core[14]`` macro ``wclk`` at 291.6 ps, ``u_scoreboard.slot_valid[11]``
+   * - FF
+     - 251.3 ps
+     - 51.8 ps
+     - the same ``wclk`` at 199.5 ps, ``u_scoreboard.slot_valid[9]``
+
+The macro pins span 291.6 to 343.4 ps at SS and the flops 312.1 to
+353.6 ps, so the write clocks already lead. The padding then still took
+the write pins' lead away wherever a chain went in above a leaf that fed
+a write gate (design review, PWR-R1). ``route-h`` read 349.0 ps at SS on
+the same estimate and 323.0 ps routed. Since the tree check fails,
+``grt-j`` was not routed.
+
+Hold buffers fell by about 670 against ``route-h``, not the 2,000 that
+the goal needs. A 30 ps lead at SS is about 20 ps at FF, while a queue
+macro input needs some 65 ps over its launching flop there (50 ps of the
+typical view's hold time and 15 ps of margin), so most write pins still
+take one or two delay cells.
+
+The spine gate
+--------------
+
+The tree builder pads every branch to its slowest, which it takes as the
+highest mean arrival of a tree's flops. In ``grt-i`` that is the walker's
+spine gate, at 314.2 ps at SS on the placement estimate against 306.8 ps
+for ``route-h``'s slowest branch (a port's back gate). Of the spine's 109
+flops, 86 moved east beside the queue logic that they drive and 23 stayed
+beside the walker, 145 um apart. The tree builder puts every clock gate at
+the centre of its flops, here in the empty middle between the groups, so
+the spine's tree took a third level and 72.6 um leaf wires (35.2 um in
+``route-h``). The target rose by 7.4 ps, the register tree's delay chain
+took a fourth buffer, and every ungated flop moved a buffer later.
+
+Splitting the spine gate in two before the tree, one gate for each group
+of flops, was tried on a copy of ``grt-i``'s placement with the tree
+builder and ``flow/macro_clocks.tcl`` alone. The target fell to 303.4 ps,
+the delay buffers from 50 to 39, and the padding's latest sink from 289.1
+to 279.5 ps (``route-h``: 279.6 ps). Splitting every gate that spans more
+than 90 um was worse (286.0 ps). Neither was carried to global route.
+``flow/clock_tree.tcl`` now splits the gates in ``TRS_SPLIT_GATES``, the
+spine gate alone, when 2-means finds two groups at least 40 um apart. The
+twin takes the same clock, enable and test enable, which sign-off's
+equivalence check proves as an enable; this has not yet been run on a
+netlist with the twin.
+
+What is open
+------------
+
+* No 1.2 database has been routed, extracted or signed off, so none of
+  the goals has a measured figure. The power goal rests on the workload's
+  access rates and the kit's typical views.
+* The hold-buffer goal (at most 2,000) is out of reach of the write-clock
+  lead alone, by the figures above.
+* The cell count of ``grt-j`` extrapolates to about 830 over its goal.
