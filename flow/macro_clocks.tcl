@@ -234,7 +234,7 @@ proc latest_below {net} {
         lappend ::sink_times $time
         # A queue's write clock counts as late as it should end, so that
         # no padding above it takes up its lead
-        if {[[$load getInst] getMaster] isBlock && [[$load getMTerm] getName] eq "wclk"} {
+        if {[[[$load getInst] getMaster] isBlock] && [[$load getMTerm] getName] eq "wclk"} {
           set time [expr {$time + $::env(TRS_MACRO_WRITE_EARLY)}]
         }
       }
