@@ -358,8 +358,9 @@ clocks and the scoreboard clocks stay at the balance target, since the
 read enable comes out of the grant logic. The skew budget of 80 ps has to
 take the lead on top of the flops' own spread, about 40 ps in ``grt-i``,
 and the balance target sits 8 ps under the latest sink, so a write pin
-ends some 30 to 50 ps before it. ``grt-j`` read 62.0 ps of skew at SS on
-the global routes (run record Release 1.2 build).
+ends some 30 to 50 ps before it. ``grt-k`` read 55.7 ps of skew at SS on
+the global routes, with a queue's write clock the earliest sink (run
+record Release 1.2 build).
 
 Hold is repaired after the tree with the SDC read again against it. The
 macro inputs need 50 ps of hold at every corner, and the HB delay cells,

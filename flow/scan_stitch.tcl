@@ -115,11 +115,21 @@ for {set chain 0} {$chain < $core_chains} {incr chain} {
 }
 lappend chains [band_order [dict get $domains pclk]]
 
-# A chain never ends on a synchronizer's first stage, so its last two swap.
+# A chain never ends on a synchronizer's first stage, so the last flop that
+# is not one moves to the end. A two-bit synchronizer can put two first
+# stages last, where swapping the last two was not enough.
 set ordered {}
 foreach chain $chains {
-  if {[string match "*first_stage*" [[lindex $chain end] getName]]} {
-    set chain [lreplace $chain end-1 end [lindex $chain end] [lindex $chain end-1]]
+  set last [llength $chain]
+  while {$last > 0 && [string match "*first_stage*" [[lindex $chain [expr {$last - 1}]] getName]]} {
+    incr last -1
+  }
+  if {$last == 0} {
+    utl::error FLW 911 "Scan chain of [llength $chain] flops holds only synchronizer first stages"
+  }
+  if {$last < [llength $chain]} {
+    set mover [lindex $chain [expr {$last - 1}]]
+    set chain [concat [lreplace $chain [expr {$last - 1}] [expr {$last - 1}]] [list $mover]]
   }
   lappend ordered $chain
 }

@@ -11,7 +11,8 @@ pictures-routed``). ``runs/placed.png`` and ``runs/congestion.png`` show
 ``route-e`` at global route, its cells and the congestion map of a global
 route with the flow's reserves (``scripts/pictures.tcl`` on its
 ``5_1_grt.odb``). ``runs/grt.png`` and ``runs/grt_congestion.png`` show the mainline's
-``grt-i`` in the same way (``make pictures-grt``). ``releases.rst`` gives
+``grt-i`` in the same way (``make pictures-grt``), and ``grt_k.png`` and
+``grt_k_congestion.png`` release 1.2's ``grt-k``. ``releases.rst`` gives
 how each release was built and signed off.
 
 .. list-table::
@@ -430,4 +431,17 @@ how each release was built and signed off.
      - 56,634 placed, 61,452 standard cells and 8,849.8 um2 at global
        route with taps; clk insertion 353.6 ps at SS on the global routes,
        over the 350 ps limit, skew 62.0 ps
+     - ``release-1.2.rst``
+   * - ``grt-k``
+     - ``fdf5358``: final slot gates, ICGx5 macro gates in the RTL, write
+       pins' lead kept through the padding, spine gate split; 11 threads
+     - global route (18 min from the tree)
+     - +102.7 after global-route repair to a 100 ps margin
+     - 0
+     - +15.0; 2,145 buffers after the tree, 347 at global route
+     - 0 (29.9% usage)
+     - not run
+     - 51,513 synthesized, 56,806 placed, 60,914 standard cells and
+       8,801.5 um2 at global route with taps; clk insertion 336.2 ps and
+       skew 55.7 ps at SS on the global routes, 247.9 and 54.8 ps at FF
      - ``release-1.2.rst``

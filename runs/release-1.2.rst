@@ -162,6 +162,90 @@ macro input needs some 65 ps over its launching flop there (50 ps of the
 typical view's hold time and 15 ps of margin), so most write pins still
 take one or two delay cells.
 
+grt-k
+-----
+
+``grt-k`` is ``make grt`` at ``fdf5358`` (``/var/cache/r12/g2``, 11
+threads), with every change of the table above: the final slot gates,
+the macro gates as ``trs_macro_gate`` (an ICGx5 in the RTL), the write
+pins' lead carried through the padding with its chain rounded (design
+review, PWR-R1 and PWR-R3), and the spine gate split. Its first tree
+stage stopped on a Tcl error in ``flow/macro_clocks.tcl`` (fixed in
+``fdf5358``), and the run went on from the tree. The split moved 32 of
+the spine's 109 flops to the twin, the groups 67.3 um apart. The tree
+builder then added 33 delay buffers (``grt-j``: 43), the padding's latest
+sink was 273.1 ps (``grt-j``: 291.1 ps) and it added 158 balance buffers
+(238). The tree stage and global route took 18 min each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``route-h``
+     - ``grt-j``
+     - ``grt-k``
+   * - synthesized cells (``synth_stat.txt``)
+     - 51,325
+     - 51,601
+     - 51,513
+   * - placed standard cells (detailed placement)
+     - 57,883
+     - 56,634
+     - 56,806
+   * - hold buffers after the tree, both passes
+     - 3,025
+     - 2,542
+     - 2,145
+   * - hold buffers added at global route
+     - 146
+     - 605
+     - 347
+   * - setup WNS at SS after global-route repair, 100 ps margin
+     - +100.4 ps
+     - +100.8 ps
+     - +102.7 ps
+   * - hold WNS after global-route repair
+     - +14.2 ps
+     - +14.5 ps
+     - +15.0 ps
+   * - standard cells at global route, taps included
+     - 64,323, 9,054.3 um2
+     - 61,452, 8,849.8 um2
+     - 60,914, 8,801.5 um2
+   * - overflow
+     - 0 (31.27% usage)
+     - 0 (30.43% usage)
+     - 0 (29.93% usage)
+
+``make check-tree`` on ``grt-k``'s global routes passes at both corners:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - clk insertion
+     - clk skew
+     - flops, macro pins
+   * - SS
+     - 336.2 ps (``route-h`` 349.0 ps, ``grt-i`` 361.4 ps)
+     - 55.7 ps
+     - 294.8 to 336.2 ps, 280.5 to 324.9 ps
+   * - FF
+     - 247.9 ps
+     - 54.8 ps
+     - 200.0 to 247.9 ps, 193.1 to 221.4 ps
+
+The earliest sink at both corners is a queue macro's ``wclk``, and the
+latest a queue's ``write_valid`` flop. On ``route-h``'s growth and
+physical cells, as for ``grt-j``, ``grt-k`` would end at about 56,290
+placed cells and 8,674 um2, against the goals of 56,000 and 8,750, and
+with about 2,490 hold buffers against 2,000. These are extrapolations.
+``grt-k`` meets the conditions for a detailed route (no overflow, setup
+and hold met at global route, the tree check passing), and is the
+candidate for it. The pictures ``grt_k.png`` and ``grt_k_congestion.png``
+show its cells and the congestion map at global route
+(``scripts/pictures.tcl`` on its ``5_1_grt.odb``).
+
 The spine gate
 --------------
 
@@ -188,6 +272,24 @@ twin takes the same clock, enable and test enable, which sign-off's
 equivalence check proves as an enable; this has not yet been run on a
 netlist with the twin.
 
+CI dry run
+----------
+
+``ci-k`` ran ``bash .ci/run`` on a fresh clone of ``fdf5358`` with an
+empty ``HOME`` (8 threads). The flow through global placement, the
+function checks, the gate activity check, the placed checks and
+``--early`` passed, and the floorplan and scan check failed:
+
+::
+
+    FAIL chain 18 ends on the synchronizer stage u_regs.u_sync.first_stage\[0\]$_DFF_P_
+
+The stitcher swapped a chain's last two flops when the last was a
+synchronizer's first stage, and here both were, the two bits of
+``u_regs.u_sync``. It now moves the last flop that is not a first stage to
+the end. Since the stitching is an input of global placement, ``grt-k``'s
+database is older than head from that stage on.
+
 What is open
 ------------
 
@@ -195,5 +297,6 @@ What is open
   the goals has a measured figure. The power goal rests on the workload's
   access rates and the kit's typical views.
 * The hold-buffer goal (at most 2,000) is out of reach of the write-clock
-  lead alone, by the figures above.
-* The cell count of ``grt-j`` extrapolates to about 830 over its goal.
+  lead alone: ``grt-k`` has 2,492 at global route.
+* The cell count of ``grt-k`` extrapolates to about 290 over its goal.
+* The spine gate's twin has not met sign-off's equivalence check.

@@ -50,7 +50,7 @@ through the SRAM macros rest on typical-only views and are estimates.
 |---|---|---|---|
 | 1.0 | `6bc51bb` | `route-h`, **SIGNOFF PASS** in `signoff-h-full` and the release run `signoff-h-release2` | `git checkout 6bc51bb`, then `make signoff THREADS=14` |
 | 1.1 | `31bbe7e` | `eco-c`, an ECO on `route-h`, **SIGNOFF PASS** in the release run `signoff-eco-release` | `git checkout 31bbe7e`, then `TRS_ECO_SIGNOFF_ARGS=--release make signoff THREADS=14`, which builds 1.0, draws the ECO on it and signs off both |
-| 1.2 | not yet released | in progress, not routed: `grt-j` reached global route with the 1.2 changes (run record Release 1.2 build) | at head, `make signoff THREADS=14` |
+| 1.2 | not yet released | in progress, not routed: `grt-k` reached global route with the 1.2 changes and meets the conditions for a detailed route (run record Release 1.2 build) | at head, `make signoff THREADS=14` |
 
 The repository carries no tags, so a release is named by its commit. The
 views that the GPU top level holds stay in `handoff/` as released, 1.0's at
@@ -61,14 +61,17 @@ has measured so far, is in run record Releases.
 ## Open
 
 * Release 1.2 has no routed database. Its changes (plan, Macro clock gates
-  and Power) have reached global route in `grt-j`, whose clock check on
-  the global routes read 353.6 ps of insertion at SS, over the 350 ps
-  limit, so it was not routed. None of the 1.2 goals has a measured figure,
-  and the power goal rests on the workload's access rates and the kit's
-  typical macro views.
+  and Power) have reached global route in `grt-k`: no overflow, setup
+  +102.7 ps and hold +15.0 ps, and the clock check on the global routes
+  passes (336.2 ps of insertion and 55.7 ps of skew at SS). None of the
+  1.2 goals has a measured figure yet, and the power goal rests on the
+  workload's access rates and the kit's typical macro views.
 * The hold-buffer goal (at most 2,000) is out of reach of the write-clock
-  lead alone: `grt-j` had about 3,150 at global route (run record Release
-  1.2 build).
+  lead alone: `grt-k` has 2,492 at global route. Its cell count
+  extrapolates to about 56,290, over the goal of 56,000 (run record
+  Release 1.2 build).
+* The spine gate's twin (`TRS_SPLIT_GATES`) has not yet met sign-off's
+  equivalence check.
 * Until the mainline is routed, the four `rebuilt` items stand in
   `signoff/pending`, since `handoff/` keeps 1.0's views, and
   `runs/signoff.csv` holds only 1.0's and 1.1's figures.
