@@ -445,3 +445,16 @@ how each release was built and signed off.
        8,801.5 um2 at global route with taps; clk insertion 336.2 ps and
        skew 55.7 ps at SS on the global routes, 247.9 and 54.8 ps at FF
      - ``release-1.2.rst``
+   * - ``grt-l``
+     - ``grt-k``'s flow with the queue's ``write_word`` register left out
+       (``grt-l.patch``), 4 threads
+     - global route
+     - +101.3 after global-route repair to a 100 ps margin
+     - 0
+     - +7.9; 1,443 buffers after the tree, 1,462 at global route
+     - 0 (28.2% usage)
+     - not run
+     - 49,352 synthesized, 54,444 placed, 58,877 standard cells and
+       8,336.2 um2 at global route with taps; clk insertion 342.7 ps and
+       skew 57.7 ps at SS, 246.0 and 64.4 ps at FF
+     - ``release-1.2.rst``

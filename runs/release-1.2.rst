@@ -272,6 +272,67 @@ twin takes the same clock, enable and test enable, which sign-off's
 equivalence check proves as an enable; this has not yet been run on a
 netlist with the twin.
 
+grt-l: the queue's write register left out
+------------------------------------------
+
+``grt-l`` tried the next lever on the write pins' hold buffers. A queue
+registered the spine's descriptor in ``write_word``, 64 flops beside its
+macro, and wrote it at the next edge, so each write pin was a short link
+from a flop that took one or two delay cells. In ``grt-l`` the macro takes
+the descriptor straight from the spine, at the edge where the queue sees
+its lane, at ``tail`` plus the write still pending, and the occupancy
+counts the entry one edge later as before. The spine's wires then give
+the write pins their hold time, and the 16 queues lose 1,024 flops and
+their gates. ``grt-l.patch`` is the RTL change against ``28a9f9a``, as
+written by ``git diff rtl/`` in the experiment's checkout. On
+that RTL the bench passed (16 of 16 items, 4,092 and 6 cycles) and so did
+coverage and mutants (``fn-l``: 27 of 30, and 18 of 20 in control). The
+flow was ``grt-k``'s, 4 threads, ``/var/cache/r12/g3``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``grt-k``
+     - ``grt-l``
+   * - synthesized cells
+     - 51,513
+     - 49,352
+   * - placed standard cells (detailed placement)
+     - 56,806
+     - 54,444
+   * - setup WNS at SS after detailed placement, ideal clocks
+     - +36.7 ps
+     - +20.2 ps
+   * - hold buffers after the tree, both passes
+     - 2,145
+     - 1,443
+   * - hold buffers added at global route
+     - 347
+     - 1,462
+   * - setup and hold WNS after global-route repair
+     - +102.7 ps, +15.0 ps
+     - +101.3 ps, +7.9 ps
+   * - standard cells at global route, taps included
+     - 60,914, 8,801.5 um2
+     - 58,877, 8,336.2 um2
+   * - overflow
+     - 0 (29.93% usage)
+     - 0 (28.23% usage)
+   * - clk insertion and skew at SS, ``make check-tree``
+     - 336.2 ps, 55.7 ps
+     - 342.7 ps, 57.7 ps
+   * - clk insertion and skew at FF
+     - 247.9 ps, 54.8 ps
+     - 246.0 ps, 64.4 ps
+
+The cells and area would meet their goals (about 54,250 cells and 8,210
+um2 on ``route-h``'s growth), but the hold buffers do not fall: the tree's
+flops spread over 56.5 ps at FF against 47.9 ps in ``grt-k``, and the
+global-route repair added 1,300 buffers, mostly on crossbar and port
+registers, and stopped 7 ps short of its 15 ps margin. The wider spread
+was not traced. ``grt-l`` is therefore not taken yet.
+
 CI dry run
 ----------
 
@@ -300,3 +361,6 @@ What is open
   lead alone: ``grt-k`` has 2,492 at global route.
 * The cell count of ``grt-k`` extrapolates to about 290 over its goal.
 * The spine gate's twin has not met sign-off's equivalence check.
+* ``grt-l``'s change meets the cell and area goals at global route but
+  not the hold-buffer goal, and its wider flop spread at FF is not
+  traced.

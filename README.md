@@ -72,6 +72,9 @@ has measured so far, is in run record Releases.
   Release 1.2 build).
 * The spine gate's twin (`TRS_SPLIT_GATES`) has not yet met sign-off's
   equivalence check.
+* `grt-l`, with the queue's write register left out, met the cell and
+  area goals at global route but not the hold-buffer goal, and is not
+  taken yet.
 * Until the mainline is routed, the four `rebuilt` items stand in
   `signoff/pending`, since `handoff/` keeps 1.0's views, and
   `runs/signoff.csv` holds only 1.0's and 1.1's figures.
