@@ -375,8 +375,15 @@ and port 8's in-flight bits, all answered above, one new mutant survives:
 equivalent now. The macro's write clock is gated on the same
 ``write_valid``, so the macro sees an edge only when the true enable is
 high, and the stuck pin never meets an edge without a write. The bench
-passed on the final form of the slot gates (``bench-r12``), whose mutant
-draw was not run.
+passed on the final form of the slot gates (``bench-r12``). The CI dry
+run ``ci-k2`` on that RTL drew 26 of 30, the bar, and 18 of 20 in control.
+Its survivors are ``engine_upper[24]``, queue 7's write gate, the
+stuck ``wen_in`` above, the walker's ``~scene_end``, port 8's in-flight
+bits, and one more new one: queue 5's macro read gate with its ``SE`` pin
+stuck at 1. That gate then passes every edge, and the macro reads only
+where ``ren_in`` is high, so no port changes. The gate activity check
+below fails on it, since the gate pulses in every cycle while its test
+enable port is low.
 
 Clock gate activity
 ~~~~~~~~~~~~~~~~~~~

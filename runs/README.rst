@@ -458,3 +458,17 @@ how each release was built and signed off.
        8,336.2 um2 at global route with taps; clk insertion 342.7 ps and
        skew 57.7 ps at SS, 246.0 and 64.4 ps at FF
      - ``release-1.2.rst``
+   * - ``ci-k2``
+     - CI at ``42b62e2`` in ``ci-k``'s clone, empty ``HOME``, ``bash
+       .ci/run`` on 8 threads, the flow from global placement on
+     - global placement (702 s), function checks, gate activity and
+       ``--early``
+     - not recorded
+     - not recorded
+     - not recorded
+     - not routed
+     - not run
+     - bench 16 of 16, coverage passed, mutants 26 of 30 and 18 of 20 in
+       control; 6 passed, 0 failed (``ci-k`` before the stitch fix: 5
+       passed, the floorplan check failed)
+     - ``release-1.2.rst``

@@ -351,6 +351,12 @@ synchronizer's first stage, and here both were, the two bits of
 the end. Since the stitching is an input of global placement, ``grt-k``'s
 database is older than head from that stage on.
 
+``ci-k2`` ran ``.ci/run`` again in the same clone at ``42b62e2``, with an
+empty ``HOME``, the flow going on from global placement: 6 passed, 0
+failed. The bench passed 16 of 16, coverage passed, and mutants drew 26 of
+30 (the bar) and 18 of 20 in control, with the survivors answered in
+verification, Mutants. The chains ended on no first stage.
+
 What is open
 ------------
 
