@@ -16,8 +16,11 @@ repair_design_with_test_mode
 # Timing repair
 # The platform bars the HB delay cells along with every other *xp* cell. A
 # delay cell gives a hold fix at a fraction of a buffer chain's area, and the
-# macros' 50 ps hold times need several on each input.
-unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+# macros' 50 ps hold times need several on each input. The SRAM flavour's
+# HB4xp67 gives about 45 ps at FF against the LVT one's 30 ps, for the same
+# area (the kit's FF tables at the smallest load and slew), so each input
+# takes fewer cells. Only that flavour's delay cells are freed.
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_SRAM]
 # Hold margins by class
 # HOLD_SLACK_MARGIN covers the functional paths' loss from the estimate to
 # extraction (run record Global-route estimate against extraction). Scan

@@ -53,8 +53,16 @@ export GDS_ALLOW_EMPTY = fake.*
 # Corners
 # Both macros have only a typical view, so it serves at both corners.
 export CORNERS         = slow fast
-export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
-export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+# The SRAM-flavour buffers give the HB delay cells of the hold repair
+# (clock_tree_repair.tcl, pre_global_route.tcl); every other cell of that
+# flavour is barred below, and synthesis does not read them.
+TRS_HOLD_LIB_DIR       = $(PLATFORM_DIR)/lib/NLDM
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) \
+                         $(TRS_HOLD_LIB_DIR)/asap7sc7p5t_INVBUF_SRAM_SS_nldm_220122.lib.gz
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) \
+                         $(TRS_HOLD_LIB_DIR)/asap7sc7p5t_INVBUF_SRAM_FF_nldm_220122.lib.gz
+export ADDITIONAL_LEFS += $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SRAM_1x_220121a.lef
+export ADDITIONAL_GDS   = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SRAM_220121a.gds
 
 # Synthesis
 export SYNTH_HDL_FRONTEND = slang
@@ -68,7 +76,7 @@ export ADDER_MAP_FILE    :=
 # DFFHQx4 has no scan twin, and the platform's own assignment would drop it
 # from a plain setting. SDFH stays usable so that the resizer can size the
 # scan flops after the swap.
-override DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4_ASAP7_75t_*
+override DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4_ASAP7_75t_* *_ASAP7_75t_SRAM
 export DONT_USE_CELLS
 
 # Floorplan

@@ -2,6 +2,10 @@
 # Layers, reserves and the setup margin, which the routed ECO shares
 source $::env(TRS_GLOBAL_ROUTE_TCL)
 
+# The hold repairs of this stage use the SRAM flavour's delay cells, as the
+# repair after the tree does (clock_tree_repair.tcl).
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_SRAM]
+
 # Hold margins by class, as after the tree (clock_tree_repair.tcl): the
 # repair after global routing holds the scan shift paths out, and
 # post_global_route.tcl repairs them to their own margin.

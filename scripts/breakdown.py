@@ -97,8 +97,8 @@ def unit_column(cell):
 
 
 def vt_of(master):
-    match = re.search(r"_ASAP7_75t_(SL|L|R)$", master)
-    return {"SL": "SLVT", "L": "LVT", "R": "RVT"}[match.group(1)] if match else "other"
+    match = re.search(r"_ASAP7_75t_(SL|L|R|SRAM)$", master)
+    return {"SL": "SLVT", "L": "LVT", "R": "RVT", "SRAM": "SRAM"}[match.group(1)] if match else "other"
 
 
 def number(value):
@@ -291,7 +291,7 @@ def main():
             entry[key + " leakage"] += watts(cell)[2]
     cell_leakage = sum(entry["all leakage"] for entry in vt_sums.values())
     rows = []
-    for vt in ["SLVT", "LVT", "RVT", "other"]:
+    for vt in ["SLVT", "LVT", "RVT", "SRAM", "other"]:
         if vt not in vt_sums and vt != "RVT":
             continue
         entry = vt_sums[vt]

@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
-# Simulation models of the ASAP7 _L and _SL cells, made from the kit's RVT
-# models. Usage: cell_models.sh OUT_DIR
+# Simulation models of the ASAP7 _L, _SL and _SRAM cells, made from the
+# kit's RVT models. Usage: cell_models.sh OUT_DIR
 set -euo pipefail
 out=${1:?usage: cell_models.sh OUT_DIR}
 kit=${FLOW_HOME:?FLOW_HOME is not set}/platforms/asap7/verilog/stdcell
@@ -27,7 +27,7 @@ mkdir -p "$out"
 # Of the sequential cells only the clock gates are kept. The flops come from
 # tb/cells, and any other flop or latch is left out on purpose, so that a
 # netlist using one fails to elaborate instead of racing in simulation.
-for vt in L SL; do
+for vt in L SL SRAM; do
   target=$out/asap7_$vt.v
   for file in "${logic_files[@]}" $physical_file; do
     sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$vt/g" "$kit/$file"

@@ -62,7 +62,7 @@ if {$utilization < 0.45 || $utilization > 0.55} {
 # Standard cells by threshold voltage
 # Fill, decap and tap cells carry no logic and are counted apart.
 set planned_cells 48000
-set vt_cells [dict create LVT 0 SLVT 0 other 0]
+set vt_cells [dict create LVT 0 SLVT 0 SRAM 0 other 0]
 set physical_cells 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -73,6 +73,7 @@ foreach inst [$block getInsts] {
   }
   switch -glob -- [$master getName] {
     *_SL {dict incr vt_cells SLVT}
+    *_SRAM {dict incr vt_cells SRAM}
     *_L {dict incr vt_cells LVT}
     default {dict incr vt_cells other}
   }
@@ -81,8 +82,9 @@ set standard_cells [tcl::mathop::+ {*}[dict values $vt_cells]]
 set slvt_share [expr {[dict get $vt_cells SLVT] / double(max($standard_cells, 1))}]
 set size_ratio [expr {$standard_cells / double($planned_cells)}]
 utl::report [format "Standard cells %d, %.2f times the planned %d" $standard_cells $size_ratio $planned_cells]
-utl::report [format "LVT %d, SLVT %d (%.1f%%), other %d, and %d fill, decap and tap cells apart" \
-  [dict get $vt_cells LVT] [dict get $vt_cells SLVT] [expr {100 * $slvt_share}] [dict get $vt_cells other] \
+utl::report [format "LVT %d, SLVT %d (%.1f%%), SRAM flavour %d, other %d, and %d fill, decap and tap cells apart" \
+  [dict get $vt_cells LVT] [dict get $vt_cells SLVT] [expr {100 * $slvt_share}] [dict get $vt_cells SRAM] \
+  [dict get $vt_cells other] \
   $physical_cells]
 if {$slvt_share > 0.32} {
   fail [format "SLVT cells are %.1f%% of the standard cells, above 32%%" [expr {100 * $slvt_share}]]

@@ -19,19 +19,8 @@ foreach file [list $db_file $sdc_file] {
   }
 }
 
-set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-foreach vt {LVT SLVT} {
-  set libs [lsort [glob -nocomplain $lib_dir/asap7sc7p5t_*_${vt}_FF_nldm_2*.lib*]]
-  if {[llength $libs] != 5} {
-    give_up "found [llength $libs] $vt FF libraries in $lib_dir, not 5"
-  }
-  foreach lib $libs {
-    read_liberty $lib
-  }
-}
-# Both macros have only a typical view, which serves at both corners.
-read_liberty $lib_dir/fakeregfile_128x64.lib
-read_liberty $lib_dir/fakeram7_256x32.lib
+source [file join [file dirname [info script]] read_libraries.tcl]
+read_libraries FF
 
 read_db $db_file
 read_sdc $sdc_file

@@ -56,20 +56,8 @@ if {![info exists limit] || ![dict size $array_mw]} {
 }
 
 # Libraries of the corner
-set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-set process [dict get {typical TT slow SS} $corner]
-foreach vt {LVT SLVT} {
-  set libs [lsort [glob -nocomplain $lib_dir/asap7sc7p5t_*_${vt}_${process}_nldm_2*.lib*]]
-  if {[llength $libs] != 5} {
-    give_up "found [llength $libs] $vt $process libraries in $lib_dir, not 5"
-  }
-  foreach lib $libs {
-    read_liberty $lib
-  }
-}
-# Both macros have only a typical view, which serves at both corners.
-read_liberty $lib_dir/fakeregfile_128x64.lib
-read_liberty $lib_dir/fakeram7_256x32.lib
+source [file join [file dirname [info script]] read_libraries.tcl]
+read_libraries [dict get {typical TT slow SS} $corner]
 
 # Database and constraints with the built tree
 if {[catch {read_db $::env(TRS_DB)} message]} {

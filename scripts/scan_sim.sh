@@ -28,7 +28,7 @@ fi
 start=$SECONDS
 if ! iverilog -g2012 -s scan_tb -I "$out" -o "$out/scan.vvp" \
     "$root/tb/scan_tb.sv" "$root"/tb/macros/*.sv "$root"/tb/cells/*.sv \
-    "$out/cells/asap7_L.v" "$out/cells/asap7_SL.v" "$netlist" > "$out/compile.log" 2>&1; then
+    "$out/cells/asap7_L.v" "$out/cells/asap7_SL.v" "$out/cells/asap7_SRAM.v" "$netlist" > "$out/compile.log" 2>&1; then
   tail -n 20 "$out/compile.log"
   echo "SCAN FAIL, the netlist does not compile"
   exit 1

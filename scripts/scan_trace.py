@@ -13,7 +13,7 @@ problems = []
 
 
 def cell_kind(cell):
-    base = re.sub(r"_ASAP7_75t_(L|SL|R)$", "", cell)
+    base = re.sub(r"_ASAP7_75t_(L|SL|R|SRAM)$", "", cell)
     if base.startswith("SDFH"):
         return "scan_flop"
     if base.startswith(("DFF", "SDFL", "DHL", "DLL")):

@@ -51,6 +51,9 @@ own_checks() {
 # committed ones
 step flow make --no-print-directory finish BUILD="$build" THREADS="$threads"
 step views bash scripts/views.sh "$results" "$build/views" "$threads"
+# The GPU top level holds release 1.0's outline, pins and pin order, so the
+# rebuilt LEF's size and pins and the pin order table must equal 1.0's.
+step views_unchanged python3 scripts/compare_views.py handoff/1.0 "$build/views"
 
 # The sign-off runs beside the own checks, each on half the threads.
 background signoff step signoff signoff run signoff/trs.toml -j "$half" ${TRS_SIGNOFF_ARGS:-} \

@@ -20,7 +20,7 @@ bash "$root/scripts/cell_models.sh" "$out/cells"
 start=$SECONDS
 if ! iverilog -g2012 -s xcheck_tb -o "$out/xcheck.vvp" \
     "$root/tb/xcheck_tb.sv" "$root"/tb/macros/*.sv "$root"/tb/cells/*.sv \
-    "$out/cells/asap7_L.v" "$out/cells/asap7_SL.v" "$netlist" > "$out/compile.log" 2>&1; then
+    "$out/cells/asap7_L.v" "$out/cells/asap7_SL.v" "$out/cells/asap7_SRAM.v" "$netlist" > "$out/compile.log" 2>&1; then
   tail -n 20 "$out/compile.log"
   echo "XCHECK FAIL, the netlist does not compile"
   exit 1
