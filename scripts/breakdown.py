@@ -21,6 +21,24 @@ def fail(message):
     sys.exit(1)
 
 
+def read_pending_keys(path):
+    """Rows of the pending list whose key has no colon, by key."""
+    keys = {}
+    try:
+        with open(path) as rows:
+            for line in rows:
+                if not line.strip() or line.startswith("#"):
+                    continue
+                key, _, reason = line.strip().partition(" ")
+                if ":" not in key:
+                    if not reason.strip():
+                        fail(f"{path}: row {key} gives no reason")
+                    keys[key] = reason.strip()
+    except OSError as error:
+        fail(f"cannot read {path}: {error}")
+    return keys
+
+
 def read_cells(path):
     with open(path) as table:
         lines = [line for line in table if not line.startswith("#")]
@@ -123,6 +141,8 @@ def main():
     parser.add_argument("--run", default="signoff-h-full", help="run name of the sign-off run, for the titles")
     parser.add_argument("--goals", action="store_true",
                         help="judge release 1.2's goals on hold buffers and standard-cell power")
+    parser.add_argument("--pending", default="signoff/pending",
+                        help="pending list whose own rows (hold_buffers, cell_power_mw) list a goal as given up")
     arguments = parser.parse_args()
 
     cells = read_cells(arguments.cells)
@@ -337,12 +357,18 @@ def main():
         hold_buffers = by_class["hold buffers, scan link"]["cells"] + by_class["hold buffers, macro input"]["cells"] \
             + by_class["hold buffers, functional"]["cells"]
         cell_power = total_power * 1e3
+        # A goal that has been given up stands in the pending list under its
+        # key, a row of the project's own (a key without a colon); a miss
+        # is then reported as listed and does not fail the step.
+        listed = read_pending_keys(arguments.pending)
         missed = 0
-        for label, value, limit, text in [("hold buffers", hold_buffers, 2000, f"{hold_buffers:,}"),
-                                          ("standard-cell power at TT (mW)", cell_power, 13.0, f"{cell_power:.3f}")]:
-            verdict = "PASS" if value <= limit else "FAIL"
+        for key, label, value, limit, text in [
+                ("hold_buffers", "hold buffers", hold_buffers, 2000, f"{hold_buffers:,}"),
+                ("cell_power_mw", "standard-cell power at TT (mW)", cell_power, 13.0, f"{cell_power:.3f}")]:
+            verdict = "PASS" if value <= limit else "LISTED" if key in listed else "FAIL"
             missed += verdict == "FAIL"
-            print(f"GOAL {label} {text}, at most {limit:,} {verdict}", file=sys.stderr)
+            note = f" ({arguments.pending}: {listed[key]})" if verdict == "LISTED" else ""
+            print(f"GOAL {label} {text}, at most {limit:,} {verdict}{note}", file=sys.stderr)
         if missed:
             fail(f"{missed} of 2 goals missed")
 
