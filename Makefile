@@ -16,12 +16,16 @@ SIGNOFF := signoff run signoff/trs.toml
 flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(abspath $(1)) NUM_CORES=$(THREADS)
 
-# VARIANT names another flow variant for the checks, such as an ECO's
-VARIANT ?= base
+# The release's routed database is the flow variant eco: the routed ECO of
+# its last timing misses (TIMING_EDITS) on the flow's own routed database,
+# which make signoff runs after the flow. The checks and views below take
+# it; VARIANT names another variant, such as base for the flow's own.
+VARIANT ?= eco
+TIMING_EDITS := eco/timing-1.2.tcl
 VIEWS   ?= $(BUILD)/views
 results = $(abspath $(1))/results/asap7/trs/$(VARIANT)
 
-.PHONY: gate-activity eco eco-regression pictures-eco bench mutants model synth floorplan place cts grt route finish gatesim xcheck scan-sim check-clocks check-layout check-tree check-model ir-estimate ir-grid views handoff signoff breakdown pictures pictures-grt pictures-routed ci
+.PHONY: gate-activity eco timing-eco eco-regression pictures-eco bench mutants model synth floorplan place cts grt route finish gatesim xcheck scan-sim check-clocks check-layout check-tree check-model ir-estimate ir-grid views handoff signoff breakdown pictures pictures-grt pictures-routed ci
 
 # Function
 bench:
@@ -75,6 +79,8 @@ scan-sim:
 
 # Clock tree and layout targets on the routed database
 final = $(call results,$(BUILD)/trs)
+# The flow's own stages, before any ECO
+flow_results = $(abspath $(BUILD)/trs)/results/asap7/trs/base
 
 check-clocks:
 	status=0; for corner in slow fast; do \
@@ -89,7 +95,7 @@ check-layout:
 # which follow the tree's wide wires
 check-tree:
 	status=0; for corner in slow fast; do \
-	  TRS_DB=$(final)/5_1_grt.odb TRS_SPEF=global_route TRS_CORNER=$$corner \
+	  TRS_DB=$(flow_results)/5_1_grt.odb TRS_SPEF=global_route TRS_CORNER=$$corner \
 	    openroad -no_init -exit -threads $(THREADS) scripts/check_clocks.tcl || status=1; \
 	done; exit $$status
 
@@ -106,7 +112,7 @@ ir-estimate:
 # The grid of flow/pdn.tcl, built anew on the placed database and estimated
 # before routing
 ir-grid:
-	TRS_DB=$(final)/4_cts.odb TRS_SDC=$(final)/4_cts.sdc TRS_IR_SCALE=$(IR_SCALE) TRS_IR_OUT=$(BUILD)/ir/placed \
+	TRS_DB=$(flow_results)/4_cts.odb TRS_SDC=$(flow_results)/4_cts.sdc TRS_IR_SCALE=$(IR_SCALE) TRS_IR_OUT=$(BUILD)/ir/placed \
 	  TRS_PDN=flow/pdn.tcl TRS_MACRO_HALO=$(MACRO_HALO) openroad -no_init -exit -threads $(THREADS) scripts/ir_estimate.tcl
 
 # Hand-off views: GDS, LEF, Liberty at each corner, netlist, SPEF, SDC and
@@ -154,7 +160,7 @@ BREAKDOWN_ARGS ?=
 
 breakdown:
 	mkdir -p $(BUILD)/breakdown
-	TRS_RESULTS=$(final) TRS_CELL_TABLE=$(BUILD)/breakdown/cells.tsv \
+	TRS_RESULTS=$(flow_results) TRS_FINAL=$(final)/6_final.odb TRS_CELL_TABLE=$(BUILD)/breakdown/cells.tsv \
 	  openroad -no_init -exit -threads $(THREADS) scripts/breakdown.tcl
 	python3 scripts/breakdown.py $(BUILD)/breakdown/cells.tsv $(BUILD)/signoff/full $(BREAKDOWN_ARGS) \
 	  > $(BUILD)/breakdown/tables.rst
@@ -176,10 +182,14 @@ pictures-routed:
 # Routed ECO: a change's edit script (EDITS) on a routed database, by
 # default this build's, to GDS in the flow variant ECO_VARIANT
 ECO_START   ?= $(BUILD)/trs/results/asap7/trs/base/6_final.odb
-ECO_VARIANT ?= eco
+ECO_VARIANT ?= change
 
 eco:
 	bash scripts/eco.sh $(BUILD) $(THREADS) $(EDITS) $(ECO_START) $(ECO_VARIANT)
+
+# The release's timing ECO (TIMING_EDITS) into the variant eco
+timing-eco:
+	bash scripts/eco.sh $(BUILD) $(THREADS) $(TIMING_EDITS) $(flow_results)/6_final.odb eco
 
 # The stage's regression case: release 1.1's edits on release 1.0's routed
 # database (RELEASE_1_0_DB, which 1.0's commit builds), which must give

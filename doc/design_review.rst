@@ -450,9 +450,14 @@ a layout is taken from the run records.
        toggles every cycle. The record that proposed it did not measure
        the skew.
      - minor
-     - Open. ``grt-j`` (with the flag) read 62.0 ps at SS and 51.8 ps at
-       FF in ``make check-tree``. The same placement without the flag was
-       not run.
+     - Taken, measured. On ``g-n``'s placement a tree stage with the
+       dummy loads (``g-r12``) added 916 of them, 131 balance buffers
+       against 287 and 2,103 hold buffers against 2,112, about 750 cells
+       more. On scratch global routes of both tree databases the clock
+       check read 346.4 ps and 65.9 ps of skew at SS with the loads,
+       against 341.1 ps and 51.7 ps without (FF: 49.4 against 37.6 ps of
+       skew), so leaving them out cost no skew here (run record Release
+       1.2 build, Dummy loads).
      - ``make check-tree``; cell and power goals
    * - PWR-R13
      - Tie merge. The 64 ``wmask_in`` pins lie on the macro's west edge in

@@ -365,7 +365,13 @@ record Release 1.2 build).
 Hold is repaired after the tree with the SDC read again against it. The
 macro inputs need 50 ps of hold at every corner, and the HB delay cells,
 which the platform's list of unused cells bars with every other ``xp`` cell,
-are freed for that repair. Functional paths are repaired to 15 ps of margin,
+are freed for that repair in the SRAM flavour, the kit's slowest, whose
+``HB4xp67`` gives about 42 ps at FF against 29 ps for the LVT one at the
+same area. The flow reads only that flavour's buffer library, at both
+corners, and bars every other cell of it; synthesis reads none. Since 1.2
+took them, the count of hold buffers fell by 3.6% on the same tree (run
+record Release 1.2 build, ``g-n``), because it follows the endpoints to
+repair more than the delay that each needs. Functional paths are repaired to 15 ps of margin,
 the loss measured from the estimate to extraction. Scan shift paths, links
 of a few um from one flop to the next, are repaired to 8 ps of their own:
 at 15 ps most links within one leaf took a delay cell, and they were two
@@ -424,9 +430,18 @@ it needs by their netlist names, adds cells and nets, connects pins
 which only names the nets to route again) and places each new cell with
 ``place_cell``. The stage then routes the changed nets and writes the
 database, and the flow's own final steps extract it and write the netlist
-and GDS in a flow variant of their own (``ECO_VARIANT``, ``eco`` by
+and GDS in a flow variant of their own (``ECO_VARIANT``, ``change`` by
 default). The stage routes on 8 threads whatever ``THREADS`` says, since
 the router's result depends on its thread count.
+
+Release 1.2 uses the stage for its last timing misses. ``make signoff``
+runs ``make timing-eco`` after the flow: the edits of
+``eco/timing-1.2.tcl`` on the flow's routed database, into the flow
+variant ``eco``. That variant is the release's routed database: the
+sign-off's ``[files]``, the views and the own checks take it (``VARIANT``
+in the Makefile is ``eco`` by default, ``base`` names the flow's own). The
+edits put a buffer beside two weak scoreboard drivers and a delay cell
+before three hold endpoints (run record Release 1.2 build, Timing ECO).
 
 ``place_cell`` puts a cell on the fill sites nearest to its anchor, within
 20 um, where no wire of another net crosses on M1 or M2 and a site stays
@@ -752,7 +767,8 @@ Budgets
        about 12 more
    * - Vt mix
      - SLVT at most 32% of cells
-     - LVT first in the library list, SLVT only where repair needs it
+     - LVT first in the library list, SLVT only where repair needs it, the
+       SRAM flavour only for the hold repair's delay cells
 
 Protocol model
 --------------

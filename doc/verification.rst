@@ -420,6 +420,29 @@ closes when the block is idle. The check needs a Verilator that reads the
 kit's latch table (5.046 here; Debian's 5.032 rejects it), and it measures
 the workload run alone.
 
+Pins and outline of a rebuild
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The GPU top level holds release 1.0's outline, pins and pin order, so
+``make signoff`` compares a rebuild's views with ``handoff/1.0/``
+(``scripts/compare_views.py``, step ``views_unchanged``). The pin order
+tables must be equal line for line, their comment lines aside. The LEFs
+must give the same ``SIZE`` and the same pins in the same order, each with
+the same direction, use and port shapes (layer and rectangle). The
+obstructions may differ. A file that cannot be read, a pin without a
+direction or shape, or a line within a pin that the script does not
+parse fails the comparison.
+
+``tests/views/bad_inputs.sh`` makes bad copies of 1.0's views, each with
+one change, and expects the comparison to fail on each: a wider
+``SIZE``, the ``clk`` pin moved by one track, its direction turned to
+output, the pin renamed, an unparsed statement inside a pin, two rows of
+the pin order swapped, and a missing pin order file. It also expects the
+views against themselves to pass. It runs in CI. Run by hand on
+``handoff/1.0/``, the comparison failed on each of the seven bad copies,
+with the finding named above, and passed on the views against
+themselves.
+
 Port refill fault
 ~~~~~~~~~~~~~~~~~
 
@@ -444,8 +467,9 @@ captures. Both take the netlist as an argument, so they run on the
 synthesized netlist and on the routed one alike.
 
 The cell models are made at run time. ``scripts/cell_models.sh`` copies the
-kit's RVT models into the build folder and renames them to the ``_L`` and
-``_SL`` cells that the netlist uses. Logic cells, clock gates, tap and filler
+kit's RVT models into the build folder and renames them to the ``_L``,
+``_SL`` and ``_SRAM`` cells that the netlist uses (the last only for the
+hold repair's delay cells since release 1.2). Logic cells, clock gates, tap and filler
 cells come from the kit. The flops come from ``tb/cells/asap7_flops.sv``,
 our own models, which switch their output 20 ps after the clock. The kit's
 flops switch in the same time step as their clock, and in Icarus a flop

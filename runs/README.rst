@@ -6,8 +6,9 @@ Each row is one run of the flow. Figures are from the flow's own reports
 at the slow corner, with ideal clocks before the clock tree, unless the
 record says otherwise. Cells
 are standard cells without taps. ``runs/routed.png`` and ``runs/clock.png``
-show ``route-h``'s routed database and its clock nets (``make
-pictures-routed``). ``runs/placed.png`` and ``runs/congestion.png`` show
+show release 1.2's ``route-n`` routed and its clock nets (``make
+pictures-routed``), and ``routed_h.png`` and ``clock_h.png`` release 1.0's
+``route-h`` in the same way. ``runs/placed.png`` and ``runs/congestion.png`` show
 ``route-e`` at global route, its cells and the congestion map of a global
 route with the flow's reserves (``scripts/pictures.tcl`` on its
 ``5_1_grt.odb``). ``runs/grt.png`` and ``runs/grt_congestion.png`` show the mainline's
@@ -471,4 +472,42 @@ how each release was built and signed off.
      - bench 16 of 16, coverage passed, mutants 26 of 30 and 18 of 20 in
        control; 6 passed, 0 failed (``ci-k`` before the stitch fix: 5
        passed, the floorplan check failed)
+     - ``release-1.2.rst``
+   * - ``route-m``
+     - ``81c4e46``, ``make signoff THREADS=14`` with ``--record``
+     - global route; detailed route stopped in its second pass
+     - not read
+     - not read
+     - -19.8 before global-route repair; 2,191 buffers after the tree,
+       1,130 at global route
+     - 0 (30.0% usage)
+     - not run
+     - 57,220 cells and 8,749.4 um2 at global route; clk insertion
+       356.6 ps (over 350) and skew 78.7 ps at SS on the global routes, a
+       trunk net routed 116.9 um for 37.4 um
+     - ``release-1.2.rst``
+   * - ``g-n``
+     - ``7c9d05b``: delay cells of the SRAM flavour for hold; 6 threads
+     - global route
+     - +100.5 after global-route repair to a 100 ps margin
+     - 0
+     - +15.0; 2,112 buffers after the tree, 272 at global route
+     - 0 (30.0% usage)
+     - not run
+     - 56,411 cells and 8,689.5 um2 at global route; clk insertion
+       337.9 ps and skew 51.2 ps at SS on the global routes, 234.4 and
+       38.2 ps at FF
+     - ``release-1.2.rst``
+   * - ``g-r12``
+     - ``g-n``'s placement, tree stage with the tree builder's dummy
+       loads; 1 thread
+     - tree (``make do-cts``), then a scratch global route
+     - not read
+     - not read
+     - 2,103 buffers after the tree
+     - not read
+     - not run
+     - 916 dummy loads, 131 balance buffers; clk insertion 346.4 ps and
+       skew 65.9 ps at SS on the scratch global route (``g-n``'s tree on the
+       same route: 341.1 and 51.7 ps)
      - ``release-1.2.rst``

@@ -43,7 +43,7 @@ level holds stay in ``handoff/`` as released, 1.0's at its top and 1.1's in
 Release 1.0
 -----------
 
-.. figure:: routed.png
+.. figure:: routed_h.png
 
    Routed layout of ``route-h``
 

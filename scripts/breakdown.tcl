@@ -15,6 +15,12 @@ if {![info exists ::env(TRS_CELL_TABLE)] || $::env(TRS_CELL_TABLE) eq ""} {
   give_up "TRS_CELL_TABLE is not set"
 }
 set results $::env(TRS_RESULTS)
+# The routed database, by default the flow's own; a routed ECO's variant
+# (TRS_FINAL) takes its place as the last stage.
+set final $results/6_final.odb
+if {[info exists ::env(TRS_FINAL)] && $::env(TRS_FINAL) ne ""} {
+  set final $::env(TRS_FINAL)
+}
 set stages {
   1_synth.odb synthesis
   2_1_floorplan.odb floorplan
@@ -25,9 +31,12 @@ set stages {
   5_1_grt.odb "global route"
   6_final.odb "detailed route"
 }
+proc stage_file {file} {
+  expr {$file eq "6_final.odb" ? $::final : "$::results/$file"}
+}
 foreach {file stage} $stages {
-  if {![file readable $results/$file]} {
-    give_up "$results/$file is missing"
+  if {![file readable [stage_file $file]]} {
+    give_up "[stage_file $file] is missing"
   }
 }
 
@@ -43,7 +52,7 @@ set first_stage [dict create]
 set synth_master [dict create]
 foreach {file stage} $stages {
   set stage_db [odb::dbDatabase_create]
-  odb::read_db $stage_db $results/$file
+  odb::read_db $stage_db [stage_file $file]
   foreach inst [[[$stage_db getChip] getBlock] getInsts] {
     set name [plain [$inst getName]]
     if {![dict exists $first_stage $name]} {
@@ -56,7 +65,7 @@ foreach {file stage} $stages {
   odb::dbDatabase_destroy $stage_db
 }
 
-read_db $results/6_final.odb
+read_db $final
 set block [ord::get_db_block]
 set units_per_um [$block getDbUnitsPerMicron]
 
@@ -312,6 +321,7 @@ proc cell_class {inst} {
     {^(clkbuf|delaybuf)_} { return [list "clock tree" "tree builder buffer"] }
     {^clkload[0-9]+$} { return [list "clock tree" "tree builder dummy load"] }
     {^hold[0-9]+$} { return [list hold [lindex [hold_class $inst] 0]] }
+    {^eco_hold_delay_[0-9]+$} { return [list hold [lindex [hold_class $inst] 0]] }
     {^scan_enable_} { return [list scan "scan enable inverter"] }
     {^scan_(in|out)_buffer_} { return [list scan "scan port buffer"] }
     {^(input|output)[0-9]+$} { return [list repair "port buffer"] }
@@ -330,7 +340,7 @@ proc cell_class {inst} {
 
 # Standard cells, without macros, fill, decap and tap cells
 set table [open $::env(TRS_CELL_TABLE) w]
-puts $table "# scripts/breakdown.tcl on $results/6_final.odb"
+puts $table "# scripts/breakdown.tcl on $final"
 puts $table [join {instance master class detail end unit part stage area_um2 clock gate} \t]
 set counts [dict create]
 set cells 0

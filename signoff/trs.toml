@@ -4,8 +4,9 @@ patience = 4
 
 [files]
 synth = "build/trs/results/asap7/trs/base/1_2_yosys.v"
-odb = "build/trs/results/asap7/trs/base/6_final.odb"
-gds = "build/trs/results/asap7/trs/base/6_final.gds"
+# The routed database is the timing ECO's variant (eco/timing-1.2.tcl)
+odb = "build/trs/results/asap7/trs/eco/6_final.odb"
+gds = "build/trs/results/asap7/trs/eco/6_final.gds"
 
 # Own models with the LEF's pins; the kit's register-file model has other ports
 [[macro]]
