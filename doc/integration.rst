@@ -242,21 +242,48 @@ Views of each release
 
 The top level holds the views of a release. The repository carries no
 tags, so a release is named by its commit, and ``handoff/`` keeps its
-files as released: release 1.0's LEF, pin order and Liberty models at the
-top of ``handoff/`` and release 1.1's in ``handoff/1.1/``. The netlist, GDS
-and SPEF are not committed. A release's own ``make signoff``, run from its
-commit, rebuilds them with the rest of its views.
+files as released: release 1.2's LEF, pin order and Liberty models at the
+top of ``handoff/``, release 1.0's in ``handoff/1.0/`` and release 1.1's in
+``handoff/1.1/``. The netlist, GDS and SPEF are not committed. A release's
+own ``make signoff``, run from its commit, rebuilds them with the rest of
+its views.
 
 The sign-off's ``rebuilt`` check compares the committed files with those
 rebuilt from the routed database. ``signoff-h-full`` passed it for 1.0,
 and the fresh-clone build ``clean-h`` gave views equal to the committed
-files of both releases (run record Releases, Release 1.1). At head the four
-``rebuilt`` items stand in ``signoff/pending``, since ``handoff/`` keeps
-1.0's files while the mainline is not routed.
+files of both releases (run record Releases, Release 1.1).
 
-Release 1.2 is planned as a full rebuild of the mainline for power and
-area, with the pins and the outline unchanged. None of its views has been
-built yet.
+Release 1.2
+-----------
+
+Release 1.2 is a full rebuild of the mainline (1.1's function and register
+map) for power and area: clock gates on the macro clock pins, narrower
+slot gates, fewer tie cells and hold buffers (plan, Macro clock gates and
+Power). Its routed database is ``route-n`` with the timing ECO of
+``eco/timing-1.2.tcl``. No port or register behaves differently.
+
+The outline, the pins and their order are 1.0's. ``make signoff`` compares
+the rebuilt views with ``handoff/1.0/`` (``scripts/compare_views.py``), and
+on ``route-n`` the pin order table (1,643 pins) was equal line for line,
+and the LEF's size (219.456 by 137.16 um) and its 1,645 pins, with their
+order, directions, uses and port shapes, equal to 1.0's (run record
+Release 1.2 build). The obstructions of the LEF differ. The top level
+must take again:
+
+* the Liberty models ``handoff/trs_slow.lib`` and ``trs_fast.lib``: every
+  arc moved with the new layout. The ``clk`` pin's capacitance is
+  2.596 fF at SS (1.0: 2.541) and 3.090 fF at FF (3.034), and its clock
+  tree paths in the models are 232.2 to 297.5 ps at SS (1.0: 235.9 to
+  318.8) and 160.9 to 208.7 ps at FF (163.1 to 229.2),
+* the netlist, GDS and SPEF (``make views`` at 1.2's commit, after
+  ``make signoff``, writes them to ``build/views``), for flat timing, LVS
+  and the chip's GDS; the netlist now holds delay cells of the kit's SRAM
+  flavour (``HB*xp67_ASAP7_75t_SRAM``), so the top level's libraries must
+  include that flavour's buffer library,
+* the scan description: every chain was stitched anew by placement, with
+  the same 24 chains, ports and clocks as 1.0.
+
+The SDC files are 1.0's.
 
 Release 1.1
 -----------

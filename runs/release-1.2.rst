@@ -491,6 +491,74 @@ under ``placed_cells``.
 ``g-n`` meets the conditions for a detailed route, and ``route-n`` goes on
 from its global route with 14 threads.
 
+route-n
+-------
+
+``route-n`` is ``g-n`` routed: ``make signoff THREADS=14`` with
+``TRS_SIGNOFF_ARGS=--record`` in the same build folder at ``3d60b4a``,
+whose flow inputs equal ``g-n``'s, so the flow went on from global route.
+The detailed route took 3,939 s (1 h 3 min, 28.0 GB at its peak) and ended
+with no violation and 654,863 um of wire. The flow step took 4,239 s in
+all.
+
+The own checks of ``make signoff`` passed on its routed database: the
+views' pins, pin order and outline equal 1.0's (``views_unchanged``), the
+four-state checks on the routed and synthesized netlists, the scan
+simulation (capture of 10,404 flops), the floorplan and scan check
+(56,411 standard cells: 47,580 LVT, 6,734 SLVT or 11.9%, 2,097 of the SRAM
+flavour) and the models check at both corners. The clock check on the
+extracted wires:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - clk insertion
+     - clk skew
+     - flops, macro pins
+   * - SS
+     - 308.6 ps
+     - 49.9 ps
+     - 271.2 to 308.6 ps, 258.6 to 301.2 ps
+   * - FF
+     - 212.6 ps
+     - 36.7 ps
+     - 183.4 to 212.6 ps, 176.0 to 200.5 ps
+
+Its sign-off, ``signoff-n0``, passed 26 checks, equivalence among them,
+which the spine gate's twin now meets, and failed two. ``rebuilt`` was
+expected, since ``handoff/`` held no 1.2 views. ``goals`` failed on two of
+release 1.2's goals:
+
+::
+
+    fail setup_slack_ns: 0.029392 (at least 0.04)
+    fail hold_slack_ns: 0.002129 (at least 0.004)
+    figures: ... cell_area_um2=8689.5 wire_length_um=6.5486e+05 power_mw=77.401 ...
+
+Two setup endpoints at SS were under 40 ps, both from
+``u_scoreboard.merge_word[4]`` to tag 0's ``stored_mask[31]`` and
+``[11]`` (29.4 and 35.5 ps), and three hold endpoints at FF under 4 ps:
+``complete_data[118]`` to port 7's ``stored_first[6]`` and
+``stored_second[6]`` (2.1 and 3.4 ps) and ``scan_in[19]`` to
+``u_regs.acknowledge``'s ``SI`` (3.8 ps). Every other path met both goals
+(next worst: 51.1 ps of setup, 4.6 ps of hold).
+
+Timing ECO
+----------
+
+The five endpoints are fixed on ``route-n``'s routed database by the
+routed ECO stage, as a scripted stage of ``make signoff``
+(``eco/timing-1.2.tcl``, ``make timing-eco``, into the flow variant
+``eco``). Both setup paths run through ``_66247_``, an AOI21x1 that drives
+17.5 fF of wire at a 237 ps slew, and the first also through ``_71769_``,
+an AO22x1 that drives 17.4 fF at 225 ps: a BUFx4f beside each takes its
+wire. The hold endpoints have 441 ps and 742 ps of setup slack at SS, and
+an HB1xp67 goes in before each pair of pins. The stage placed the four
+cells within 6.0 um of their anchors, removed 6 fill cells and routed the
+8 changed nets again in 153 s, holding every other net; the flow's final
+steps took 280 s.
+
 Dummy loads (``g-r12``)
 -----------------------
 
