@@ -511,3 +511,27 @@ how each release was built and signed off.
        skew 65.9 ps at SS on the scratch global route (``g-n``'s tree on the
        same route: 341.1 and 51.7 ps)
      - ``release-1.2.rst``
+   * - ``route-n``
+     - ``g-n`` routed by ``make signoff THREADS=14`` (``--record``) at
+       ``3d60b4a``; its sign-off ``signoff-n0``
+     - GDS and sign-off
+     - +29.4 at SS (``signoff-n0``), under the 40 ps goal
+     - 0
+     - +2.1 at FF (``signoff-n0``), under the 4 ps goal
+     - 0
+     - 0 after detailed routing (1 h 3 min)
+     - 56,411 cells, 8,689.5 um2; 654,863 um of wire; 77.40 mW; clk
+       insertion 308.6 ps and skew 49.9 ps at SS routed and extracted
+     - ``release-1.2.rst``
+   * - ``signoff-n``
+     - ``route-n`` with the timing ECO (``make timing-eco``, variant
+       ``eco``) at ``4d42de9``, ``make signoff THREADS=14`` (``--record``)
+     - GDS and sign-off
+     - +46.4 at SS
+     - 0
+     - +4.6 at FF
+     - 0
+     - 0
+     - 56,415 cells, 8,689.8 um2; 77.40 mW; 28 checks passed, ``rebuilt``
+       failed until the views were committed
+     - ``release-1.2.rst``

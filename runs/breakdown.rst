@@ -9,6 +9,93 @@ power check computed for it at TT on the sustained workload's activity.
 Release 1.1 (``eco-c``) is the same block with 17 cells added, so every
 figure below holds for it within those cells.
 
+Release 1.2 against release 1.0
+-------------------------------
+
+The record's title names route-h, which the sections after this one
+break down. ``make breakdown`` on release 1.2's routed block (``route-n`` with its
+timing ECO, variant ``eco``) and its sign-off run ``signoff-n``, which
+``make signoff`` ran as its last step (``build/breakdown/tables.rst``),
+against the tables of ``route-h`` and ``signoff-h-full`` below. Power is
+sign-off's at TT on the sustained workload; the macros' part rests on the
+kit's typical views and is an estimate.
+
+.. list-table:: Release 1.2 (route-n, signoff-n) against release 1.0 (route-h, signoff-h-full)
+   :header-rows: 1
+
+   * - Figure
+     - 1.0
+     - 1.2
+     - Change
+   * - standard cells
+     - 59,700
+     - 56,415
+     - -3,285
+   * - standard-cell area (um2)
+     - 8,926.6
+     - 8,689.8
+     - -236.8
+   * - hold buffers (scan link, macro input, functional)
+     - 3,818 (495, 2,214, 1,109)
+     - 2,503 (465, 1,250, 788)
+     - -1,315
+   * - tie cells
+     - 1,024
+     - 16
+     - -1,008
+   * - tree builder dummy loads
+     - 916
+     - 0
+     - -916
+   * - tree builder buffers, balance chains, macro drivers
+     - 1,516, 252, 20
+     - 1,505, 287, 0
+     - +4; the 20 macro drivers gave way to the 36 macro gates
+   * - clock gates
+     - 199
+     - 236 (199, the spine gate's twin and 36 macro gates)
+     - +37
+   * - power at TT, total (mW)
+     - 150.080
+     - 77.401
+     - -72.679
+   * - macros by their Liberty views (mW)
+     - 80.124
+     - 11.323
+     - -68.801
+   * - macros' stated power (``power.macro_mw``, mW)
+     - 56.000
+     - 56.000
+     - 0
+   * - standard cells (mW)
+     - 13.957
+     - 10.078
+     - -3.879
+   * - of which the clock network (mW)
+     - 7.527
+     - 4.734
+     - -2.793
+   * - of which the registers (mW)
+     - 4.741
+     - 3.668
+     - -1.073
+
+The macro clock gates took 68.8 mW off the macros' Liberty power, against
+the 77.5 mW of clock-pin energy estimated for all 36 pins, since the gates
+still open on every access. In the clock network the tree builder's
+buffers fell from 6.187 to 4.131 mW, and the dummy loads (0.226 mW) and
+macro drivers (0.493 mW) are gone; the registers fell from 4.741 to
+3.668 mW. The hold buffers
+fell by 1,315, mostly on the queue macros' write data, and the ties by
+1,008. The goals of at most 2,000 hold buffers and 56,000 cells are still
+missed (``signoff/pending``, rows ``hold_buffers`` and ``placed_cells``);
+``make breakdown BREAKDOWN_ARGS=--goals`` reports them as listed:
+
+::
+
+    GOAL hold buffers 2,503, at most 2,000 LISTED (signoff/pending: ...)
+    GOAL standard-cell power at TT (mW) 10.078, at most 13.0 PASS
+
 Method
 ------
 

@@ -588,16 +588,58 @@ read by ``scripts/check_clocks.tcl`` on those routes:
 On this placement, leaving the loads out cost no skew: the balancing
 chains even out what the loads evened out before.
 
+Sign-off of release 1.2 (``signoff-n``)
+---------------------------------------
+
+``signoff-n`` is the sign-off step of ``make signoff THREADS=14`` with
+``TRS_SIGNOFF_ARGS=--record`` at ``4d42de9``, in the checkout of the
+repository with ``build/`` on ``route-n``'s folder: the flow was up to
+date, and the timing ECO, views, own checks, sign-off and breakdown ran.
+It passed 28 checks, among them lock, equivalence, slack, clocks, drc,
+lvs, ir, power, mutants and goals, and failed ``rebuilt`` alone, since
+``handoff/`` then held no 1.2 views. Its figures are in
+``runs/signoff.csv``:
+
+::
+
+    figures: bench_walk_cycles=4092 bench_access_cycles=6 synth_cells=51493 die_area_um2=30101
+      core_area_um2=29335 cell_area_um2=8689.8 wire_length_um=6.5486e+05 power_mw=77.401
+      period_ns=1.25 setup_slack_ns=0.046418 hold_slack_ns=0.004575 timed_endpoints=47279
+      exceptions=15 excepted_endpoints=766 max_delays_ns=11.25
+    note: placed_cells = 56415, with no bound
+
+Static IR drop was 0.79% on VDD and 0.60% on VSS, clock skew 34.9 ps and
+port skew 15.6 ps at SS, and the clock slew at TT 31.0 ps (limit 60). The
+own checks of the same run passed: the views against 1.0's, both
+four-state checks, the scan simulation, the clock check (308.6 ps and
+49.9 ps at SS, 212.6 ps and 36.7 ps at FF on the extracted wires), the
+floorplan and scan check and the models check. ``make breakdown --goals``
+gave 2,503 hold buffers (listed) and 10.078 mW of standard-cell power
+(met); the before-and-after table is in run record Cells, area and power
+of route-h.
+
+The views were then copied to ``handoff/`` (``trs.lef``,
+``trs_pins.txt``, ``trs_slow.lib``, ``trs_fast.lib``), the four
+``rebuilt`` rows left ``signoff/pending``, and ``signoff run --only
+lock,design,rebuilt`` passed on them. The comparison with 1.0's views in
+that run:
+
+::
+
+    pin order: 1643 pins, equal
+    LEF size: 219.456 by 137.16 um, equal
+    LEF pins: 1645 pins, names, order, directions, uses and shapes equal
+    COMPARE PASS
+
 What is open
 ------------
 
-* No 1.2 database has been routed, extracted or signed off, so none of
-  the goals has a measured figure. The power goal rests on the workload's
-  access rates and the kit's typical views.
-* The hold-buffer goal (at most 2,000) is out of reach of the write-clock
-  lead alone: ``grt-k`` has 2,492 at global route.
-* The cell count of ``grt-k`` extrapolates to about 290 over its goal.
-* The spine gate's twin has not met sign-off's equivalence check.
-* ``grt-l``'s change meets the cell and area goals at global route but
-  not the hold-buffer goal, and its wider flop spread at FF is not
-  traced.
+* Release 1.2 has had no release run: ``TRS_SIGNOFF_ARGS=--release make
+  signoff THREADS=14`` from a fresh clone with ``build/`` empty.
+* The goals of at most 56,000 placed cells and 2,000 hold buffers are
+  missed (56,415 and 2,503) and stand in ``signoff/pending`` with their
+  causes. ``grt-l``'s change met the cell goal at global route but cost
+  hold margin, and its wider flop spread at FF was not traced.
+* The tree is balanced on a placement estimate that a detour of one trunk
+  net at global route can overturn (``route-m``); no flow change answers
+  that yet beyond ``make check-tree`` before routing.

@@ -3,13 +3,15 @@ Releases
 
 The block has had two releases. Release 1.0 is the signed-off
 ``route-h``, and release 1.1 adds ``CTRL.STEAL_DISABLE`` as an ECO on 1.0's
-routed database. The mainline carries 1.1's function in its RTL and
-has been run through global route. The repository carries no tags, so a
+routed database. The mainline carries 1.1's function in its RTL, and
+release 1.2, its full rebuild for power and area, is routed and recorded
+(``route-n``, ``signoff-n``) but has had no release run yet (run record
+Release 1.2 build). The repository carries no tags, so a
 release is named by its commit. Each release's commit holds its own
 configuration, so its ``make signoff`` rebuilds it as ``clean-h`` did (run
 record Sign-off on route-h, Clean checkout). The views that the GPU top
-level holds stay in ``handoff/`` as released, 1.0's at its top and 1.1's in
-``handoff/1.1/``.
+level holds stay in ``handoff/`` as released: 1.2's at its top, 1.0's in
+``handoff/1.0/`` and 1.1's in ``handoff/1.1/``.
 
 .. list-table::
    :header-rows: 1
@@ -34,10 +36,12 @@ level holds stay in ``handoff/`` as released, 1.0's at its top and 1.1's in
      - ``git checkout 31bbe7e``, then ``TRS_ECO_SIGNOFF_ARGS=--release make
        signoff THREADS=14``, which builds 1.0, draws the ECO on it and signs
        off both
-   * - mainline
+   * - release 1.2, not yet released
      - head
-     - ``grt-i`` (RTL of ``7e0e066``), through global route only
-     - not signed off, since it is not routed yet
+     - ``route-n`` with the timing ECO of ``eco/timing-1.2.tcl``
+     - recorded by ``signoff-n``: every check passed but ``rebuilt``,
+       which wanted the views that were then committed (``rebuilt`` passed
+       on them); no release run yet
      - ``make signoff THREADS=14``
 
 Release 1.0
