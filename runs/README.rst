@@ -535,3 +535,27 @@ how each release was built and signed off.
      - 56,415 cells, 8,689.8 um2; 77.40 mW; 28 checks passed, ``rebuilt``
        failed until the views were committed
      - ``release-1.2.rst``
+   * - ``signoff-n2``
+     - ``signoff run -j 7`` at ``c67f2a4`` on ``signoff-n``'s build, with
+       the views in ``handoff/``
+     - sign-off
+     - +46.4 at SS
+     - 0
+     - +4.6 at FF
+     - 0
+     - 0
+     - SIGNOFF PASS, 30 checks passed; figures equal the record
+     - ``release-1.2.rst``
+   * - ``ci-n``
+     - CI at ``c67f2a4`` on a fresh clone, empty ``HOME``, ``bash
+       .ci/run`` on 8 threads
+     - global placement (618 s), function checks, gate activity, view
+       comparison faults and ``--early``
+     - not recorded
+     - not recorded
+     - not recorded
+     - not routed
+     - not run
+     - bench 16 of 16, coverage passed, mutants 26 of 30 and 18 of 20 in
+       control; 7 passed, 0 failed
+     - ``release-1.2.rst``

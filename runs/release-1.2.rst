@@ -631,11 +631,32 @@ that run:
     LEF pins: 1645 pins, names, order, directions, uses and shapes equal
     COMPARE PASS
 
+Full sign-off with the views (``signoff-n2``) and CI (``ci-n``)
+--------------------------------------------------------------
+
+``signoff-n2`` is ``signoff run signoff/trs.toml -j 7`` at ``c67f2a4``,
+with the views in ``handoff/``, on the same build: SIGNOFF PASS, 30 checks
+passed (frozen, antenna, levels and faults not applicable), and its
+figures equal the record (``record``: 17 of 17 items):
+
+::
+
+    SIGNOFF PASS trs: 30 passed; not applicable: frozen, antenna, levels, faults
+
+``ci-n`` ran ``bash .ci/run`` on a fresh clone of ``c67f2a4`` with an empty
+``HOME`` (8 threads): 7 passed, 0 failed. The flow through global
+placement took 618 s; the bench passed 16 of 16, coverage 599 of 599 lines
+and 185 of 185 branches, mutants 26 of 30 and 18 of 20 in control, with
+the survivors answered in verification, Mutants; the gate activity check,
+the view comparison's bad inputs, the placed checks, the floorplan check
+and ``--early`` passed.
+
 What is open
 ------------
 
 * Release 1.2 has had no release run: ``TRS_SIGNOFF_ARGS=--release make
-  signoff THREADS=14`` from a fresh clone with ``build/`` empty.
+  signoff THREADS=14`` from a fresh clone with ``build/`` empty, which
+  rebuilds the whole flow and must repeat ``signoff-n2``'s figures.
 * The goals of at most 56,000 placed cells and 2,000 hold buffers are
   missed (56,415 and 2,503) and stand in ``signoff/pending`` with their
   causes. ``grt-l``'s change met the cell goal at global route but cost

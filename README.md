@@ -56,7 +56,7 @@ equal for `route-n` (integration notes, Release 1.2).
 |---|---|---|---|
 | 1.0 | `6bc51bb` | `route-h`, **SIGNOFF PASS** in `signoff-h-full` and the release run `signoff-h-release2` | `git checkout 6bc51bb`, then `make signoff THREADS=14` |
 | 1.1 | `31bbe7e` | `eco-c`, an ECO on `route-h`, **SIGNOFF PASS** in the release run `signoff-eco-release` | `git checkout 31bbe7e`, then `TRS_ECO_SIGNOFF_ARGS=--release make signoff THREADS=14`, which builds 1.0, draws the ECO on it and signs off both |
-| 1.2 | not yet released | `route-n` with its timing ECO, recorded by `signoff-n` (`runs/signoff.csv`), whose only failed check, `rebuilt`, wanted the views that are now in `handoff/`; its release run from a fresh clone has not been made | at head, `make signoff THREADS=14` |
+| 1.2 | not yet released | `route-n` with its timing ECO, recorded by `signoff-n` (`runs/signoff.csv`), and **SIGNOFF PASS** in `signoff-n2` at `c67f2a4` with the views in `handoff/`; its release run from a fresh clone has not been made | at head, `TRS_SIGNOFF_ARGS=--release make signoff THREADS=14` |
 
 The repository carries no tags, so a release is named by its commit. The
 views that the GPU top level holds stay in `handoff/` as released: 1.2's
