@@ -53,8 +53,9 @@ module trs_regs #(
     .sync_out ({apb_in_reset, request_seen})
   );
 
-  // After a core reset the request must be seen low once, so a request from
-  // before the reset is never carried out
+  // After a core reset the request must be seen low once the core runs
+  // again. The APB side learns of the reset late and can raise a request
+  // during it, which must not be taken in the sweep or after it.
   assign take = request_seen & armed & ~acknowledge & ~apb_in_reset;
 
   always_ff @(posedge clk) begin
@@ -62,7 +63,7 @@ module trs_regs #(
       armed       <= 1'b0;
       acknowledge <= 1'b0;
     end else begin
-      armed       <= armed | ~request_seen;
+      armed       <= armed | running & ~request_seen;
       acknowledge <= take | acknowledge & request_seen & ~apb_in_reset;
     end
   end
@@ -155,9 +156,12 @@ module trs_regs #(
     endcase
   end
 
+  // The APB side may still answer a read from these registers after a core
+  // reset has begun, until it drops the request. In reset and sweep they
+  // load only once the request is seen low.
   trs_clock_gate u_response_gate (
     .clk         (clk),
-    .enable      (take | core_reset),
+    .enable      (take | (core_reset | ~running) & ~request_seen),
     .test_enable (test_mode),
     .gated_clk   (response_clk)
   );

@@ -102,7 +102,8 @@ module trs_scoreboard #(
   logic [3:0][13:0] enqueued;
   logic             walked;
 
-  // The count after the final pair arrives in the cycle after the walk ends
+  // The count after the final pair arrives in the cycle after the walk ends.
+  // A start clears its tag's count, since an oversize scene never walks.
   always_ff @(posedge clk) begin
     if (core_reset) begin
       walked   <= 1'b0;
@@ -111,6 +112,9 @@ module trs_scoreboard #(
       walked <= walking;
       if (walking | walked) begin
         enqueued[walk_tag] <= walk_count;
+      end
+      if (start) begin
+        enqueued[start_tag] <= '0;
       end
     end
   end
@@ -448,8 +452,8 @@ module trs_scoreboard #(
         word_copy = word_copy | slot_word[slot] & {8{candidate[tag][slot]}};
         mask_copy = mask_copy | slot_mask[slot] & {32{candidate[tag][slot]}};
       end
-      mask_copy = mask_copy | merge_bit[0] & {32{merge_valid[0] & |(lane_hit[0] & candidate[tag])}};
-      mask_copy = mask_copy | merge_bit[1] & {32{merge_valid[1] & |(lane_hit[1] & candidate[tag])}};
+      mask_copy = mask_copy | merge_bit[0] & {32{merge_valid[0] & ~pending_write[0] & |(lane_hit[0] & candidate[tag])}};
+      mask_copy = mask_copy | merge_bit[1] & {32{merge_valid[1] & ~pending_write[1] & |(lane_hit[1] & candidate[tag])}};
     end
 
     always_ff @(posedge clk) begin
