@@ -16,16 +16,16 @@ SIGNOFF := signoff run signoff/trs.toml
 flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(abspath $(1)) NUM_CORES=$(THREADS)
 
-# The release's routed database is the flow variant eco: the routed ECO of
-# its last timing misses (TIMING_EDITS) on the flow's own routed database,
-# which make signoff runs after the flow. The checks and views below take
-# it; VARIANT names another variant, such as base for the flow's own.
-VARIANT ?= eco
-TIMING_EDITS := eco/timing-1.2.tcl
+# The release's routed database is the flow's own (variant base), or, when
+# TIMING_EDITS names a routed ECO of its last timing misses, the variant eco
+# that make signoff writes from it after the flow. The checks and views
+# below take it; VARIANT names another variant.
+TIMING_EDITS :=
+VARIANT ?= $(if $(TIMING_EDITS),eco,base)
 VIEWS   ?= $(BUILD)/views
 results = $(abspath $(1))/results/asap7/trs/$(VARIANT)
 
-.PHONY: gate-activity eco timing-eco eco-regression pictures-eco bench mutants model synth floorplan place cts grt route finish gatesim xcheck scan-sim check-clocks check-layout check-tree check-model ir-estimate ir-grid views handoff signoff breakdown pictures pictures-grt pictures-routed ci
+.PHONY: print-variant gate-activity eco timing-eco eco-regression pictures-eco bench mutants model synth floorplan place cts grt route finish gatesim xcheck scan-sim check-clocks check-layout check-tree check-model ir-estimate ir-grid views handoff signoff breakdown pictures pictures-grt pictures-routed ci
 
 # Function
 bench:
@@ -188,7 +188,11 @@ eco:
 	bash scripts/eco.sh $(BUILD) $(THREADS) $(EDITS) $(ECO_START) $(ECO_VARIANT)
 
 # The release's timing ECO (TIMING_EDITS) into the variant eco
+print-variant:
+	@echo $(VARIANT)
+
 timing-eco:
+	@test -n "$(TIMING_EDITS)" || { echo "TIMING ECO FAIL, this release has no timing edits"; exit 1; }
 	bash scripts/eco.sh $(BUILD) $(THREADS) $(TIMING_EDITS) $(flow_results)/6_final.odb eco
 
 # The stage's regression case: release 1.1's edits on release 1.0's routed

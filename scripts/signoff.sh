@@ -50,11 +50,15 @@ own_checks() {
 # Flow to GDS and the hand-off views, which the sign-off compares with the
 # committed ones
 step flow make --no-print-directory finish BUILD="$build" THREADS="$threads"
-# The routed ECO of the last timing misses (eco/timing-1.2.tcl) writes the
-# flow variant eco, which the views, the sign-off and the own checks take.
-step timing_eco make --no-print-directory timing-eco BUILD="$build" THREADS="$threads"
+# A routed ECO of the last timing misses, where the Makefile names one,
+# writes the flow variant eco, which the views, the sign-off and the own
+# checks then take.
+variant=$(make --no-print-directory -s print-variant)
+if [ "$variant" = eco ]; then
+  step timing_eco make --no-print-directory timing-eco BUILD="$build" THREADS="$threads"
+fi
 flow_results=$results
-results=$build/trs/results/asap7/trs/eco
+results=$build/trs/results/asap7/trs/$variant
 step views bash scripts/views.sh "$results" "$build/views" "$threads"
 # The GPU top level holds release 1.0's outline, pins and pin order, so the
 # rebuilt LEF's size and pins and the pin order table must equal 1.0's.
@@ -63,13 +67,13 @@ step views_unchanged python3 scripts/compare_views.py handoff/1.0 "$build/views"
 # The sign-off runs beside the own checks, each on half the threads.
 background signoff step signoff signoff run signoff/trs.toml -j "$half" ${TRS_SIGNOFF_ARGS:-} \
   --out "$build/signoff/full"
-own_checks "" "$results" "$flow_results/1_2_yosys.v" "$build/gatesim" eco "$build/views"
+own_checks "" "$results" "$flow_results/1_2_yosys.v" "$build/gatesim" "$variant" "$build/views"
 wait
 count_group signoff
 
 # Release 1.2's goals on hold buffers and standard-cell power, from the
 # routed database and the sign-off's power table
-step breakdown make --no-print-directory breakdown BUILD="$build" THREADS="$half" VARIANT=eco \
+step breakdown make --no-print-directory breakdown BUILD="$build" THREADS="$half" VARIANT="$variant" \
   BREAKDOWN_ARGS="--goals --database ${TRS_RUN_NAME:-this build} --run ${TRS_RUN_NAME:-this build}"
 
 echo "$passed passed, $failed failed"

@@ -4,9 +4,9 @@ patience = 4
 
 [files]
 synth = "build/trs/results/asap7/trs/base/1_2_yosys.v"
-# The routed database is the timing ECO's variant (eco/timing-1.2.tcl)
-odb = "build/trs/results/asap7/trs/eco/6_final.odb"
-gds = "build/trs/results/asap7/trs/eco/6_final.gds"
+# The flow's own routed database (make print-variant)
+odb = "build/trs/results/asap7/trs/base/6_final.odb"
+gds = "build/trs/results/asap7/trs/base/6_final.gds"
 
 # Own models with the LEF's pins; the kit's register-file model has other ports
 [[macro]]
@@ -73,7 +73,7 @@ reason = "held in pclk registers while the request is high; the core side loads 
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.response_data", "u_regs.response_error"]
-reason = "held in clk registers while the acknowledge is high; the APB side loads them only on the synchronized acknowledge"
+reason = "held in clk registers from the take until the request is seen low, through a core reset too; the APB side loads them only while its request and the synchronized acknowledge are high"
 
 [[mode]]
 name = "func"
