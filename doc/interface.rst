@@ -196,8 +196,8 @@ Scene intake and tags
 
 ``scene_ready`` is high when the core domain is running (out of reset and
 sweep, see Resets), the enable bit ``CTRL.ENABLE`` is set and the intake's
-one-record buffer is empty. A record is accepted into that buffer and starts
-when all of these hold:
+one-record buffer is empty. A record in that buffer starts when all of these
+hold:
 
 * fewer than four scenes are in flight;
 * the walker has enqueued every tile of the previous scene;
@@ -214,8 +214,8 @@ Each tag has a generation bit, zero after reset, which flips each time the
 tag is freed. A scene is in flight from its start until its ring tail
 transfer.
 
-An oversize record is accepted, sets ``ERROR.SIZE``, counts once in
-``ERROR_COUNT``, takes a tag, enqueues no tile and retires in order like any
+An oversize record is accepted and, when it starts, sets ``ERROR.SIZE`` and
+counts once in ``ERROR_COUNT``. It takes a tag, enqueues no tile and retires in order like any
 other scene, because its parameter buffer was already allocated. It does not
 change the grid that later records are compared against.
 
@@ -233,7 +233,8 @@ of another core when its own queue and its buffer are both empty and its
 core holds ``dispatch_ready`` high. It steals from the fullest queue, by a
 recent occupancy, among the queues of its steal window. The window of core
 ``n`` is the columns ``a`` to ``a + STEAL_WINDOW/2 - 1`` on both edges, where
-column ``c = n mod 8``, ``a = min(max(c - STEAL_WINDOW/4, 0), 8 - STEAL_WINDOW/2)``,
+column ``c = n mod 8``, ``a = min(max(c - STEAL_WINDOW/4, 0), 8 - STEAL_WINDOW/2)``
+with ``STEAL_WINDOW/4`` rounded down,
 and column ``k`` holds queues ``k`` and ``8+k``. ``STEAL_WINDOW`` is 4 in this
 block, so core 0's window is queues 0, 1, 8 and 9, core 7's is queues 6, 7,
 14 and 15, and core 13's is queues 4, 5, 12 and 13. The block's ``ID``
@@ -380,14 +381,12 @@ completion, sets its bit in ``ERROR`` and adds one to ``ERROR_COUNT``:
    * - the tile's scoreboard bit is still set when the completion is written
      - ``CLEAR``
 
-A completion is waiting from the cycle after its transfer, at the latest,
-until its word has been written back to the scoreboard. So a completion sent
-twice in a row is dropped as ``DUP`` the second time, and one sent again
-after the first was written is dropped as ``CLEAR``. A repeat taken in the
-cycle after its first copy, at the same port or at another, is always
-dropped as ``DUP``. Two
-equal completions at two ports in one cycle count as one good completion and
-one ``DUP``. A completion from a previous use of a tag is caught by ``GEN``, and one that
+A completion waits in its port's buffer until the merge takes it to the
+scoreboard, for a time that depends on the other ports. It is dropped as
+``DUP`` if an equal completion is still waiting to be written there, and as
+``CLEAR`` if that one has been written. A repeat, even one in the same cycle
+at another port, can therefore be reported as either. It is counted once
+either way. A completion from a previous use of a tag is caught by ``GEN``, and one that
 arrives after its scene has retired (while the ring tail waits, say) by
 ``TAG``.
 A duplicate sent after its tag has been reused twice carries the current
@@ -395,9 +394,23 @@ generation and cannot be told from a real completion, so it clears the
 current scene's bit for that tile. Software prevents it by never letting a
 core hold a tile across two reuses of its tag.
 
-The ``CLEAR`` check is made when the completion is written into the
-scoreboard, some cycles after its transfer, so its error bit and count may
-follow the transfer by up to a few hundred cycles under load.
+The times below hold while the completions waiting to be written fall in
+at most 32 words, and are counted in ``clk`` cycles from the transfer. A
+``TAG``, ``GEN`` or ``INDEX`` error is set in ``ERROR`` and counted within
+23 cycles, and a ``DUP`` within 24 (7 and 8 when the merge takes the
+completion at once).
+
+A good completion is written into the scoreboard ten cycles after its
+transfer at the earliest. Its word's write-back waits until the word has gone
+four cycles without a hit and then for its turn at the tag's write-back
+engine, which writes one word every two or three cycles. Every later hit on
+the word just before its turn sends it to the back of its tag's round-robin,
+and a write-back of the word that the walker is held on goes first. With no
+repeated completion, a word can thus wait up to about 3,000 cycles. Each
+repeat of a tile whose bit is still waiting is also a hit, so a stream of
+repeats holds the word back for as long as it goes on. The ``CLEAR`` check is
+made at the write, and its error bit is set and counted three cycles after
+it.
 
 Hold-back
 ---------
@@ -406,7 +419,9 @@ The tile with index ``i`` of a scene is not enqueued, and so not dispatched,
 until the tile with index ``i`` of every older scene in flight has had a
 good completion, and that completion has been written to the scoreboard.
 The walker stalls in walk order at a held tile. Hold-back is by index, so it
-applies between scenes of the same grid.
+applies between scenes of the same grid. The walker enqueues a held tile
+within 16 cycles of the write that releases it, and the tile is presented at
+a port six cycles after that at the earliest.
 
 Retirement and ring tail
 ------------------------
@@ -414,8 +429,12 @@ Retirement and ring tail
 The oldest scene in flight retires when the walker has enqueued all of its
 tiles and every one of them has had a good completion written to the
 scoreboard. The block then offers the scene's parameter-buffer end pointer
-with ``ring_valid`` high and ``ring_tail`` set. After the transfer, the tag
-is freed. Ring tails leave in the order in which the scenes were accepted,
+with ``ring_valid`` high and ``ring_tail`` set, from the fourth cycle after
+the write of its last good completion, or two cycles after the older scene's
+ring tail transfer if that comes later. A completion naming the scene's tag
+that is still in the check, merge or slot stages (a repeat, for example)
+holds the retirement until it has been dropped or written. After the
+transfer, the tag is freed. Ring tails leave in the order in which the scenes were accepted,
 one per retired scene, and a scene that finishes early waits for every older
 scene. While ``ring_ready`` is held low, retired scenes keep their tags, so
 after four scenes in flight ``scene_ready`` stays low.
@@ -425,7 +444,11 @@ Registers
 
 The registers sit on APB and live in the core domain. Accesses are 32-bit,
 ``paddr[1:0]`` is ignored, and every access takes wait states (``pready``
-low) while it crosses to the core domain and back.
+low) while it crosses to the core domain and back. An access completes
+within eight ``pclk`` cycles of the edge that first samples ``psel``, whether
+the core domain runs or not. While it runs, a single access has ``pready``
+sampled high at the fourth edge, and in a back-to-back burst each access
+ends six edges after the one before it.
 
 .. list-table::
    :header-rows: 1
@@ -445,9 +468,11 @@ low) while it crosses to the core domain and back.
      - ``STATUS``
      - RO
      - 0x1 once running
-     - bit 0 ``RUNNING`` (out of reset and sweep), bits 7:4 tags in flight,
-       bits 9:8 oldest tag, bit 10 ``WAITING`` (a record is in the intake
-       buffer)
+     - bit 0 ``RUNNING`` (out of reset and sweep), bits 7:4 tags in flight
+       (bit 4+t for tag t, set when its scene starts and cleared at its ring
+       tail transfer), bits 9:8 oldest tag in flight, or the tag that the
+       next scene takes when none is in flight, bit 10 ``WAITING`` (a record
+       is in the intake buffer)
    * - 0x008
      - ``ERROR``
      - RW1C
@@ -542,7 +567,8 @@ Test
 ----
 
 ``test_mode`` opens every clock gate and takes both reset synchronizers out
-of the path, so that each reset input acts directly. In scan shift,
+of the path, so that each reset input gates the handshake outputs at once and
+resets its logic from the next edge of its clock. In scan shift,
 ``scan_en`` and ``test_mode`` are high and both clocks run at 100 MHz. The
 chains are stitched after synthesis, and ``scan_out`` is tied low in the
 RTL.

@@ -236,14 +236,26 @@ them in the same cycles, and every path from it is timed.
 APB accesses cross by a four-phase request and acknowledge, each synchronized
 by two flip-flops, with the address, write data and direction held in
 ``pclk`` registers while the request is high, and the read data and error
-held in ``clk`` registers while the acknowledge is high. The core domain also
-sends its running state (out of reset and sweep) to ``pclk``, and the APB
-domain sends its reset state to ``clk``. The APB side answers with
-``pslverr`` while the core domain is not running, and the core side takes no
-request while the APB domain is in reset.
+held in ``clk`` registers from the take until the request is seen low. The
+core domain also sends its running state (out of reset and sweep) to
+``pclk``, and the APB domain sends its reset state to ``clk``. The APB side
+answers with ``pslverr`` while the core domain is not running, and the core
+side takes no request while the APB domain is in reset.
 
-Every clock-gate enable of a register includes the reset and the sweep, so a
-gated register cannot keep its value through a reset. The macro clock gates
+The APB side learns of a core reset two or three ``pclk`` cycles late. Until
+then it can raise a request, and it can still answer a read that the core
+side took before the reset from the held read data. So after a core reset the
+core side arms for a request only once it runs again and has seen the
+request low, and the read data registers load during reset and sweep only
+once the request is seen low. A request from before the reset is then
+answered with ``pslverr`` and never carried out, and a read taken before the
+reset is answered with the data it read or with ``pslverr``.
+
+Every clock-gate enable of a register includes the reset, so a gated
+register cannot keep its value through a reset. The read data registers of
+the APB crossing load during reset and sweep once the request is seen low,
+which the APB side makes happen within eight ``pclk`` cycles, long before the
+256-cycle sweep ends. The macro clock gates
 (Macro clock gates) are the exception, since a macro has no reset state. ``test_mode`` opens every gate through
 its test enable and bypasses both reset synchronizers.
 
@@ -858,10 +870,14 @@ stops (a duplicate after two reuses of a tag, or one from before a reset) are
 outside the models' rules. The messages model has no timing, no records of a
 different grid and no steal window (there are two queues). The scoreboard
 model has no completion port buffers (a core writes its lane's check stage
-directly), no resets, sweep or oversize records, and at most one duplicate
+directly), so it does not see a repeat that waits in a port buffer while its
+first copy's write-back overtakes it. It has no resets, sweep or oversize records, and at most one duplicate
 completion in flight. Its scenes have at most two words, so the walker's own
 word write is never held up by a write-back of its own tag. A scoreboard model
-of three tiles runs past five minutes.
+of three tiles runs past five minutes. The design, unlike the models, counts a
+``DUP`` of a bit that is already in its slot as a hit for the slot's age, so
+repeats of a waiting tile hold its word back (Sheridan-TRS interface,
+Completions).
 
 What the models found
 ~~~~~~~~~~~~~~~~~~~~~
@@ -878,13 +894,14 @@ later scene's copy of the tile would be released early. The shortest trace is
 is between the check and the slots, which in this design means the check and
 merge stages.
 
-*A bit in an engine is still pending.* Sheridan-TRS interface drops a
-completion sent twice in a row as ``DUP`` the second time. When the merge
-looks only at the open slots, the second copy can arrive while the first is in
-its engine, after the engine has freed the slot. It then opens a new slot and
-is dropped as ``CLEAR`` at its write-back. The merge therefore also treats a
-bit in its tag's engine mask, on the same word, as pending, so the second copy
-is a ``DUP``.
+*A bit in an engine is still pending.* When the merge looks only at the open
+slots, a repeat can reach the scoreboard while its first copy is in the
+engine, after the engine has freed the slot. It then opens a new slot and is
+dropped as ``CLEAR`` at its write-back, although the first copy had not been
+written when it arrived. The merge therefore also treats a bit in its tag's
+engine mask, on the same word, as pending, so that repeat is a ``DUP``. A
+repeat that reaches the scoreboard after its first copy was written is still
+a ``CLEAR`` (Sheridan-TRS interface, Completions).
 
 *Duplicates across a core-domain reset.* The generation bits restart at zero,
 so the first scene on tag 0 after a reset has the same tag and generation as
@@ -898,7 +915,8 @@ reset again.
 Each finding is a directed testbench case: a duplicate swept over the cycles
 around its scene's retirement, with the tag's next scene checked for a
 premature ring tail; the same completion twice in a row while its word is
-being written back, expecting ``DUP``; and a pre-reset completion returned
+being written back, with nothing else in flight so that the repeat reaches
+the scoreboard before that write, expecting ``DUP``; and a pre-reset completion returned
 while ``ENABLE`` is clear, expecting ``TAG``.
 
 Rules settled for the models
