@@ -107,8 +107,11 @@ export MIN_CLK_ROUTING_LAYER = M4
 # Placement
 # The walker's write spine and the completion wires of all 16 ports meet in
 # the west of the middle band. A looser target (0.50) only lengthened them and
-# overflowed the global route there, so the cells stay packed at 0.60.
-export PLACE_DENSITY          = 0.60
+# overflowed the global route there, so the cells stay packed. At 0.60 the
+# repaired netlist left too little room for the timing repair's buffers and
+# the routability inflation: overflow stalled at 0.32 and the placer
+# diverged (GPL-0305), so the target is 0.62.
+export PLACE_DENSITY          = 0.62
 # The worst paths run from the west strip to the far port registers, so the
 # placer weights nets by slack.
 export GPL_TIMING_DRIVEN      = 1
