@@ -18,6 +18,16 @@ model = ["tb/macros/fakeregfile_128x64.sv"]
 name = "fakeram7_256x32"
 model = ["tb/macros/fakeram7_256x32.sv"]
 
+# Directed cases of the APB crossing across a core reset, repeated
+# completions and the INDEX check at a scene's start
+[[extra_bench]]
+top = "trs_defects_tb"
+files = ["tb/macros/fakeregfile_128x64.sv", "tb/macros/fakeram7_256x32.sv", "tests/bench/trs_defects_tb.sv"]
+plusargs = [
+  "+test=apb_write_across_reset,apb_read_across_reset +seed=1",
+  "+test=repeat_counted_once,index_after_start +seed=2"
+]
+
 # Unread inputs
 [[allow]]
 what = "unread_input"
