@@ -297,7 +297,8 @@ sign-off's ``frozen`` check holds the ports, pins, pin order and outline to
 
 * the Liberty models ``handoff/1.1/trs_slow.lib`` and ``trs_fast.lib``,
   whose arcs moved by the new flop on a clock leaf and the new loads (the
-  ``clk`` pin's capacitance, for example, from 9.303 to 9.270 fF at SS),
+  ``pclk`` pin's capacitance, for example, from 9.3032 to 9.2699 fF at SS,
+  while ``clk``'s stays 2.5406 fF),
 * the netlist, GDS and SPEF of the block (at 1.1's commit, ``make
   eco-views`` writes them to ``build/eco/views``), for flat timing, LVS and
   the chip's GDS,

@@ -548,7 +548,8 @@ tell such a completion from a new one.
 
 An APB access while the core domain is in reset or sweeping completes within
 eight ``pclk`` cycles with ``pslverr`` high and ``prdata`` zero, and has no
-effect. The APB side learns that the core domain runs again up to three
+effect. A read that the core domain took before the reset began is answered
+either so or with the data it read. The APB side learns that the core domain runs again up to three
 ``pclk`` cycles after the sweep ends, and answers so until then.
 
 An APB-domain reset abandons an access in flight and leaves the core domain
