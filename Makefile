@@ -20,7 +20,7 @@ flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # TIMING_EDITS names a routed ECO of its last timing misses, the variant eco
 # that make signoff writes from it after the flow. The checks and views
 # below take it; VARIANT names another variant.
-TIMING_EDITS :=
+TIMING_EDITS := eco/timing-route-p.tcl
 VARIANT ?= $(if $(TIMING_EDITS),eco,base)
 VIEWS   ?= $(BUILD)/views
 results = $(abspath $(1))/results/asap7/trs/$(VARIANT)

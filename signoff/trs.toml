@@ -4,9 +4,9 @@ patience = 4
 
 [files]
 synth = "build/trs/results/asap7/trs/base/1_2_yosys.v"
-# The flow's own routed database (make print-variant)
-odb = "build/trs/results/asap7/trs/base/6_final.odb"
-gds = "build/trs/results/asap7/trs/base/6_final.gds"
+# The timing ECO's variant (eco/timing-route-p.tcl, make print-variant)
+odb = "build/trs/results/asap7/trs/eco/6_final.odb"
+gds = "build/trs/results/asap7/trs/eco/6_final.gds"
 
 # Own models with the LEF's pins; the kit's register-file model has other ports
 [[macro]]
