@@ -64,9 +64,10 @@ The arcs are nominal. ``write_timing_model`` leaves the SDC's derates out,
 and the top level derates the model as it derates any cell. That covers the
 clock-to-output arcs. Setup and hold arcs are checks, which derates do not
 touch, so they lack the block's own 5% on the data and clock paths behind
-each input. On ``route-b`` those paths are at most 613 ps at SS and 323 ps
-at FF, so the top level must allow about 31 ps more setup and 16 ps more
-hold at the block's inputs than the models state.
+each input. On ``route-p`` with its timing ECO, the data and clock paths
+behind an input arc are at most 629 ps at SS and 316 ps at FF (``make
+check-model`` in ``signoff-p``), so the top level must allow about 31 ps
+more setup and 16 ps more hold at the block's inputs than the models state.
 
 ``make check-model`` compares every port arc of both models with the block
 itself (``scripts/check_model.tcl``). Each corner is timed in its own
@@ -82,8 +83,8 @@ uncertainty, and 2% is less than half the 5% derate that the top level
 applies. The check also fails on an arc that only one side has, and on any
 Liberty line or timing group that it cannot read.
 
-On ``route-h`` (``make check-model`` on its routed results, run by ``make
-signoff`` beside its sign-off run ``signoff-h-full``):
+On ``route-p`` with its timing ECO (``make check-model``, run by ``make
+signoff`` beside its sign-off run ``signoff-p``):
 
 .. list-table::
    :header-rows: 1
@@ -103,7 +104,7 @@ signoff`` beside its sign-off run ``signoff-h-full``):
    * - clock to output
      - 2296
      - -4.2 ps (``dispatch_valid[15]``)
-     - -4.9 ps (``dispatch_valid[15]``)
+     - -5.1 ps (``dispatch_valid[15]``)
 
 A negative difference means the model is early. The check passes at both
 corners. On ``route-b`` it failed at FF on six arcs of ``scan_out[21]`` to
@@ -145,13 +146,15 @@ block's own arrival:
      - Skew
      - Run
    * - SS
-     - 323.0 ps
-     - 47.3 ps
-     - ``route-h``, routed and extracted (``scripts/check_clocks.tcl``)
+     - 310.7 ps
+     - 52.8 ps
+     - ``route-p`` with its timing ECO, routed and extracted
+       (``scripts/check_clocks.tcl`` in ``signoff-p``)
    * - FF
-     - 231.2 ps
-     - 45.2 ps
-     - ``route-h``, routed and extracted (``scripts/check_clocks.tcl``)
+     - 220.6 ps
+     - 45.3 ps
+     - ``route-p`` with its timing ECO, routed and extracted
+       (``scripts/check_clocks.tcl`` in ``signoff-p``)
 
 The port budgets below count from the mean clock arrival at the block's
 port registers.
@@ -217,11 +220,10 @@ these pins.
 The sign-off feeds each rail at the block's M9 pins alone and holds the
 static drop inside the block to 3% of the supply at the workload's power,
 with 3 mW for each queue macro and 2 mW for each scoreboard macro. The
-block's own share is 1.41% on VDD and 1.22% on VSS on ``route-h``
-(``signoff-h-full``), and the GPU grid's drop down to the M9 pins comes on
-top. ``route-h``'s abstract, like ``route-f``'s, has 33 VDD and 34 VSS shapes on M8 and M9,
-where ``route-b``'s, delivered before, had 17 and 18 on the older grid; its
-signal pins are unchanged.
+block's own share is 0.69% on VDD and 0.60% on VSS on ``route-p`` with its
+timing ECO (``signoff-p``), and the GPU grid's drop down to the M9 pins
+comes on top. The abstract handed off has 33 VDD and 34 VSS shapes on M8
+and M9, as 1.0's had.
 
 Scan and test
 -------------
@@ -259,12 +261,18 @@ Release 1.2
 Release 1.2 is a full rebuild of the mainline (1.1's function and register
 map) for power and area: clock gates on the macro clock pins, narrower
 slot gates, fewer tie cells and hold buffers (plan, Macro clock gates and
-Power). Its routed database is ``route-n`` with the timing ECO of
-``eco/timing-1.2.tcl``. No port or register behaves differently.
+Power). It also carries four RTL repairs: a register write raised as a
+core reset begins is no longer carried out after the sweep, a read
+answered across a core reset keeps its data, a repeated completion is
+counted once, and ``INDEX`` holds for an oversize scene and in a scene's
+first cycle (interface, Resets and Completions). No port or register field
+changes. Its routed database is ``route-p`` with the timing ECO of
+``eco/timing-route-p.tcl``. Its views in ``handoff/`` replace those of
+``route-n``, the layout before the repairs, which was never released.
 
 The outline, the pins and their order are 1.0's. ``make signoff`` compares
 the rebuilt views with ``handoff/1.0/`` (``scripts/compare_views.py``), and
-on ``route-n`` the pin order table (1,643 pins) was equal line for line,
+in ``signoff-p`` the pin order table (1,643 pins) was equal line for line,
 and the LEF's size (219.456 by 137.16 um) and its 1,645 pins, with their
 order, directions, uses and port shapes, equal to 1.0's (run record
 Release 1.2 build). The obstructions of the LEF differ. The top level
@@ -272,14 +280,15 @@ must take again:
 
 * the Liberty models ``handoff/trs_slow.lib`` and ``trs_fast.lib``: every
   arc moved with the new layout. The ``clk`` pin's capacitance is
-  2.596 fF at SS (1.0: 2.541) and 3.090 fF at FF (3.034), and its clock
-  tree paths in the models are 232.2 to 297.5 ps at SS (1.0: 235.9 to
-  318.8) and 160.9 to 208.7 ps at FF (163.1 to 229.2),
+  2.587 fF at SS (1.0: 2.541) and 3.081 fF at FF (3.034), and its clock
+  tree paths in the models are 231.0 to 305.8 ps at SS (1.0: 235.9 to
+  318.8) and 161.5 to 217.5 ps at FF (163.1 to 229.2),
 * the netlist, GDS and SPEF (``make views`` at 1.2's commit, after
   ``make signoff``, writes them to ``build/views``), for flat timing, LVS
-  and the chip's GDS; the netlist now holds delay cells of the kit's SRAM
-  flavour (``HB*xp67_ASAP7_75t_SRAM``), so the top level's libraries must
-  include that flavour's buffer library,
+  and the chip's GDS; the netlist holds cells of the kit's SRAM flavour
+  (the ``HB*xp67_ASAP7_75t_SRAM`` delay cells and one
+  ``BUFx2_ASAP7_75t_SRAM``), so the top level's libraries must include
+  that flavour's buffer library,
 * the scan description: every chain was stitched anew by placement, with
   the same 24 chains, ports and clocks as 1.0.
 
@@ -311,11 +320,9 @@ Stealing off: a write of ones to unused bits now turns stealing off.
 Mainline
 --------
 
-The mainline carries ``CTRL.STEAL_DISABLE`` in its RTL, so its function and
-register map are release 1.1's. It has not been routed yet, and its
-layout will differ from 1.1's: the top level keeps the views of a release,
-named in the README by commit, and takes the mainline's only once they are
-released.
+The mainline holds release 1.2's RTL and flow. The top level keeps the
+views of a release, named in the README by commit, and takes the
+mainline's only once they are released.
 
 Estimates
 ---------

@@ -447,13 +447,16 @@ default). The stage routes on 8 threads whatever ``THREADS`` says, since
 the router's result depends on its thread count.
 
 Release 1.2 uses the stage for its last timing misses. ``make signoff``
-runs ``make timing-eco`` after the flow: the edits of
-``eco/timing-1.2.tcl`` on the flow's routed database, into the flow
-variant ``eco``. That variant is the release's routed database: the
-sign-off's ``[files]``, the views and the own checks take it (``VARIANT``
-in the Makefile is ``eco`` by default, ``base`` names the flow's own). The
-edits put a buffer beside two weak scoreboard drivers and a delay cell
-before three hold endpoints (run record Release 1.2 build, Timing ECO).
+runs ``make timing-eco`` after the flow: the edits that ``TIMING_EDITS`` in
+the Makefile names (``eco/timing-route-p.tcl``) on the flow's routed
+database, into the flow variant ``eco``. That variant is the release's
+routed database: the sign-off's ``[files]``, the views and the own checks
+take it (``make print-variant`` names it). The edits put a delay cell
+before the scan inputs of five flops whose hold slack at FF was under 5 ps
+(run record Release 1.2 build, Timing ECO of route-p). The edits are tied
+to one routed netlist's names, so a new layout needs its own:
+``eco/timing-1.2.tcl`` served ``route-n`` and runs in ``make signoff`` at
+``923a8d4``.
 
 ``place_cell`` puts a cell on the fill sites nearest to its anchor, within
 20 um, where no wire of another net crosses on M1 or M2 and a site stays

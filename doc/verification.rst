@@ -123,6 +123,50 @@ port. These checks run in every cycle of every run:
        column, the second core raising ready 0 to 11 cycles after the first,
        with an access latency of at most 12 cycles at both ports
 
+Directed cases of the repairs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``tests/bench/trs_defects_tb.sv`` is a second bench of the same block,
+kept outside ``tb/`` and run by the sign-off's coverage and mutants checks
+as an extra bench (``[[extra_bench]]`` in ``signoff/trs.toml``). It holds
+one directed case for each RTL repair of release 1.2, each written to fail
+on the RTL before the repair:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Case
+     - What it checks
+   * - ``+test=apb_write_across_reset,apb_read_across_reset +seed=1``
+     - ``apb_write_across_reset``
+     - a write of ``TILE_COUNT`` or ``CTRL`` whose ``psel`` is first
+       sampled 0 to 20 ns after ``rst_n`` falls, held 4, 6 or 10 cycles:
+       the access ends within eight ``pclk`` cycles, ``TILE_COUNT`` and
+       ``CTRL`` read zero after the sweep and ``scene_ready`` stays low
+   * -
+     - ``apb_read_across_reset``
+     - a read of ``TILE_COUNT`` holding ``0xA5A51234``, with ``rst_n``
+       falling 8 to 26 ns after ``psel`` is sampled: ``pslverr`` with zero,
+       or the value with ``pslverr`` low
+   * - ``+test=repeat_counted_once,index_after_start +seed=2``
+     - ``repeat_counted_once``
+     - two 3x5 scenes on one grid, the younger held back, 90 rounds of
+       seven repeats each timed around the older tag's write-backs:
+       ``ERROR_COUNT`` grows by exactly the number of repeats
+   * -
+     - ``index_after_start``
+     - completions of indices 0, 5 and 155 on an oversize scene's tag, and
+       one of index 127 swept over 29 cycles around a 16x8 scene's record:
+       ``INDEX`` (or ``TAG`` before the start), never ``CLEAR``
+
+On the RTL of ``923a8d4``, before the repairs, the first case failed 78 of
+its 138 sweeps, the second 63 of 63, the third 1 of 90 rounds (11 counted
+for seven repeats) and the fourth on all three oversize indices and 1 of 29
+offsets. On the repaired RTL all pass, in about 1.9 s of simulation
+together. The extra bench does not count at a release run, whose coverage
+and mutants take the locked bench alone.
+
 Results
 -------
 

@@ -6,8 +6,8 @@ Each row is one run of the flow. Figures are from the flow's own reports
 at the slow corner, with ideal clocks before the clock tree, unless the
 record says otherwise. Cells
 are standard cells without taps. ``runs/routed.png`` and ``runs/clock.png``
-show release 1.2's ``route-n`` routed and its clock nets (``make
-pictures-routed``), and ``routed_h.png`` and ``clock_h.png`` release 1.0's
+show release 1.2's ``route-p`` with its timing ECO routed and its clock
+nets (``make pictures-routed``), and ``routed_h.png`` and ``clock_h.png`` release 1.0's
 ``route-h`` in the same way. ``runs/placed.png`` and ``runs/congestion.png`` show
 ``route-e`` at global route, its cells and the congestion map of a global
 route with the flow's reserves (``scripts/pictures.tcl`` on its
@@ -558,4 +558,85 @@ how each release was built and signed off.
      - not run
      - bench 16 of 16, coverage passed, mutants 26 of 30 and 18 of 20 in
        control; 7 passed, 0 failed
+     - ``release-1.2.rst``
+   * - ``place-p``
+     - ``fd6e01a``: the repaired RTL, flow of ``eefd7d5`` at placement
+       density 0.60, 14 threads
+     - global placement, diverged (GPL-0305)
+     - not reached
+     - not reached
+     - not reached
+     - stalled at 0.32
+     - not run
+     - 51,642 cells synthesized
+     - ``release-1.2.rst``
+   * - ``p-d62``, ``p-d64``, ``p-nort``
+     - ``place-p``'s ``3_2_place_iop.odb`` at four threads with
+       ``PLACE_DENSITY`` 0.62, 0.64, and 0.60 without routability
+     - global placement
+     - not recorded
+     - not recorded
+     - not recorded
+     - 0.099, 0.100, 0.099
+     - not run
+     - HPWL 493,436, 479,253 and 484,262 um
+     - ``release-1.2.rst``
+   * - ``g-p``
+     - ``5e3b9e6``: the repaired RTL at placement density 0.62, ``make
+       finish THREADS=14``
+     - global route
+     - +100.4 after global-route repair to a 100 ps margin
+     - 0
+     - +14.8; 2,055 buffers after the tree, 437 at global route
+     - 0 (29.4% usage)
+     - not run
+     - 56,346 cells at global route; clk insertion 337.7 ps and skew
+       55.0 ps at SS on the global routes, 239.9 and 45.6 ps at FF
+     - ``release-1.2.rst``
+   * - ``ci-p``
+     - CI at ``5bf7c7c`` on a fresh clone, empty ``HOME``, ``bash
+       .ci/run`` on 8 threads
+     - global placement (571 s), function checks, gate activity, view
+       comparison faults and ``--early``
+     - not recorded
+     - not recorded
+     - not recorded
+     - not routed
+     - not run
+     - bench 16 of 16, coverage passed, mutants 26 of 30 and 18 of 20 in
+       control, with the extra bench; 7 passed, 0 failed
+     - ``release-1.2.rst``
+   * - ``route-p``
+     - ``g-p`` routed by the same ``make finish THREADS=14``
+     - GDS
+     - +46.3 at SS (sign-off's timing)
+     - 0
+     - -0.5 at FF (sign-off's timing)
+     - 0
+     - 0 after detailed routing (55 min)
+     - 643,163 um of wire; 5,014 s from synthesis to GDS
+     - ``release-1.2.rst``
+   * - ``signoff-p``
+     - ``route-p`` with its timing ECO (``eco/timing-route-p.tcl``,
+       variant ``eco``), ``make signoff THREADS=14`` (``--record``) on
+       the tree of ``426caf2``
+     - GDS and sign-off
+     - +46.6 at SS
+     - 0
+     - +4.5 at FF
+     - 0
+     - 0
+     - 56,351 cells, 8,658.9 um2; 77.26 mW; 28 checks passed,
+       ``rebuilt`` failed until the views were committed
+     - ``release-1.2.rst``
+   * - ``signoff-p2``
+     - ``signoff run -j 14`` at ``426caf2`` on ``signoff-p``'s build, with
+       the views in ``handoff/``
+     - sign-off
+     - +46.6 at SS
+     - 0
+     - +4.5 at FF
+     - 0
+     - 0
+     - SIGNOFF PASS, 30 checks passed; figures equal the record
      - ``release-1.2.rst``

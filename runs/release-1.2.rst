@@ -651,16 +651,212 @@ the survivors answered in verification, Mutants; the gate activity check,
 the view comparison's bad inputs, the placed checks, the floorplan check
 and ``--early`` passed.
 
+Repaired RTL (``place-p``, ``g-p``)
+-----------------------------------
+
+Four RTL defects at the APB crossing and the scoreboard were mended at
+``fd6e01a`` (the commit messages give each one's cause). The repairs touch
+the request's arming and the read data's clock gate enable in
+``trs_regs``, and the write-back copy's merge terms and the per-tag count
+of enqueued tiles in ``trs_scoreboard``. Each has a directed case in the
+extra bench ``tests/bench/trs_defects_tb.sv``, which fails on ``923a8d4``'s
+RTL and passes on the repaired RTL:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - ``923a8d4``
+     - repaired RTL
+   * - ``apb_write_across_reset``
+     - 78 of 138 cases fail
+     - 0 of 138
+   * - ``apb_read_across_reset``
+     - 63 of 63 fail
+     - 0 of 63
+   * - ``repeat_counted_once``
+     - 1 of 90 rounds fails (11 counted for 7 repeats)
+     - 0 of 90
+   * - ``index_after_start``
+     - all three indices of the oversize scene, 1 of 29 offsets
+     - none
+
+The locked bench passed 16 of 16 on the repaired RTL, and coverage and
+mutants passed with the extra bench (26 of 30, 18 of 20 in control, the
+same survivors as ``ci-n``). The read data's gate now opens through the
+256-cycle sweep after each reset, so the gate activity baseline was
+recorded again (256 of 8,896 cycles on the workload run).
+
+Synthesis gave 51,642 cells (``route-n``: 51,493). ``place-p``, the flow
+from synthesis at 14 threads, failed in global placement. After the
+routability iterations ended without reaching their target, the second
+timing-driven repair added 153 um2 and raised the target density to
+0.622, and the overflow then stalled at about 0.32 while the density
+penalty grew until the step size failed:
+
+::
+
+    [INFO GPL-0089] Routability finished. Reverting to minimal observed routing congestion, could not reach target.
+    [INFO GPL-1014] Final placement area: 9265.58 (+10.77%)
+    [ERROR GPL-0305] RePlAce diverged during gradient descent calculation, resulting in an invalid step length (Inf or NaN).
+
+The movable area after inflation and repair no longer fitted the target
+with room to converge. Three global placements from ``place-p``'s
+``3_2_place_iop.odb``, at four threads each, all converged:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Setting
+     - Routability iterations
+     - Inflation
+     - Final overflow
+     - HPWL (um)
+   * - ``p-d62``
+     - ``PLACE_DENSITY`` 0.62
+     - 9
+     - +3.8%
+     - 0.099
+     - 493,436
+   * - ``p-d64``
+     - ``PLACE_DENSITY`` 0.64
+     - 6
+     - +1.8%
+     - 0.100
+     - 479,253
+   * - ``p-nort``
+     - 0.60, ``GPL_ROUTABILITY_DRIVEN`` 0
+     - none
+     - none
+     - 0.099
+     - 484,262
+
+0.62 is the smallest step from the density that ``route-n`` routed clean,
+and the flow took it. The flow at 14 threads then repeated ``p-d62``'s
+global placement exactly (HPWL 493,436 um), so the placer's result does
+not follow its thread count here.
+
+``g-p`` is that flow at global route (``5e3b9e6``, ``make finish
+THREADS=14``): no overflow (29.4% usage), setup +100.4 ps after the
+repair to a 100 ps margin, hold +14.8 ps, 2,055 hold buffers after the
+tree and 437 at global route, and 56,346 standard cells without taps
+(``route-n``'s ``g-n``: 56,411) with 9.7% SLVT. ``make check-tree`` passed
+on the global routes: clk insertion 337.7 ps and skew 55.0 ps at SS,
+239.9 ps and 45.6 ps at FF.
+
+route-p and its timing ECO
+--------------------------
+
+``route-p`` is ``g-p`` routed by the same ``make finish THREADS=14``. The
+detailed route took 3,292 s (55 min, 28.7 GB at its peak) and ended with
+no violation and 643,163 um of wire. The flow took 5,014 s from synthesis
+to GDS. Its own final report read +46.3 ps of setup and -2.7 ps of hold.
+
+The sign-off's timing on the flow's database (``signoff run --only
+slack``) met setup at SS by 46.3 ps but missed hold at FF on one scan input
+by 0.5 ps, and release 1.2's 4 ps goal on two more:
+
+::
+
+    fail hold/func/FF: -0.000475 ns (at least 0), scan_in[16] to u_scoreboard.g_tag[0].stored_failed[22]$_DFF_P_/SI
+
+The five worst hold endpoints, all ``SI`` pins, were at -0.5, 1.7, 3.6,
+4.2 and 4.5 ps, and the next at 10.3 ps. The timing ECO
+(``eco/timing-route-p.tcl``, ``make timing-eco``, variant ``eco``) first
+put an HB1xp67 before each of the five. Three landed within 1.5 um of
+their flops, but for queue 0's ``tail[5]`` and port 1's ``back_data[50]``
+the stage found no free site within its 20 um of rows nearer than 151 and
+106 um. Hold then passed (+4.95 ps), but ``electrical`` failed on those
+two long wires (0.54 ns of slew against 0.32 at SS, 27.5 fF against 23.0)
+and on four pins of two nets that the flow had left just over the slew
+limit:
+
+::
+
+    fail slew/func/SS: 11 pins over; worst g_core[0].u_queue.tail[5]$_SDFF_PP0_/SI 0.5395 ns (at most 0.32)
+    fail capacitance/func/SS: 1 pins over; worst eco_hold_delay_2/Y 27.49 fF (at most 23.04)
+
+The second form of the ECO, the one in the tree, keeps the three close
+delay cells, leaves port 1's endpoint at 4.5 ps, and swaps queue 0's own
+scan input buffer (``scan_in_buffer_22``, at the flop) to the SRAM flavour
+of ``BUFx2`` in place, which needs no new wire. A ``BUFx4f`` beside each of
+the two weak drivers takes the far load of its net: ``place9117`` on
+``net9118`` (a ``BUFx5`` with 27 loads, 0.339 ns at ``place9117/A``) and
+``_79552_`` on ``_40441_`` (an ``AO21x1`` 70 um east of its load,
+0.328 ns), with 378 and 82 ps of setup slack. The stage placed the five
+cells within 1.5 um of their anchors and routed ten nets again. Slack and
+electrical then passed:
+
+::
+
+    PASS  electrical   13 of 13 items passed, 117 s
+    PASS  slack        36 of 36 items passed, 118 s
+    figures: period_ns=1.25 setup_slack_ns=0.046616 hold_slack_ns=0.004479
+
+Sign-off of the repaired layout (``signoff-p``, ``signoff-p2``)
+--------------------------------------------------------------
+
+``signoff-p`` is ``make signoff THREADS=14`` with
+``TRS_SIGNOFF_ARGS=--record`` on ``route-p``'s build, with the tree of
+``426caf2`` (the flow up to date; the timing ECO ran again, since a comment
+in its script had changed, and gave the same edits). It passed 28 checks
+and failed ``rebuilt`` alone, since ``handoff/`` still held ``route-n``'s
+views. Its figures are in ``runs/signoff.csv``:
+
+::
+
+    figures: bench_walk_cycles=4092 bench_access_cycles=6 synth_cells=51622 die_area_um2=30101
+      core_area_um2=29335 cell_area_um2=8658.9 wire_length_um=6.4325e+05 power_mw=77.257
+      period_ns=1.25 setup_slack_ns=0.046616 hold_slack_ns=0.004479 timed_endpoints=47279
+      exceptions=15 excepted_endpoints=766 max_delays_ns=11.25
+
+Static IR drop was 0.69% on VDD and 0.60% on VSS, clock skew 39.8 ps and
+port skew 18.9 ps at SS, and the clock slew at TT 26.8 ps (limit 60). The
+own checks of the same run passed: the views against 1.0's (1,643 pins in
+order, the LEF's size and 1,645 pins equal), both four-state checks, the
+scan simulation (10,404 flops), the clock check (310.7 ps and 52.8 ps at
+SS, 220.6 ps and 45.3 ps at FF on the extracted wires), the floorplan and
+scan check (56,351 standard cells: 48,853 LVT, 5,455 SLVT or 9.7%, 2,043 of
+the SRAM flavour) and the models check at both corners. ``make breakdown
+--goals`` gave 2,495 hold buffers (listed) and 9.934 mW of standard-cell
+power (met).
+
+Against ``route-n`` with its ECO (``signoff-n``), the repaired layout has
+64 cells and 31 um2 less, 0.14 mW less power, setup 0.2 ps better and hold
+0.1 ps worse.
+
+The views were then copied to ``handoff/`` (``trs.lef``,
+``trs_slow.lib``, ``trs_fast.lib``; ``trs_pins.txt`` was unchanged), and
+``signoff-p2``, ``signoff run signoff/trs.toml -j 14`` at ``426caf2`` on the
+same build, gave SIGNOFF PASS with 30 checks passed (frozen, antenna,
+levels and faults not applicable), and its figures equal the record
+(``record``: 17 of 17 items):
+
+::
+
+    SIGNOFF PASS trs: 30 passed; not applicable: frozen, antenna, levels, faults
+
+``ci-p`` ran ``bash .ci/run`` on a fresh clone of ``5bf7c7c``, with the
+repaired RTL, the extra bench and the placement density of 0.62, with an
+empty ``HOME`` (8 threads): 7 passed, 0 failed. Its global placement took
+571 s, and mutants drew 26 of 30 and 18 of 20 in control.
+
 What is open
 ------------
 
 * Release 1.2 has had no release run: ``TRS_SIGNOFF_ARGS=--release make
   signoff THREADS=14`` from a fresh clone with ``build/`` empty, which
-  rebuilds the whole flow and must repeat ``signoff-n2``'s figures.
+  rebuilds the whole flow and must repeat ``signoff-p``'s figures.
 * The goals of at most 56,000 placed cells and 2,000 hold buffers are
-  missed (56,415 and 2,503) and stand in ``signoff/pending`` with their
+  missed (56,351 and 2,495) and stand in ``signoff/pending`` with their
   causes. ``grt-l``'s change met the cell goal at global route but cost
   hold margin, and its wider flop spread at FF was not traced.
 * The tree is balanced on a placement estimate that a detour of one trunk
   net at global route can overturn (``route-m``); no flow change answers
   that yet beyond ``make check-tree`` before routing.
+* The placement density rose from 0.60 to 0.62 on one failed run and three
+  converged ones; how close 0.62 is to the next divergence was not
+  measured.
+* The ECO stage looks for free sites only within 20 um of rows around a
+  cell's anchor, and can place it far along the row.

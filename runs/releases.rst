@@ -4,9 +4,9 @@ Releases
 The block has had two releases. Release 1.0 is the signed-off
 ``route-h``, and release 1.1 adds ``CTRL.STEAL_DISABLE`` as an ECO on 1.0's
 routed database. The mainline carries 1.1's function in its RTL, and
-release 1.2, its full rebuild for power and area, is routed and recorded
-(``route-n``, ``signoff-n``) but has had no release run yet (run record
-Release 1.2 build). The repository carries no tags, so a
+release 1.2, its full rebuild for power and area with four RTL repairs,
+is routed and recorded (``route-p``, ``signoff-p``) but has had no release
+run yet (run record Release 1.2 build). The repository carries no tags, so a
 release is named by its commit. Each release's commit holds its own
 configuration, so its ``make signoff`` rebuilds it as ``clean-h`` did (run
 record Sign-off on route-h, Clean checkout). The views that the GPU top
@@ -38,10 +38,12 @@ level holds stay in ``handoff/`` as released: 1.2's at its top, 1.0's in
        off both
    * - release 1.2, not yet released
      - head
-     - ``route-n`` with the timing ECO of ``eco/timing-1.2.tcl``
-     - recorded by ``signoff-n``: every check passed but ``rebuilt``,
-       which wanted the views that were then committed (``rebuilt`` passed
-       on them); no release run yet
+     - ``route-p`` with the timing ECO of ``eco/timing-route-p.tcl``
+       (``route-n``, the layout before the RTL repairs, had
+       ``eco/timing-1.2.tcl`` and is not released)
+     - recorded by ``signoff-p``: every check passed but ``rebuilt``,
+       which wanted the views that were then committed; ``signoff-p2`` on
+       them: SIGNOFF PASS; no release run yet
      - ``make signoff THREADS=14``
 
 Release 1.0

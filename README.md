@@ -9,9 +9,9 @@ scoreboard holds a later scene's tile back until every earlier scene has
 finished it, and the ring tail returns each scene's parameter buffer in
 order.
 
-![Routed layout of route-n](runs/routed.png)
+![Routed layout of route-p](runs/routed.png)
 
-*Release 1.2 as routed in `route-n` (`make pictures-routed`).*
+*Release 1.2 as routed in `route-p` with its timing ECO (`make pictures-routed`).*
 
 ## Targets
 
@@ -19,36 +19,36 @@ The first six rows are the specification's limits, locked in
 `signoff/trs.limits.toml`, the next seven release 1.2's goals for power and
 area (plan, Power), and the last six the project's own checks. Release
 1.0's figures come from `signoff-h-full` on `route-h`, release 1.2's from
-`signoff-n` on `route-n` with its timing ECO (`runs/signoff.csv`), or from
+`signoff-p` on `route-p` with its timing ECO (`runs/signoff.csv`), or from
 `make breakdown` and the own checks of `make signoff` on those databases.
 Figures through the SRAM macros rest on typical-only views and are
 estimates.
 
 | Target | Limit or goal | Release 1.0 (figure and run) | Release 1.2 (figure and run) |
 |---|---|---|---|
-| static IR drop | at most 3% per rail | 1.41% on VDD, 1.22% on VSS, `signoff-h-full` | 0.79% on VDD, 0.60% on VSS, `signoff-n` |
-| top routing layer | signals on M1 to M7, M8 and M9 for the GPU grid | routed on M1 to M7, `route-h` | routed on M2 to M7, `signoff-n` |
-| clocks | `clk` at 1.25 ns, `pclk` and scan shift at 10 ns, met in both modes | met, `signoff-h-full` | met, `signoff-n` |
-| walk of a 3840x2160 frame (`bench_walk_cycles`) | at most 4,100 cycles | 4,092, `signoff-h-full` | 4,092, `signoff-n` |
-| queue access (`bench_access_cycles`) | at most 7 cycles | 6, `signoff-h-full` | 6, `signoff-n` |
-| die area (`die_area_um2`) | 30,100 to 30,101 um2 (219.456 x 137.160 um) | 30,100.6 um2, `signoff-h-full` | 30,100.6 um2, `signoff-n` |
-| power at TT on the workload (`power_mw`) | at most 110 mW | 150.08 mW, `signoff-h-full` | 77.40 mW, `signoff-n` |
-| placed cells (`placed_cells`) | at most 56,000 | 59,700, `signoff-h-full` | 56,415, `signoff-n`: missed, listed in `signoff/pending` |
-| cell area (`cell_area_um2`) | at most 8,750 um2 | 8,926.6 um2, `signoff-h-full` | 8,689.8 um2, `signoff-n` |
-| setup slack at SS (`setup_slack_ns`) | at least 0.040 ns | 0.0652 ns, `signoff-h-full` | 0.0464 ns, `signoff-n` |
-| hold slack at FF (`hold_slack_ns`) | at least 0.004 ns | 0.0042 ns, `signoff-h-full` | 0.0046 ns, `signoff-n` |
-| hold buffers (`make breakdown`) | at most 2,000 | 3,818, `route-h` | 2,503, `route-n`: missed, listed in `signoff/pending` |
-| standard-cell power at TT (`make breakdown`) | at most 13.0 mW | 13.96 mW, `route-h` and `signoff-h-full` | 10.08 mW, `route-n` and `signoff-n` |
-| clk insertion delay at SS and FF | at most 350 ps | 323.0 ps and 231.2 ps, `route-h` | 308.6 ps and 212.6 ps, `route-n` |
-| clk skew at SS and FF | at most 80 ps | 47.3 ps and 45.2 ps, `route-h` | 49.9 ps and 36.7 ps, `route-n` |
-| scan shift and capture | every chain | pass on all 24 chains, `route-h` | pass on all 24 chains, `route-n` |
-| four-state reset check | no control output unknown | pass on the routed and synthesized netlists, `route-h` | pass on the routed and synthesized netlists, `route-n` |
-| floorplan and scan check | Vt mix, cells, macros, utilization, pins, layers, chains | pass, `route-h` | pass, `route-n` |
-| models check | every port arc within 2 ps or 2% of the block's, whichever is larger | pass at SS and FF, `route-h` | pass at SS and FF, `route-n` |
+| static IR drop | at most 3% per rail | 1.41% on VDD, 1.22% on VSS, `signoff-h-full` | 0.69% on VDD, 0.60% on VSS, `signoff-p` |
+| top routing layer | signals on M1 to M7, M8 and M9 for the GPU grid | routed on M1 to M7, `route-h` | routed on M2 to M7, `signoff-p` |
+| clocks | `clk` at 1.25 ns, `pclk` and scan shift at 10 ns, met in both modes | met, `signoff-h-full` | met, `signoff-p` |
+| walk of a 3840x2160 frame (`bench_walk_cycles`) | at most 4,100 cycles | 4,092, `signoff-h-full` | 4,092, `signoff-p` |
+| queue access (`bench_access_cycles`) | at most 7 cycles | 6, `signoff-h-full` | 6, `signoff-p` |
+| die area (`die_area_um2`) | 30,100 to 30,101 um2 (219.456 x 137.160 um) | 30,100.6 um2, `signoff-h-full` | 30,100.6 um2, `signoff-p` |
+| power at TT on the workload (`power_mw`) | at most 110 mW | 150.08 mW, `signoff-h-full` | 77.26 mW, `signoff-p` |
+| placed cells (`placed_cells`) | at most 56,000 | 59,700, `signoff-h-full` | 56,351, `signoff-p`: missed, listed in `signoff/pending` |
+| cell area (`cell_area_um2`) | at most 8,750 um2 | 8,926.6 um2, `signoff-h-full` | 8,658.9 um2, `signoff-p` |
+| setup slack at SS (`setup_slack_ns`) | at least 0.040 ns | 0.0652 ns, `signoff-h-full` | 0.0466 ns, `signoff-p` |
+| hold slack at FF (`hold_slack_ns`) | at least 0.004 ns | 0.0042 ns, `signoff-h-full` | 0.0045 ns, `signoff-p` |
+| hold buffers (`make breakdown`) | at most 2,000 | 3,818, `route-h` | 2,495, `route-p`: missed, listed in `signoff/pending` |
+| standard-cell power at TT (`make breakdown`) | at most 13.0 mW | 13.96 mW, `route-h` and `signoff-h-full` | 9.93 mW, `route-p` and `signoff-p` |
+| clk insertion delay at SS and FF | at most 350 ps | 323.0 ps and 231.2 ps, `route-h` | 310.7 ps and 220.6 ps, `route-p` |
+| clk skew at SS and FF | at most 80 ps | 47.3 ps and 45.2 ps, `route-h` | 52.8 ps and 45.3 ps, `route-p` |
+| scan shift and capture | every chain | pass on all 24 chains, `route-h` | pass on all 24 chains, `route-p` |
+| four-state reset check | no control output unknown | pass on the routed and synthesized netlists, `route-h` | pass on the routed and synthesized netlists, `route-p` |
+| floorplan and scan check | Vt mix, cells, macros, utilization, pins, layers, chains | pass, `route-h` | pass, `route-p` |
+| models check | every port arc within 2 ps or 2% of the block's, whichever is larger | pass at SS and FF, `route-h` | pass at SS and FF, `route-p` |
 
 Release 1.2 keeps 1.0's outline, pins and pin order: `make signoff`
 compares the rebuilt LEF and pin order with `handoff/1.0/`, and they were
-equal for `route-n` (integration notes, Release 1.2).
+equal for `route-p` (integration notes, Release 1.2).
 
 ## Releases
 
@@ -56,7 +56,7 @@ equal for `route-n` (integration notes, Release 1.2).
 |---|---|---|---|
 | 1.0 | `6bc51bb` | `route-h`, **SIGNOFF PASS** in `signoff-h-full` and the release run `signoff-h-release2` | `git checkout 6bc51bb`, then `make signoff THREADS=14` |
 | 1.1 | `31bbe7e` | `eco-c`, an ECO on `route-h`, **SIGNOFF PASS** in the release run `signoff-eco-release` | `git checkout 31bbe7e`, then `TRS_ECO_SIGNOFF_ARGS=--release make signoff THREADS=14`, which builds 1.0, draws the ECO on it and signs off both |
-| 1.2 | not yet released | `route-n` with its timing ECO, recorded by `signoff-n` (`runs/signoff.csv`), and **SIGNOFF PASS** in `signoff-n2` at `c67f2a4` with the views in `handoff/`; its release run from a fresh clone has not been made | at head, `TRS_SIGNOFF_ARGS=--release make signoff THREADS=14` |
+| 1.2 | not yet released | `route-p` with its timing ECO (`eco/timing-route-p.tcl`), recorded by `signoff-p` (`runs/signoff.csv`), and **SIGNOFF PASS** in `signoff-p2` at `426caf2` with the views in `handoff/`; its release run from a fresh clone has not been made. `route-n`, the layout before four RTL repairs, was signed off at `c67f2a4` and never released | at head, `TRS_SIGNOFF_ARGS=--release make signoff THREADS=14` |
 
 The repository carries no tags, so a release is named by its commit. The
 views that the GPU top level holds stay in `handoff/` as released: 1.2's
@@ -71,13 +71,24 @@ signed off is in run records Releases and Release 1.2 build.
   with the figures of `runs/signoff.csv`.
 * Two of release 1.2's goals are missed after three attempts each and
   stand in `signoff/pending` with their figures and causes: placed cells
-  (56,415 against 56,000) and hold buffers (2,503 against 2,000). Most
+  (56,351 against 56,000) and hold buffers (2,495 against 2,000). Most
   hold buffers sit one to a pin on the macros' inputs, whose typical view
   asks 50 ps of hold at every corner.
+* A completion's write into the scoreboard has no short bound. Hits on its
+  word just before its turn send the word to the back of its tag's
+  round-robin (up to about 3,000 cycles without repeats, derived), and a
+  repeat of a waiting tile counts as a hit, so a stream of repeats holds
+  the word, and with it hold-back and retirement, for as long as it goes
+  on (interface, Completions). This was found by reading the RTL and in a
+  scratch simulation, and the design is unchanged.
 * The clock tree is balanced on a placement estimate that cannot see a
   detour of a trunk net at global route. One such detour put `route-m`
   over the insertion limit on the global routes (run record Release 1.2
   build); `make check-tree` catches it before routing.
+* The timing ECO's cell placement looks for free sites only within 20 um
+  of rows around its anchor, so a cell can land far along the row. Its
+  first form on `route-p` did so and broke the slew limit, which the
+  sign-off caught.
 * The planted faults of `signoff/trs.toml` need a routed database and run
   only in a release run.
 * The mutant draws leave survivors, each recorded as equivalent or
@@ -102,12 +113,12 @@ judges the block. Only `SIGNOFF PASS` from `signoff` counts as signed off.
 | `make gate-activity` | every clock gate's open cycles on the workload run against `tests/gates/baseline.tsv` |
 | `make model` | both protocol models under rumur, outside CI |
 | `make place`, `make cts`, `make grt`, `make route`, `make finish` | the flow in `build/trs`, up to placement, tree, global route, routing and GDS |
-| `make signoff` | from a clean checkout, the flow to GDS, the timing ECO, the views, the sign-off run, the own checks and `make breakdown --goals`. Every step runs, and it fails if any failed. `TRS_SIGNOFF_ARGS` adds options to the sign-off run (`--record` writes the figures to `runs/signoff.csv`, `--release` makes a release run) |
+| `make signoff` | from a clean checkout, the flow to GDS, the timing ECO if the Makefile names one, the views, the sign-off run, the own checks and `make breakdown --goals`. Every step runs, and it fails if any failed. `TRS_SIGNOFF_ARGS` adds options to the sign-off run (`--record` writes the figures to `runs/signoff.csv`, `--release` makes a release run) |
 | `make views` | hand-off views in `build/views`: GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC, pin order |
 | `make handoff` | the views, with the LEF, pin order and both Liberty models copied to `handoff/` |
-| `make gatesim` (`make xcheck`, `make scan-sim`), `make check-clocks`, `make check-layout`, `make check-model` | the own checks alone, on the routed results. `make check-model` compares both Liberty models in `build/views` with the routed block's port timing. They take the timing ECO's variant `eco`; `VARIANT=<variant>` runs a check on another flow variant's database, such as `base`, the flow's own |
+| `make gatesim` (`make xcheck`, `make scan-sim`), `make check-clocks`, `make check-layout`, `make check-model` | the own checks alone, on the routed results. `make check-model` compares both Liberty models in `build/views` with the routed block's port timing. They take the release's flow variant (`make print-variant`: `base`, the flow's own, or `eco` when a timing ECO is named); `VARIANT=<variant>` runs a check on another variant's database |
 | `make check-tree` | the clock check on the global routes' estimate |
-| `make timing-eco` | the release's timing ECO (`eco/timing-1.2.tcl`) on the flow's routed database, into the flow variant `eco`, which the checks, views and sign-off take |
+| `make timing-eco` | the release's timing ECO, where the Makefile's `TIMING_EDITS` names one, on the flow's routed database, into the flow variant `eco`, which the checks, views and sign-off then take: `eco/timing-route-p.tcl` for the current layout. `eco/timing-1.2.tcl`, `route-n`'s ECO, runs in `make signoff` at `923a8d4` |
 | `make eco EDITS=<script>` | the routed ECO stage: the edit script on `build/`'s routed database (or `ECO_START`), to GDS in the flow variant `ECO_VARIANT` (`change` by default) |
 | `make eco-regression RELEASE_1_0_DB=<6_final.odb>` | release 1.1's edits on release 1.0's routed database, which must give release 1.1's DEF |
 | `make breakdown` | cells, area and power by class and unit from the routed database and the sign-off run in `build/signoff/full`; `BREAKDOWN_ARGS=--goals` also judges the hold-buffer and standard-cell power goals |
@@ -132,6 +143,6 @@ database. It ends with a count of passed and failed steps.
 | `constraints/`, `flow/` | `func.sdc` and `shift.sdc`, and the OpenROAD-flow-scripts configuration with the project's hooks |
 | `scripts/`, `signoff/` | CI, `make signoff`, the own checks, hand-off views and pictures, and the sign-off configuration, locked limits and pending list |
 | `handoff/` | pin order, block abstract and Liberty models of release 1.2, and of releases 1.0 and 1.1 in `handoff/1.0/` and `handoff/1.1/` |
-| `eco/`, `tests/` | the routed ECO stage and release 1.2's timing ECO, and the walk tables, the release run's planted faults, the ECO stage's regression case and the view comparison's bad inputs |
+| `eco/`, `tests/` | the routed ECO stage and the timing ECOs of `route-p` and `route-n`, and the extra bench of directed cases, the walk tables, the release run's planted faults, the ECO stage's regression case and the view comparison's bad inputs |
 | `runs/` | run table, run records, layout pictures and report excerpts |
 | `build/` | every result, rebuilt from the committed files (a flow stage reruns when the content of its inputs changes) |
