@@ -400,17 +400,20 @@ at most 32 words, and are counted in ``clk`` cycles from the transfer. A
 23 cycles, and a ``DUP`` within 24 (7 and 8 when the merge takes the
 completion at once).
 
-A good completion is written into the scoreboard ten cycles after its
-transfer at the earliest. Its word's write-back waits until the word has gone
-four cycles without a hit and then for its turn at the tag's write-back
-engine, which writes one word every two or three cycles. Every later hit on
+A good completion is written into the scoreboard eight cycles after its
+transfer at the earliest, which a completion reaches when it joins a slot in
+the cycle in which the write-back engine takes that slot. One that opens a
+slot of its own is written ten cycles after its transfer at the earliest.
+Its word's write-back waits until the word has gone four cycles without a
+hit and then for its turn at the tag's write-back engine, which writes one
+word every two or three cycles. Every later hit on
 the word just before its turn sends it to the back of its tag's round-robin,
 and a write-back of the word that the walker is held on goes first. With no
 repeated completion, a word can thus wait up to about 3,000 cycles. Each
 repeat of a tile whose bit is still waiting is also a hit, so a stream of
-repeats holds the word back for as long as it goes on. The ``CLEAR`` check is
-made at the write, and its error bit is set and counted three cycles after
-it.
+repeats holds the word back for as long as it goes on, unless the walker is
+held on that word. The ``CLEAR`` check is made at the write, and its error
+bit is set and counted three cycles after it.
 
 Hold-back
 ---------
@@ -445,10 +448,14 @@ Registers
 The registers sit on APB and live in the core domain. Accesses are 32-bit,
 ``paddr[1:0]`` is ignored, and every access takes wait states (``pready``
 low) while it crosses to the core domain and back. An access completes
-within eight ``pclk`` cycles of the edge that first samples ``psel``, whether
-the core domain runs or not. While it runs, a single access has ``pready``
-sampled high at the fourth edge, and in a back-to-back burst each access
-ends six edges after the one before it.
+within eight ``pclk`` cycles of the edge that first samples ``psel``, or of
+the first edge that samples ``presetn`` high if that comes later, whether
+the core domain runs or not. While it runs, a single access whose ``psel``
+is first sampled once the APB logic is out of reset has ``pready`` sampled
+high at the fourth edge after that one. One whose ``psel`` is first sampled
+while the APB logic is still leaving its reset (Resets) ends one or two edges
+later. In a back-to-back burst each access ends six edges after the one
+before it.
 
 .. list-table::
    :header-rows: 1

@@ -879,8 +879,8 @@ completion in flight. Its scenes have at most two words, so the walker's own
 word write is never held up by a write-back of its own tag. A scoreboard model
 of three tiles runs past five minutes. The design, unlike the models, counts a
 ``DUP`` of a bit that is already in its slot as a hit for the slot's age, so
-repeats of a waiting tile hold its word back (Sheridan-TRS interface,
-Completions).
+repeats of a waiting tile hold its word back unless the walker is held on
+that word (Sheridan-TRS interface, Completions).
 
 What the models found
 ~~~~~~~~~~~~~~~~~~~~~

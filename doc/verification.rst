@@ -703,6 +703,12 @@ Not checked
 * The bounds of 64 cycles on retirement and hold release, of 32 cycles on
   an idle port's ``complete_ready`` and of four grants per other requester
   on fairness are the bench's own, not the interface's.
+* The cycle counts of the interface's Registers, Completions, Hold-back and
+  Retirement sections (the earliest write eight cycles after a transfer,
+  ``pready`` at the fourth edge, ``ring_valid`` from the fourth cycle after
+  the last write, and the others) are asserted by no bench. They were
+  derived from the RTL and measured in a scratch bench that is not in the
+  repository.
 * Windows other than 4 were run only in local copies of the top (8 and 16),
   and at 16 one steal-race round is too loose to judge.
 * The routed netlist in the gate-level simulations, until ``route-b`` is

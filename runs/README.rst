@@ -640,3 +640,16 @@ how each release was built and signed off.
      - 0
      - SIGNOFF PASS, 30 checks passed; figures equal the record
      - ``release-1.2.rst``
+   * - ``ci-q``
+     - CI at ``3609c5e`` on a fresh clone, empty ``HOME``, ``bash
+       .ci/run`` on 8 threads
+     - global placement (300 s), function checks, gate activity, view
+       comparison faults and ``--early``
+     - not recorded
+     - not recorded
+     - not recorded
+     - not routed
+     - not run
+     - bench 16 of 16, coverage passed, mutants 26 of 30 and 18 of 20 in
+       control, with the extra bench; 7 passed, 0 failed in 630 s
+     - ``release-1.2.rst``

@@ -842,6 +842,11 @@ repaired RTL, the extra bench and the placement density of 0.62, with an
 empty ``HOME`` (8 threads): 7 passed, 0 failed. Its global placement took
 571 s, and mutants drew 26 of 30 and 18 of 20 in control.
 
+``ci-q`` ran ``bash .ci/run`` the same way on a fresh clone of ``3609c5e``,
+with this release's records and documents: 7 passed, 0 failed in 630 s
+(global placement 300 s), with the same mutant draws and the same six
+survivors as ``ci-p``.
+
 What is open
 ------------
 

@@ -78,9 +78,11 @@ signed off is in run records Releases and Release 1.2 build.
   word just before its turn send the word to the back of its tag's
   round-robin (up to about 3,000 cycles without repeats, derived), and a
   repeat of a waiting tile counts as a hit, so a stream of repeats holds
-  the word, and with it hold-back and retirement, for as long as it goes
-  on (interface, Completions). This was found by reading the RTL and in a
-  scratch simulation, and the design is unchanged.
+  the word's write-back, and with it the scene's retirement, for as long
+  as it goes on. A word that the walker is held on is written back first,
+  so hold-back does not wait on the repeats (interface, Completions). This
+  was found by reading the RTL and in a scratch simulation, and the design
+  is unchanged.
 * The clock tree is balanced on a placement estimate that cannot see a
   detour of a trunk net at global route. One such detour put `route-m`
   over the insertion limit on the global routes (run record Release 1.2
