@@ -632,7 +632,7 @@ that run:
     COMPARE PASS
 
 Full sign-off with the views (``signoff-n2``) and CI (``ci-n``)
---------------------------------------------------------------
+---------------------------------------------------------------
 
 ``signoff-n2`` is ``signoff run signoff/trs.toml -j 7`` at ``c67f2a4``,
 with the views in ``handoff/``, on the same build: SIGNOFF PASS, 30 checks
@@ -795,7 +795,7 @@ electrical then passed:
     figures: period_ns=1.25 setup_slack_ns=0.046616 hold_slack_ns=0.004479
 
 Sign-off of the repaired layout (``signoff-p``, ``signoff-p2``)
---------------------------------------------------------------
+---------------------------------------------------------------
 
 ``signoff-p`` is ``make signoff THREADS=14`` with
 ``TRS_SIGNOFF_ARGS=--record`` on ``route-p``'s build, with the tree of
