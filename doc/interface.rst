@@ -446,16 +446,17 @@ Registers
 ---------
 
 The registers sit on APB and live in the core domain. Accesses are 32-bit,
-``paddr[1:0]`` is ignored, and every access takes wait states (``pready``
-low) while it crosses to the core domain and back. An access completes
-within eight ``pclk`` cycles of the edge that first samples ``psel``, or of
-the first edge that samples ``presetn`` high if that comes later, whether
-the core domain runs or not. While it runs, a single access whose ``psel``
-is first sampled once the APB logic is out of reset has ``pready`` sampled
-high at the fourth edge after that one. One whose ``psel`` is first sampled
-while the APB logic is still leaving its reset (Resets) ends one or two edges
-later. In a back-to-back burst each access ends six edges after the one
-before it.
+``paddr[1:0]`` is ignored, and while the core domain runs, every access
+takes wait states (``pready`` low) while it crosses to the core domain and
+back. An access completes within eight ``pclk`` cycles of the edge that
+first samples ``psel``, or of the first edge that samples ``presetn`` high
+if that comes later, whether the core domain runs or not. While it runs, a
+single access whose ``psel`` is first sampled once the APB logic is out of
+reset has ``pready`` sampled high at the fourth edge after that one. The
+APB logic leaves its reset at the second or third edge that samples
+``presetn`` high (Resets), and an access whose ``psel`` is first sampled at
+or before that edge ends one to three edges later. In a back-to-back burst
+each access ends six edges after the one before it.
 
 .. list-table::
    :header-rows: 1

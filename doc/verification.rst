@@ -167,6 +167,60 @@ offsets. On the repaired RTL all pass, in about 1.9 s of simulation
 together. The extra bench does not count at a release run, whose coverage
 and mutants take the locked bench alone.
 
+Cycle counts at the ports
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``tests/bench/trs_bounds_tb.sv`` is a third bench, also an extra bench, that
+checks the cycle counts of the interface which can be seen at the ports. It
+was written from the interface alone and uses no signal inside the block,
+so it also runs against the mutated netlists. The two extra benches take
+their ports, bench cores, APB master and common steps from
+``tests/bench/trs_bench.svh``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Case
+     - What it checks
+   * - ``+test=apb_timing,ring_earliest +seed=1``
+     - ``apb_timing``
+     - at six ``pclk`` phases: a single access ends at the fourth edge after
+       the one that first samples ``psel`` and each access of a burst six
+       edges after the one before; around 20 APB resets, an access ends
+       within eight edges of the later of its ``psel`` edge and the first
+       edge that samples ``presetn`` high, at the fourth edge from the
+       fourth such edge on and within three edges more before it; accesses
+       during two core resets and their sweeps end within eight edges with
+       ``pslverr`` and zero
+   * -
+     - ``ring_earliest``
+     - 24 rounds of a held 4x8 scene whose last one to six completions
+       arrive zero to three cycles apart at other ports: ``ring_valid`` is
+       first sampled high no earlier than 13 edges after the last
+       completion's transfer (the earliest write at eight cycles, then the
+       fourth cycle after it), and within 200 cycles (the bench's own
+       bound), with the scene's end pointer
+   * - ``+test=error_within +seed=2``
+     - ``error_within``
+     - 64 cases of ``TAG``, ``GEN``, ``INDEX`` and ``DUP`` errors, with the
+       other ports idle or six of them returning tiles: an ``ERROR`` read
+       whose ``psel`` is first sampled 23 cycles (24 for ``DUP``) after
+       the transfer or later shows the bit (``DUP`` or ``CLEAR`` for a
+       repeat), and ``ERROR_COUNT`` grows by one for each
+
+The error check is loose by the design's own margin and the APB crossing.
+In scratch copies of the RTL that delay the error bits by a fixed number of
+cycles, ``+seed=2`` passed with up to 13 extra cycles, failed 2 of its 64
+cases at 14 (with six ports busy), 14 at 19 (the first with the ports
+idle) and 20 at 20. Each case
+was seen to fail on a scratch copy of the RTL with one fault: ``pready`` one
+``pclk`` cycle late (``apb_timing``, 12 of 28 cases), ``ring_valid`` raised
+one cycle early (``ring_earliest``, 5 of 24) and the error bits 20 cycles
+late (``error_within``). On the RTL all three pass in about 0.6 s of
+simulation, and at clk periods of 1.0, 1.25, 1.5 and 2.0 ns with seeds 1 to
+3. Like the first extra bench it does not count at a release run.
+
 Results
 -------
 
@@ -703,12 +757,13 @@ Not checked
 * The bounds of 64 cycles on retirement and hold release, of 32 cycles on
   an idle port's ``complete_ready`` and of four grants per other requester
   on fairness are the bench's own, not the interface's.
-* The cycle counts of the interface's Registers, Completions, Hold-back and
-  Retirement sections (the earliest write eight cycles after a transfer,
-  ``pready`` at the fourth edge, ``ring_valid`` from the fourth cycle after
-  the last write, and the others) are asserted by no bench. They were
-  derived from the RTL and measured in a scratch bench that is not in the
-  repository.
+* The cycle counts of the interface that lie inside the block (the write
+  into the scoreboard, the write-back, ``CLEAR`` three cycles after the
+  write, hold-back's 16 and 6 cycles, ``ring_valid`` after the older ring
+  tail) are asserted by no bench, and the error bits and the earliest ring
+  tail only as far as the ports show them (Cycle counts at the ports). They
+  were derived from the RTL and measured in a scratch bench that is not in
+  the repository.
 * Windows other than 4 were run only in local copies of the top (8 and 16),
   and at 16 one steal-race round is too loose to judge.
 * The routed netlist in the gate-level simulations, until ``route-b`` is

@@ -28,6 +28,16 @@ plusargs = [
   "+test=repeat_counted_once,index_after_start +seed=2"
 ]
 
+# Cycle counts of the interface at the ports: APB access times, the
+# earliest ring tail after the last completion, error bits within their bound
+[[extra_bench]]
+top = "trs_bounds_tb"
+files = ["tb/macros/fakeregfile_128x64.sv", "tb/macros/fakeram7_256x32.sv", "tests/bench/trs_bounds_tb.sv"]
+plusargs = [
+  "+test=apb_timing,ring_earliest +seed=1",
+  "+test=error_within +seed=2"
+]
+
 # Unread inputs
 [[allow]]
 what = "unread_input"

@@ -145,6 +145,6 @@ database. It ends with a count of passed and failed steps.
 | `constraints/`, `flow/` | `func.sdc` and `shift.sdc`, and the OpenROAD-flow-scripts configuration with the project's hooks |
 | `scripts/`, `signoff/` | CI, `make signoff`, the own checks, hand-off views and pictures, and the sign-off configuration, locked limits and pending list |
 | `handoff/` | pin order, block abstract and Liberty models of release 1.2, and of releases 1.0 and 1.1 in `handoff/1.0/` and `handoff/1.1/` |
-| `eco/`, `tests/` | the routed ECO stage and the timing ECOs of `route-p` and `route-n`, and the extra bench of directed cases, the walk tables, the release run's planted faults, the ECO stage's regression case and the view comparison's bad inputs |
+| `eco/`, `tests/` | the routed ECO stage and the timing ECOs of `route-p` and `route-n`, the extra benches of directed cases and of the cycle counts at the ports, the walk tables, the release run's planted faults, the ECO stage's regression case and the view comparison's bad inputs |
 | `runs/` | run table, run records, layout pictures and report excerpts |
 | `build/` | every result, rebuilt from the committed files (a flow stage reruns when the content of its inputs changes) |
