@@ -73,8 +73,11 @@ count_group signoff
 
 # Release 1.2's goals on hold buffers and standard-cell power, from the
 # routed database and the sign-off's power table
+# The run name is quoted for the shell of make's recipe, since the default
+# has a space.
+run_name=${TRS_RUN_NAME:-this build}
 step breakdown make --no-print-directory breakdown BUILD="$build" THREADS="$half" VARIANT="$variant" \
-  BREAKDOWN_ARGS="--goals --database ${TRS_RUN_NAME:-this build} --run ${TRS_RUN_NAME:-this build}"
+  BREAKDOWN_ARGS="--goals --database '$run_name' --run '$run_name'"
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

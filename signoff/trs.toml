@@ -154,13 +154,14 @@ built = "build/views/trs_fast.lib"
 
 # Faults that the project's own checks must catch
 # Each needs a routed database, its views or a gate simulation, so they run
-# only in a release run.
+# only in a release run. They plant into the variant that the make targets
+# read, eco while the release has timing edits.
 [[fault]]
 name = "swapped_scan_inputs"
 build = "tclsh tests/faults/swap_scan_inputs.tcl"
 command = "make scan-sim"
 says = "scan_trace: chain 3 starts at scan_in[4]"
-needs = ["build/trs/results/asap7/trs/base/6_final.v"]
+needs = ["build/trs/results/asap7/trs/eco/6_final.v"]
 release = true
 
 [[fault]]
@@ -168,7 +169,7 @@ name = "open_reset_synchronizer"
 build = "tclsh tests/faults/cut_reset_synchronizer.tcl"
 command = "make xcheck"
 says = "scene_ready is unknown"
-needs = ["build/trs/results/asap7/trs/base/6_final.v", "build/trs/results/asap7/trs/base/1_2_yosys.v"]
+needs = ["build/trs/results/asap7/trs/eco/6_final.v", "build/trs/results/asap7/trs/base/1_2_yosys.v"]
 release = true
 
 [[fault]]
@@ -176,7 +177,7 @@ name = "weak_clock_root"
 build = "openroad -no_init -exit tests/faults/weak_clock_buffer.tcl"
 command = "make check-clocks"
 says = "clk insertion delay is"
-needs = ["build/trs/results/asap7/trs/base/6_final.odb", "build/trs/results/asap7/trs/base/6_final.spef"]
+needs = ["build/trs/results/asap7/trs/eco/6_final.odb", "build/trs/results/asap7/trs/eco/6_final.spef"]
 release = true
 
 [[fault]]
@@ -184,7 +185,7 @@ name = "signals_on_m8"
 patch = "tests/faults/routing_layer_m8.patch"
 command = "make check-layout"
 says = "flow/config.mk sets MAX_ROUTING_LAYER to M8, not M7"
-needs = ["build/trs/results/asap7/trs/base/6_final.odb"]
+needs = ["build/trs/results/asap7/trs/eco/6_final.odb"]
 release = true
 
 [[fault]]
@@ -193,7 +194,7 @@ build = "tclsh tests/faults/model_setup_arc.tcl"
 command = "make check-model"
 says = "FAIL scene_valid setup (rise)"
 needs = [
-  "build/trs/results/asap7/trs/base/6_final.odb", "build/trs/results/asap7/trs/base/6_final.spef",
+  "build/trs/results/asap7/trs/eco/6_final.odb", "build/trs/results/asap7/trs/eco/6_final.spef",
   "build/views/trs_slow.lib", "build/views/trs_fast.lib"
 ]
 release = true

@@ -2,8 +2,11 @@
 # stage left open in the routed netlist
 #   tclsh tests/faults/cut_reset_synchronizer.tcl
 
-# TRS_FAULT_PATH names another build's file, such as release 1.1's
-set path build/trs/results/asap7/trs/base/6_final.v
+# The routed files of the variant that the make targets read (eco while the
+# release has timing edits). TRS_FAULT_PATH names another build's file,
+# such as release 1.1's.
+set variant [exec make --no-print-directory -s print-variant]
+set path build/trs/results/asap7/trs/$variant/6_final.v
 if {[info exists ::env(TRS_FAULT_PATH)]} {
   set path $::env(TRS_FAULT_PATH)
 }

@@ -1,8 +1,11 @@
 # Deliberate test bug: scan_in[3] and scan_in[4] swapped in the routed netlist
 #   tclsh tests/faults/swap_scan_inputs.tcl
 
-# TRS_FAULT_PATH names another build's file, such as release 1.1's
-set path build/trs/results/asap7/trs/base/6_final.v
+# The routed files of the variant that the make targets read (eco while the
+# release has timing edits). TRS_FAULT_PATH names another build's file,
+# such as release 1.1's.
+set variant [exec make --no-print-directory -s print-variant]
+set path build/trs/results/asap7/trs/$variant/6_final.v
 if {[info exists ::env(TRS_FAULT_PATH)]} {
   set path $::env(TRS_FAULT_PATH)
 }

@@ -2,8 +2,11 @@
 # buffer are made BUFx2 in the routed database
 #   openroad -no_init -exit tests/faults/weak_clock_buffer.tcl
 
-# TRS_FAULT_PATH names another build's file, such as release 1.1's
-set path build/trs/results/asap7/trs/base/6_final.odb
+# The routed files of the variant that the make targets read (eco while the
+# release has timing edits). TRS_FAULT_PATH names another build's file,
+# such as release 1.1's.
+set variant [exec make --no-print-directory -s print-variant]
+set path build/trs/results/asap7/trs/$variant/6_final.odb
 if {[info exists ::env(TRS_FAULT_PATH)]} {
   set path $::env(TRS_FAULT_PATH)
 }
