@@ -267,7 +267,8 @@ answered across a core reset keeps its data, a repeated completion is
 counted once, and ``INDEX`` holds for an oversize scene and in a scene's
 first cycle (interface, Resets and Completions). No port or register field
 changes. Its routed database is ``route-p`` with the timing ECO of
-``eco/timing-route-p.tcl``. Its views in ``handoff/`` replace those of
+``eco/timing-route-p.tcl``, and its commit is ``6a54a79``, signed off from
+a fresh clone in the release run ``release-p2``. Its views in ``handoff/`` replace those of
 ``route-n``, the layout before the repairs, which was never released.
 
 The outline, the pins and their order are 1.0's. ``make signoff`` compares

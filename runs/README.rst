@@ -653,3 +653,42 @@ how each release was built and signed off.
      - bench 16 of 16, coverage passed, mutants 26 of 30 and 18 of 20 in
        control, with the extra bench; 7 passed, 0 failed in 630 s
      - ``release-1.2.rst``
+   * - ``release-p1``
+     - release run at ``3609c5e``: fresh clone, ``TRS_SIGNOFF_ARGS=--release
+       make signoff THREADS=14``
+     - GDS, timing ECO, views, own checks and sign-off
+     - +46.6 at SS
+     - 0
+     - +4.5 at FF
+     - 0
+     - 0
+     - SIGNOFF FAIL: ``faults`` 2 of 5 (three faults planted into the
+       variant ``base`` while the checks read ``eco``), and ``make
+       breakdown`` failed on an unquoted run name; ``record`` 17 of 17;
+       flow 5,930 s
+     - ``release-1.2.rst``
+   * - ``ci-r``
+     - CI at ``6a54a79`` on a fresh clone, empty ``HOME``, ``bash
+       .ci/run`` on 8 threads
+     - global placement (399 s), function checks with both extra benches,
+       gate activity, view comparison faults and ``--early``
+     - not recorded
+     - not recorded
+     - not recorded
+     - not routed
+     - not run
+     - bench 16 of 16, coverage passed, mutants 26 of 30 and 18 of 20 in
+       control; 7 passed, 0 failed in 836 s
+     - ``release-1.2.rst``
+   * - ``release-p2``
+     - release run at ``6a54a79``: fresh clone, ``TRS_SIGNOFF_ARGS=--release
+       make signoff THREADS=14``
+     - GDS, timing ECO, views, own checks and sign-off
+     - +46.6 at SS
+     - 0
+     - +4.5 at FF
+     - 0
+     - 0
+     - SIGNOFF PASS, 30 checks passed, ``faults`` 5 of 5, ``record`` 17
+       of 17; 13 of 13 steps passed; flow 5,737 s
+     - ``release-1.2.rst``

@@ -847,12 +847,66 @@ with this release's records and documents: 7 passed, 0 failed in 630 s
 (global placement 300 s), with the same mutant draws and the same six
 survivors as ``ci-p``.
 
+``ci-r`` ran it on a fresh clone of ``6a54a79``, with the second extra
+bench and the repaired faults: 7 passed, 0 failed in 836 s (global
+placement 399 s, beside ``release-p2``'s flow), with the same mutant draws
+and six survivors.
+
+Release runs (``release-p1``, ``release-p2``)
+---------------------------------------------
+
+``release-p1`` was the release run of ``3609c5e``: a fresh clone with
+``build/`` empty and ``TRS_SIGNOFF_ARGS=--release make signoff
+THREADS=14``. The flow repeated ``route-p`` (global route +100.43 ps and
+56,346 cells, as ``g-p``) in 5,930 s, and the timing ECO, views and own
+checks passed. The sign-off's figures equalled the record (``record``, 17
+of 17: setup +46.6 ps, hold +4.48 ps, 77.257 mW, 8,658.9 um2), but two
+steps failed:
+
+::
+
+    FAIL  faults       2 of 5 items passed, 454 s
+            fail open_reset_synchronizer: the command exited with 0 and did not print 'scene_ready is unknown'
+            fail swapped_scan_inputs: the command exited with 0 and did not print 'scan_trace: chain 3 starts at scan_in[4]'
+            fail weak_clock_root: the command exited with 0 and did not print 'clk insertion delay is'
+    SIGNOFF FAIL trs (not signed off): 29 passed; failed: faults; not applicable: lock, frozen, antenna, levels
+
+Three of the planted faults wrote into the routed files of the variant
+``base``, while ``make scan-sim``, ``make xcheck`` and ``make
+check-clocks`` read the variant ``eco`` once the release has timing edits,
+so the checks ran on clean files and passed. The fault scripts now take the
+variant from ``make print-variant``, and the faults' ``needs`` name the
+``eco`` files (``6a54a79``). Planted by hand into ``release-p1``'s build,
+each fault was caught again (``scan_trace: chain 3 starts at scan_in[4]``,
+``scene_ready is unknown`` and ``FAIL clk insertion delay is 363.8 ps,
+above 350 ps``), and the build's files were restored. The breakdown step
+failed as well, because the default run name ``this build`` reached
+``scripts/breakdown.py`` as two arguments. It is now quoted, and ``make
+breakdown`` with the quoted name passed on the same build (hold buffers
+2,495, listed; standard-cell power 9.934 mW).
+
+``release-p2`` is the release run of ``6a54a79``, made the same way from a
+fresh clone. The flow took 5,737 s and repeated ``route-p`` again (global
+route +100.43 ps), the timing ECO took 543 s, and all 13 steps of ``make
+signoff`` passed: the views (equal to 1.0's outline, pins and pin order),
+the four-state checks on both netlists, scan, the clock checks at SS and
+FF, the layout and model checks, the sign-off and the breakdown's goals
+(hold buffers 2,495, listed; standard-cell power 9.934 mW). The sign-off
+planted all five faults and saw each caught, and its figures equal the
+record:
+
+::
+
+    PASS  faults       5 of 5 items passed, 477 s
+    PASS  record       17 of 17 items passed, 0 s
+    figures: ... cell_area_um2=8658.9 wire_length_um=6.4325e+05 power_mw=77.257 period_ns=1.25 setup_slack_ns=0.046616 hold_slack_ns=0.004479 ...
+    SIGNOFF PASS trs: 30 passed; not applicable: lock, frozen, antenna, levels
+
+Release 1.2 is therefore ``6a54a79``.
+
 What is open
 ------------
 
-* Release 1.2 has had no release run: ``TRS_SIGNOFF_ARGS=--release make
-  signoff THREADS=14`` from a fresh clone with ``build/`` empty, which
-  rebuilds the whole flow and must repeat ``signoff-p``'s figures.
 * The goals of at most 56,000 placed cells and 2,000 hold buffers are
   missed (56,351 and 2,495) and stand in ``signoff/pending`` with their
   causes. ``grt-l``'s change met the cell goal at global route but cost

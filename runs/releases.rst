@@ -1,17 +1,16 @@
 Releases
 ========
 
-The block has had two releases. Release 1.0 is the signed-off
+The block has had three releases. Release 1.0 is the signed-off
 ``route-h``, and release 1.1 adds ``CTRL.STEAL_DISABLE`` as an ECO on 1.0's
-routed database. The mainline carries 1.1's function in its RTL, and
-release 1.2, its full rebuild for power and area with four RTL repairs,
-is routed and recorded (``route-p``, ``signoff-p``) but has had no release
-run yet (run record Release 1.2 build). The repository carries no tags, so a
-release is named by its commit. Each release's commit holds its own
-configuration, so its ``make signoff`` rebuilds it as ``clean-h`` did (run
-record Sign-off on route-h, Clean checkout). The views that the GPU top
-level holds stay in ``handoff/`` as released: 1.2's at its top, 1.0's in
-``handoff/1.0/`` and 1.1's in ``handoff/1.1/``.
+routed database. Release 1.2 is a full rebuild of 1.1's function for power
+and area with four RTL repairs, signed off in the release run
+``release-p2`` (run record Release 1.2 build). The repository carries no
+tags, so a release is named by its commit. Each release's commit holds its
+own configuration, so its ``make signoff`` rebuilds it as ``clean-h`` did
+(run record Sign-off on route-h, Clean checkout). The views that the GPU
+top level holds stay in ``handoff/`` as released: 1.2's at its top, 1.0's
+in ``handoff/1.0/`` and 1.1's in ``handoff/1.1/``.
 
 .. list-table::
    :header-rows: 1
@@ -36,15 +35,17 @@ level holds stay in ``handoff/`` as released: 1.2's at its top, 1.0's in
      - ``git checkout 31bbe7e``, then ``TRS_ECO_SIGNOFF_ARGS=--release make
        signoff THREADS=14``, which builds 1.0, draws the ECO on it and signs
        off both
-   * - release 1.2, not yet released
-     - head
+   * - release 1.2
+     - ``6a54a79``
      - ``route-p`` with the timing ECO of ``eco/timing-route-p.tcl``
        (``route-n``, the layout before the RTL repairs, had
        ``eco/timing-1.2.tcl`` and is not released)
      - recorded by ``signoff-p``: every check passed but ``rebuilt``,
        which wanted the views that were then committed; ``signoff-p2`` on
-       them: SIGNOFF PASS; no release run yet
-     - ``make signoff THREADS=14``
+       them: SIGNOFF PASS; the release run ``release-p2``, SIGNOFF PASS
+       (``release-p1`` at ``3609c5e`` failed on three planted faults)
+     - ``git checkout 6a54a79``, then ``TRS_SIGNOFF_ARGS=--release make
+       signoff THREADS=14``
 
 Release 1.0
 -----------
@@ -430,70 +431,22 @@ held, and how that was found and fixed is in run record Release 1.1 ECO
 in run record Sign-off on route-h (Clean checkout) and answered in the
 verification document (Mutants).
 
+Release 1.2
+-----------
+
+Release 1.2 is ``route-p`` with the timing ECO of
+``eco/timing-route-p.tcl``, at ``6a54a79``. Its recording run is
+``signoff-p`` (``make signoff --record``), and its release run
+``release-p2``, from a fresh clone with ``build/`` empty, gave SIGNOFF PASS
+with the recorded figures and every own check passing. The first release
+run, ``release-p1`` at ``3609c5e``, failed ``faults``: three planted
+faults wrote into the variant that the checks no longer read. How the
+release was built, each run that decided something and what stays open are
+in run record Release 1.2 build.
+
 Mainline
 --------
 
-The mainline carries release 1.1's function. ``CTRL.STEAL_DISABLE`` is in
-``rtl/`` and in the bench, with the same register map, and synthesis makes
-the logic that 1.1's ECO drew by hand (plan, Release 1.1 ECO). Its bench
-also has ``full_words_every_port`` corrected to the interface (Completions)
-and back in the run list (run record Completion ready at idle ports). At
-head, ``make signoff`` builds the mainline to GDS and signs it off through
-``signoff/trs.toml``. That has not been run yet. Release 1.2, the power
-and area recovery of the plan (Power), is a full rebuild of the mainline
-and has no measured figures yet.
-
-The flow has been run through global route as ``grt-i``. Against
-``route-h`` at the same stage it reads setup +98.5 ps at SS (+100.4 ps)
-with the 100 ps repair margin, hold +14.1 ps (+14.2 ps), no overflow and
-64,370 instances (64,343). ``make check-tree`` reads 361.4 ps of clk
-insertion at SS on its global routes, over the 350 ps limit, where
-``route-h``'s global route ``grt-h-tap`` read 349.0 ps. The rest of the
-comparison, and the clock paths that show where the extra insertion comes
-from, are in run record Mainline after release 1.1, Flow through global
-route, with the picture ``runs/grt.png``.
-
-Head's function figures come from ``ci-i``, a CI dry run of ``048e07f`` in
-a fresh clone with an empty ``HOME`` (``bash .ci/run``, 5 passed, 0
-failed):
-
-.. list-table::
-   :header-rows: 1
-
-   * - Check
-     - Head (``ci-i``)
-   * - bench
-     - 16 of 16, with the four tests of the bit and
-       ``full_words_every_port``
-   * - coverage
-     - 599 of 599 lines, 185 of 185 branches
-   * - mutants
-     - 28 of 30, 17 of 20 in control
-   * - walk, queue access
-     - 4,092 cycles, 6 cycles
-
-Its five survivors, ``engine_upper[24]``, queue 7's write gate, slot 5's
-``filled``, the walker's ``~scene_end`` and port 8's in-flight bits alone,
-are those of the 1.0 draws, each recorded as equivalent or untestable with
-its reason (verification, Mutants).
-
-The routed ECO stage (``eco/stage.tcl``, ``make eco EDITS=<script>``) is
-the method that routed release 1.1, kept for the next ECO or a metal-only
-fix (plan, Routed ECO). Its regression case, 1.1's own edits on 1.0's
-routed database (``make eco-regression``), gave ``eco-c``'s DEF exactly
-(run ``eco-regression``, run record Mainline after release 1.1, Routed ECO
-stage).
-
-Open at head, each in ``signoff/pending`` or below with its reason:
-
-* The four ``rebuilt`` items are pending. ``handoff/`` keeps 1.0's views
-  as released, and the mainline's own cannot exist until it is routed.
-* ``make check-tree`` fails on ``grt-i``, with 361.4 ps of clk insertion at
-  SS on the global routes' estimate, 11.4 ps over the limit. ``route-h``
-  read 349.0 ps at that stage and 323.0 ps routed and extracted. The
-  routed figure of the mainline is not measured.
-* ``runs/signoff.csv`` holds 1.0's and 1.1's recorded figures. The
-  mainline's are recorded only when it is routed and signed off with
-  ``--record``.
-* The faults of ``signoff/trs.toml`` need a routed database and run only in
-  a release run.
+The mainline is release 1.2 with later documents and benches. At head,
+``make signoff`` rebuilds 1.2's layout, and ``make ci`` runs the function
+checks with both extra benches (verification, Cycle counts at the ports).

@@ -56,7 +56,7 @@ equal for `route-p` (integration notes, Release 1.2).
 |---|---|---|---|
 | 1.0 | `6bc51bb` | `route-h`, **SIGNOFF PASS** in `signoff-h-full` and the release run `signoff-h-release2` | `git checkout 6bc51bb`, then `make signoff THREADS=14` |
 | 1.1 | `31bbe7e` | `eco-c`, an ECO on `route-h`, **SIGNOFF PASS** in the release run `signoff-eco-release` | `git checkout 31bbe7e`, then `TRS_ECO_SIGNOFF_ARGS=--release make signoff THREADS=14`, which builds 1.0, draws the ECO on it and signs off both |
-| 1.2 | not yet released | `route-p` with its timing ECO (`eco/timing-route-p.tcl`), recorded by `signoff-p` (`runs/signoff.csv`), and **SIGNOFF PASS** in `signoff-p2` at `426caf2` with the views in `handoff/`; its release run from a fresh clone has not been made. `route-n`, the layout before four RTL repairs, was signed off at `c67f2a4` and never released | at head, `TRS_SIGNOFF_ARGS=--release make signoff THREADS=14` |
+| 1.2 | `6a54a79` | `route-p` with its timing ECO (`eco/timing-route-p.tcl`), recorded by `signoff-p` (`runs/signoff.csv`), **SIGNOFF PASS** in the release run `release-p2` from a fresh clone (`release-p1` at `3609c5e` failed on three planted faults). `route-n`, the layout before four RTL repairs, was signed off at `c67f2a4` and never released | `git checkout 6a54a79`, then `TRS_SIGNOFF_ARGS=--release make signoff THREADS=14` |
 
 The repository carries no tags, so a release is named by its commit. The
 views that the GPU top level holds stay in `handoff/` as released: 1.2's
@@ -66,9 +66,6 @@ signed off is in run records Releases and Release 1.2 build.
 
 ## Open
 
-* Release 1.2 has no release run yet: `TRS_SIGNOFF_ARGS=--release make
-  signoff THREADS=14` from a fresh clone, which must give SIGNOFF PASS
-  with the figures of `runs/signoff.csv`.
 * Two of release 1.2's goals are missed after three attempts each and
   stand in `signoff/pending` with their figures and causes: placed cells
   (56,351 against 56,000) and hold buffers (2,495 against 2,000). Most
