@@ -455,7 +455,8 @@ single access whose ``psel`` is first sampled once the APB logic is out of
 reset has ``pready`` sampled high at the fourth edge after that one. The
 APB logic leaves its reset at the second or third edge that samples
 ``presetn`` high (Resets), and an access whose ``psel`` is first sampled at
-or before that edge ends one to three edges later. In a back-to-back burst
+or before that edge, or while ``presetn`` is low, has ``pready`` sampled high
+at the fifth edge after that edge. In a back-to-back burst
 each access ends six edges after the one before it.
 
 .. list-table::

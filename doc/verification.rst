@@ -189,8 +189,9 @@ their ports, bench cores, APB master and common steps from
        the one that first samples ``psel`` and each access of a burst six
        edges after the one before; around 20 APB resets, an access ends
        within eight edges of the later of its ``psel`` edge and the first
-       edge that samples ``presetn`` high, at the fourth edge from the
-       fourth such edge on and within three edges more before it; accesses
+       edge that samples ``presetn`` high, at the fourth edge after its
+       ``psel`` edge from the fourth such edge on, and four to seven edges
+       after it at the first three; accesses
        during two core resets and their sweeps end within eight edges with
        ``pslverr`` and zero
    * -
@@ -764,6 +765,13 @@ Not checked
   tail only as far as the ports show them (Cycle counts at the ports). They
   were derived from the RTL and measured in a scratch bench that is not in
   the repository.
+* The edge at which an APB access ends when its ``psel`` is first sampled at
+  or before the edge at which the APB logic leaves its reset (the fifth
+  after that edge) is asserted by no bench: the bounds bench holds one
+  first sampled at one of the first three edges that sample ``presetn``
+  high to four to seven edges after its ``psel`` edge, and one first
+  sampled while ``presetn`` is low to eight edges from the first edge that
+  samples ``presetn`` high. It was measured in the same scratch bench.
 * Windows other than 4 were run only in local copies of the top (8 and 16),
   and at 16 one steal-race round is too loose to judge.
 * The routed netlist in the gate-level simulations, until ``route-b`` is
