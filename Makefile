@@ -20,12 +20,12 @@ flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # TIMING_EDITS names a routed ECO of its last timing misses, the variant eco
 # that make signoff writes from it after the flow. The checks and views
 # below take it; VARIANT names another variant.
-TIMING_EDITS := eco/timing-route-p.tcl
+TIMING_EDITS := eco/timing-route-q.tcl
 VARIANT ?= $(if $(TIMING_EDITS),eco,base)
 VIEWS   ?= $(BUILD)/views
 results = $(abspath $(1))/results/asap7/trs/$(VARIANT)
 
-.PHONY: print-variant gate-activity eco timing-eco eco-regression pictures-eco bench mutants model synth floorplan place cts grt route finish gatesim xcheck scan-sim check-clocks check-layout check-tree check-model ir-estimate ir-grid views handoff signoff breakdown pictures pictures-grt pictures-routed ci
+.PHONY: print-variant gate-activity eco timing-eco eco-regression pictures-eco bench mutants model synth floorplan place cts grt route finish gatesim xcheck scan-sim check-clocks check-layout check-tree check-model ir-estimate ir-grid check-drc views handoff signoff breakdown pictures pictures-grt pictures-routed ci
 
 # Function
 bench:
@@ -90,6 +90,12 @@ check-clocks:
 
 check-layout:
 	TRS_PLACED_DB=$(final)/6_final.odb openroad -no_init -exit -threads $(THREADS) scripts/check_floorplan.tcl
+
+# The whole die's GDS against the kit's rules on M1 to M9 and V1 to V9: the
+# flow's deck, which the sign-off runs on a sample of windows, and the rules
+# that the deck does not report (scripts/own_rules.drc)
+check-drc:
+	bash scripts/drc_full.sh $(final)/6_final.gds $(BUILD)/drc_full_$(VARIANT)
 
 # The tree before detailed routing, with parasitics from the global routes,
 # which follow the tree's wide wires

@@ -527,20 +527,85 @@ The GPU top level holds release 1.0's outline, pins and pin order, so
 (``scripts/compare_views.py``, step ``views_unchanged``). The pin order
 tables must be equal line for line, their comment lines aside. The LEFs
 must give the same ``SIZE`` and the same pins in the same order, each with
-the same direction, use and port shapes (layer and rectangle). The
+the same direction, use and port shapes (layer and rectangle), but for the
+pin shapes that ``handoff/pins_since_1.0.txt`` lists: there the released
+LEF must hold the listed old shape and the rebuilt LEF the listed new one,
+exactly. It lists one, the ``clk`` pin, 0.064 um tall in 1.0 and 0.032 um
+now, on the same centre (integration notes, Pins and power). The
 obstructions may differ. A file that cannot be read, a pin without a
-direction or shape, or a line within a pin that the script does not
-parse fails the comparison.
+direction or shape, or a line within a pin or the list that the script
+does not parse fails the comparison.
 
 ``tests/views/bad_inputs.sh`` makes bad copies of 1.0's views, each with
 one change, and expects the comparison to fail on each: a wider
 ``SIZE``, the ``clk`` pin moved by one track, its direction turned to
 output, the pin renamed, an unparsed statement inside a pin, two rows of
-the pin order swapped, and a missing pin order file. It also expects the
-views against themselves to pass. It runs in CI. Run by hand on
-``handoff/1.0/``, the comparison failed on each of the seven bad copies,
-with the finding named above, and passed on the views against
-themselves.
+the pin order swapped, and a missing pin order file. With a list of one
+change to ``clk``, it expects a pass where the change is made as listed,
+and a failure where it is not made, where the pin is drawn otherwise or
+moved, and where the list's line lacks a number. It also expects the views
+against themselves to pass. It runs in CI. Run by hand on ``handoff/1.0/``,
+the comparison failed on each of the eleven bad cases, with the finding
+named above, and passed on the views against themselves and on the change
+made as listed.
+
+Whole-die DRC
+~~~~~~~~~~~~~
+
+The sign-off's ``drc`` runs the flow's KLayout deck on a sample of 10 um
+windows of the die, a fifth of them, drawn anew with ``--seed``, so a fault
+outside the sample stays unseen. And the deck leaves out some of the
+kit's rules, wholly or in part (ASAP7 design rule manual, M1-M3 and M4-M7
+design rules):
+
+* M1 to M3, S.2 (25 nm between a tip of at most 36 nm and a side of more
+  than 36 nm) and S.5 (31 nm between a tip of 24 to 36 nm and one under
+  24 nm). The deck keeps only markers whose two edges fall in one length
+  class, so a gap between two classes never gives one.
+* M4 to M7, W.3 (no width across the routing direction that is an even
+  multiple of the minimum width). The deck tests it only on shapes shorter
+  than 0.48 um (M4, M5) or 0.64 um (M6, M7).
+
+``make check-drc`` (``scripts/drc_full.sh``, step ``drc_full`` of ``make
+signoff``) stands in for both on the layers that the flow draws, M1 to M9
+and V1 to V9. It runs the same deck on the whole die, on a copy of the GDS
+with only those layers (``scripts/gds_layers.py``), and
+``scripts/own_rules.drc``, these rules as the manual gives them, gaps
+measured between facing edges. The kit's standard cells, laid 1 um apart
+in one layout (``scripts/kit_cells.py``), go through the same deck on the
+same layers: the two rules that they break on their own (the deck's
+``M1.S.2`` and ``V1.S.4``) are counted and not judged. Any other marker,
+and every marker of the own rules, fails (``scripts/drc_judge.py``), and so
+do a missing GDS, deck or tool, a run that ends in an error, and a report
+that cannot be read.
+
+The layers below M1 (wells, fins, gates, local interconnect, V0) come from
+the kit's cells alone. The deck's rules on them ran for over an hour on
+one operation of ``route-q``'s whole die without ending, so they are left
+to the sign-off's windows. Run alone, the kit's cells break 11 of the
+deck's rules, nine of them on those layers.
+
+``tests/drc/bad_inputs.sh`` writes small layouts (``tests/drc/cases.py``)
+On ``route-q`` with its timing ECO (run ``drc-q``), the own rules find
+12,640 gaps, all of three rules: M1.S.2 (6,718, 18 to 24 nm) and M1.S.5 (2,959, 18 to
+30 nm) where the router's M1 via ends land on cells' pins, and M3.S.2
+(2,963, all 21 nm) between the supply grid's via stacks under the M5
+straps and signal wires on the next M3 track (run record Layout route-q).
+No M4 to M7 shape has an even width. These are listed misses
+(``signoff/pending``), so the step fails. The deck's part of the same run
+was stopped after 48 minutes in its M3 corner-to-corner rule, before it
+ended, so the whole die of ``route-q`` has no result of the deck: the
+deck's rules on M1 to M9 and V1 to V9 rest on the sign-off's windows for
+it (``signoff-q3`` and ``drc-seed2-q``, which found none). A run that does
+not end fails the step as well.
+
+``tests/drc/bad_inputs.sh`` writes small layouts (``tests/drc/cases.py``)
+and expects the check to fail on each fault, naming its rule: an M2 tip
+20 nm from a side (``M2.S.2``), an M1 tip 22 nm from a side (``M1.S.2``),
+M3 tips of 24 and 18 nm 28 nm apart (``M3.S.5``), an M6 shape 64 nm tall
+and 0.4 um long, as a pin (the deck's ``M6.W.3``), the same 1 um long
+(the own ``M6.W.3``), and a missing GDS. It expects a pass on the layout
+without a fault. It runs in CI, and it passed as written here.
 
 Port refill fault
 ~~~~~~~~~~~~~~~~~
@@ -772,6 +837,11 @@ Not checked
   high to four to seven edges after its ``psel`` edge, and one first
   sampled while ``presetn`` is low to eight edges from the first edge that
   samples ``presetn`` high. It was measured in the same scratch bench.
+* The kit's layout rules below M1 (wells, fins, gates, local interconnect,
+  V0) are checked only in the sign-off's sample of windows, and W.4 of M4
+  to M7 (no width that spans an even number of tracks) and the other rules
+  that the flow's deck marks as not coded are checked nowhere (Whole-die
+  DRC).
 * Windows other than 4 were run only in local copies of the top (8 and 16),
   and at 16 one steal-race round is too loose to judge.
 * The routed netlist in the gate-level simulations, until ``route-b`` is

@@ -71,5 +71,7 @@ set upper [concat psel penable pwrite [bus paddr 12] [bus pwdata 32] [bus prdata
 set lower [concat rst_n scene_valid scene_ready [bus scene_data 128] ring_valid ring_ready \
   [bus ring_tail 32] scan_en test_mode [bus scan_in 24] [bus scan_out 24]]
 place_row $upper {M4 M6} [lreverse [spread [llength $upper] [expr {$middle + 1}] $core_uy]] $die_lx west
-place_pin -pin_name clk -layer M6 -location [list $die_lx $middle] -pin_size {0.4 0.064} -force_to_die_boundary
+# The clock pin, like every other, is its layer's minimum width: the kit
+# allows M6 only at odd multiples of it (rule M6.W.3).
+place_row clk {M6} [list $middle] $die_lx west
 place_row $lower {M4 M6} [lreverse [spread [llength $lower] $core_ly [expr {$middle - 1}]]] $die_lx west

@@ -625,7 +625,8 @@ how each release was built and signed off.
      - 0
      - +4.5 at FF
      - 0
-     - 0
+     - 0 in the sign-off's windows; the ``clk`` pin's M6.W.3 lay
+       outside them (``route-q.rst``)
      - 56,351 cells, 8,658.9 um2; 77.26 mW; 28 checks passed,
        ``rebuilt`` failed until the views were committed
      - ``release-1.2.rst``
@@ -637,7 +638,8 @@ how each release was built and signed off.
      - 0
      - +4.5 at FF
      - 0
-     - 0
+     - 0 in the sign-off's windows; the ``clk`` pin's M6.W.3 lay
+       outside them (``route-q.rst``)
      - SIGNOFF PASS, 30 checks passed; figures equal the record
      - ``release-1.2.rst``
    * - ``ci-q``
@@ -688,7 +690,133 @@ how each release was built and signed off.
      - 0
      - +4.5 at FF
      - 0
-     - 0
+     - 0 in the sign-off's windows; the ``clk`` pin's M6.W.3 lay
+       outside them (``route-q.rst``)
      - SIGNOFF PASS, 30 checks passed, ``faults`` 5 of 5, ``record`` 17
        of 17; 13 of 13 steps passed; flow 5,737 s
      - ``release-1.2.rst``
+   * - ``route-q``
+     - RTL of ``be6cb32``, its flow with the ``clk`` pin at M6's minimum
+       width, ``make finish THREADS=14``
+     - GDS
+     - +39.4 (the flow's report)
+     - 0
+     - -4.4 (the flow's report)
+     - 0 (global route +100.21 ps)
+     - 0 after detailed routing (78 min, 23,723 after its first pass)
+     - 643,380 um of wire; 6,893 s from synthesis to GDS
+     - ``route-q.rst``
+   * - ``timing-q1``
+     - ``route-q`` with ``route-p``'s timing ECO, ``signoff run --only
+       slack,electrical``
+     - sign-off timing
+     - +39.7 at SS
+     - 0
+     - +3.1 at FF
+     - 0
+     - not run
+     - ``electrical`` failed: 14 pins over the slew limit on two nets
+     - ``route-q.rst``
+   * - ``timing-q2``
+     - ``route-q`` with the second form of ``eco/timing-route-q.tcl``
+       (the balancing buffer in the SRAM flavour)
+     - sign-off timing and ``make signoff`` up to the clock checks
+     - +41.8 at SS
+     - 0
+     - +5.6 at FF
+     - 0
+     - not run
+     - passed; clk skew 77.5 ps at SS (limit 80), not taken
+     - ``route-q.rst``
+   * - ``drc-q-base``
+     - ``make check-drc``'s own rules on ``route-q`` before its timing ECO
+     - whole-die DRC
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 12,643 markers of the own rules (M1.S.2, M1.S.5, M3.S.2)
+     - not recorded
+     - ``route-q.rst``
+   * - ``timing-q3``
+     - ``route-q`` with the third form of ``eco/timing-route-q.tcl`` (the
+       leaf buffer in the LVT flavour), ``signoff run --only
+       slack,electrical``
+     - sign-off timing
+     - +41.8 at SS
+     - 0
+     - +3.8 at FF
+     - 0
+     - not run
+     - passed; hold goal (4 ps) missed by 0.2 ps
+     - ``route-q.rst``
+   * - ``signoff-q``
+     - ``route-q`` with the third form of ``eco/timing-route-q.tcl`` (the
+       leaf buffer in the LVT flavour and ``_65260_`` in the SLVT
+       flavour), ``TRS_SIGNOFF_ARGS=--record make signoff THREADS=14``,
+       stopped in its whole-die DRC step
+     - sign-off and own checks up to the layout check
+     - +41.8 at SS
+     - 0
+     - +3.8 at FF
+     - 0
+     - 15 corner-spacing faults on M2 to M4 beside ``_65260_``
+       (``routing``), 12 of M2.S.6 and M3.S.6 (``drc``)
+     - SIGNOFF FAIL on ``routing`` and ``drc``; figures not kept
+     - ``route-q.rst``
+   * - ``eco-q-rerun``
+     - the third form rewritten to source ``route-p``'s edits, rerun on a
+       copy of ``route-q``'s build
+     - timing ECO
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - not run
+     - DEF equal to ``signoff-q``'s but for the order of two patches of
+       one net
+     - ``route-q.rst``
+   * - ``signoff-q2``
+     - ``route-q`` with the form of ``eco/timing-route-q.tcl`` in the tree,
+       ``signoff run -j 10 --record`` after ``make handoff``
+     - sign-off
+     - +40.0 at SS
+     - 0
+     - +3.8 at FF
+     - 0
+     - 0 in the sign-off's windows
+     - 56,342 cells, 8,658.4 um2; 77.25 mW; 28 checks passed, ``goals``
+       failed on a pending row that nothing failed under
+     - ``route-q.rst``
+   * - ``drc-seed2-q``
+     - ``signoff run --only drc --seed 2`` on the same database
+     - sign-off DRC
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 0 in 62 windows of another draw
+     - passed
+     - ``route-q.rst``
+   * - ``signoff-q3``
+     - ``signoff run -j 12`` on ``signoff-q2``'s database, without the
+       setup goal's pending row
+     - sign-off
+     - +40.0 at SS
+     - 0
+     - +3.8 at FF
+     - 0
+     - 0 in the sign-off's windows
+     - SIGNOFF OPEN, 29 checks passed, ``goals`` open on hold
+     - ``route-q.rst``
+   * - ``drc-q``
+     - ``make check-drc`` on ``route-q`` with the timing ECO in the tree
+     - whole-die DRC
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 12,640 markers of the own rules; the deck's part stopped after
+       48 min, before it ended
+     - not recorded
+     - ``route-q.rst``

@@ -9,8 +9,9 @@ and area with four RTL repairs, signed off in the release run
 tags, so a release is named by its commit. Each release's commit holds its
 own configuration, so its ``make signoff`` rebuilds it as ``clean-h`` did
 (run record Sign-off on route-h, Clean checkout). The views that the GPU
-top level holds stay in ``handoff/`` as released: 1.2's at its top, 1.0's
-in ``handoff/1.0/`` and 1.1's in ``handoff/1.1/``.
+top level holds stay in ``handoff/`` as released: 1.0's in
+``handoff/1.0/``, 1.1's in ``handoff/1.1/`` and 1.2's in ``handoff/1.2/``,
+with the mainline's at the top.
 
 .. list-table::
    :header-rows: 1
@@ -444,9 +445,19 @@ faults wrote into the variant that the checks no longer read. How the
 release was built, each run that decided something and what stays open are
 in run record Release 1.2 build.
 
+Release 1.2's GDS draws the ``clk`` pin 0.064 um tall on M6, which breaks
+the kit's rule M6.W.3. The sign-off's ``drc`` of ``signoff-p`` and
+``release-p2`` read a sample of 62 of the die's 308 windows that left the
+pin out; a sample drawn with ``--seed 2`` holds it (reported from a clean
+checkout of ``be6cb32``, and not repeated on ``route-p`` here).
+``route-p`` had no other whole-die DRC run.
+
 Mainline
 --------
 
-The mainline is release 1.2 with later documents and benches. At head,
-``make signoff`` rebuilds 1.2's layout, and ``make ci`` runs the function
-checks with both extra benches (verification, Cycle counts at the ports).
+The mainline is release 1.2's RTL with later documents and benches, and
+its flow with the ``clk`` pin at M6's minimum width. At head, ``make
+signoff`` builds ``route-q`` with the timing ECO of
+``eco/timing-route-q.tcl`` (run record Layout route-q), which is not
+released, and ``make ci`` runs the function checks with both extra benches
+(verification, Cycle counts at the ports).

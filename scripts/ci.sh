@@ -31,6 +31,7 @@ else
 fi
 step gate_activity bash scripts/gate_activity.sh "$build/gates"
 step view_compare_faults bash tests/views/bad_inputs.sh handoff/1.0 "$build/view_faults"
+step drc_faults bash tests/drc/bad_inputs.sh "$build/drc_faults"
 step placed_checks env TRS_PLACED_DB="$placed" openroad -exit -no_init -threads "$threads" flow/check_placed.tcl
 step floorplan env TRS_PLACED_DB="$placed" openroad -exit -no_init -threads "$threads" scripts/check_floorplan.tcl
 step early signoff run signoff/trs.toml --early "$placed"

@@ -25,9 +25,10 @@ if [ "$eco" = "$from" ]; then
   exit 1
 fi
 
-# The stage reruns when the content of an input changes, not its date.
+# The stage reruns when the content of an input changes, not its date. An
+# edit script may source the other scripts of eco/, so all of them count.
 stamp=$build/$variant/inputs.sha1
-inputs=$(cat "$edits" eco/stage.tcl scripts/eco.sh flow/config.mk flow/final_report.tcl \
+inputs=$(cat "$edits" eco/*.tcl scripts/eco.sh flow/config.mk flow/final_report.tcl \
   "$start" "$from/5_route.sdc" "$from/6_1_fill.sdc" | sha1sum | cut -d' ' -f1)
 if [ -s "$eco/6_final.odb" ] && [ -s "$eco/6_final.gds" ] && [ "$(cat "$stamp" 2>/dev/null)" = "$inputs" ]; then
   echo "ECO up to date"

@@ -43,6 +43,7 @@ own_checks() {
   done
   step "${prefix}layout" env TRS_PLACED_DB="$results/6_final.odb" \
     openroad -exit -no_init -threads "$half" scripts/check_floorplan.tcl
+  step "${prefix}drc_full" bash scripts/drc_full.sh "$results/6_final.gds" "$build/drc_full_$variant"
   step "${prefix}model" make --no-print-directory check-model BUILD="$build" THREADS="$half" \
     VARIANT="$variant" VIEWS="$views"
 }
@@ -61,8 +62,9 @@ flow_results=$results
 results=$build/trs/results/asap7/trs/$variant
 step views bash scripts/views.sh "$results" "$build/views" "$threads"
 # The GPU top level holds release 1.0's outline, pins and pin order, so the
-# rebuilt LEF's size and pins and the pin order table must equal 1.0's.
-step views_unchanged python3 scripts/compare_views.py handoff/1.0 "$build/views"
+# rebuilt LEF's size and pins and the pin order table must equal 1.0's, but
+# for the pin shapes listed in handoff/pins_since_1.0.txt.
+step views_unchanged python3 scripts/compare_views.py handoff/1.0 "$build/views" handoff/pins_since_1.0.txt
 
 # The sign-off runs beside the own checks, each on half the threads.
 background signoff step signoff signoff run signoff/trs.toml -j "$half" ${TRS_SIGNOFF_ARGS:-} \
